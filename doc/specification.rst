@@ -1,0 +1,751 @@
+Pamir-UTX specification
+=======================
+
+Pamir-UTX is the upstream transmitter of a 25G/50G-EPON ONU. It takes 64B/66B
+blocks from the MAC, cuts them into envelopes for two wavelength channels,
+encodes them with a quasi-cyclic LDPC code and frames them into bursts for two
+SerDes TX lanes at 25.78125 Gb/s each. The block is one flat level, ``utx``, in
+ASAP7, with nine SRAM macros and about 50,000 instances. Its core clock runs at
+1.171875 GHz.
+
+The formats follow the structure of IEEE Std 802.3ca-2020, clauses
+"Multi-channel reconciliation sublayer (MCRS)" and "Physical Coding Sublayer
+(PCS) for 25G-EPON", wherever this document does not fix them. Where a field
+value, a code or a pattern is given here, it is this design's own and departs
+from the standard. The departures are listed in `Departures from the
+standard`_. What is seen at the ports and registers is specified in
+:doc:`interface`. The unit boundaries inside the block are in :doc:`units`.
+
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Registers
+   * - ``core_clk``
+     - SoC PLL
+     - 853.333 ps
+     - time base, grant scheduler, splitter, queues, packers, staging, encoder,
+       framers, FIFO write sides, core register side
+   * - ``pma_clk``
+     - SerDes TX PLL, asynchronous
+     - 1241.212 ps
+     - FIFO read sides, gearboxes, lane outputs
+   * - ``hclk``
+     - fabric, asynchronous
+     - 4.0 ns
+     - AHB-Lite slave and register file
+   * - ``test_clk``
+     - tester
+     - 10.0 ns
+     - scan shift of every domain, nothing else
+
+A lane block slot (66 bits at 25.78125 Gb/s) lasts 2.56 ns, which is exactly
+three core cycles. The time base therefore counts core cycles, and a grant's
+length in block slots is three core cycles per slot. One 64-bit lane word lasts
+2.4824 ns, which is 32/11 core cycles, or two ``pma_clk`` cycles.
+
+The three timing modes are ``func`` (``test_mode`` = 0), ``shift``
+(``test_mode`` = 1, ``scan_en`` = 1) and ``capture`` (``test_mode`` = 1,
+``scan_en`` = 0). ``test_mode`` is static in every mode.
+
+On-chip clock controllers
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each functional domain has its own on-chip clock controller (OCC). It consists
+of a clock mux between the functional clock and ``test_clk``, the pulse-window
+logic, and one clock gate at the head of every trunk of its domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Always-on trunk
+     - Gated trunks
+   * - core
+     - time base, grant scheduler, splitter, register side, wake control
+     - channel 0, channel 1, encoder
+   * - pma
+     - wake synchronizers, reset side of both FIFOs' read logic
+     - lane 0, lane 1
+   * - hclk
+     - AHB-Lite slave and register file
+     - none
+
+The enable of each trunk gate is:
+
+* in ``func``, the trunk's wake signal (1 for the always-on trunk), forced to 1
+  while the domain's reset is asserted and, for the channel and lane trunks,
+  while the other domain's reset is seen in this domain;
+* in ``capture``, the controller's pulse window;
+* in ``shift``, the controller's shift window.
+
+The controller's state machine runs on the free functional clock, ahead of the
+mux, and sees ``scan_en`` through a two-stage synchronizer. Its states are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Mux selects
+     - Gates
+     - Leaves when
+   * - ``FUNC``
+     - functional clock
+     - wake
+     - ``test_mode`` is 1 (to ``TO_TEST``)
+   * - ``TO_TEST``
+     - changes to ``test_clk``
+     - closed
+     - four functional cycles have passed (to ``SHIFT``)
+   * - ``SHIFT``
+     - ``test_clk``
+     - open
+     - synchronized ``scan_en`` is 0 (to ``TO_FUNC``)
+   * - ``TO_FUNC``
+     - changes to the functional clock
+     - closed
+     - four functional cycles have passed (to ``WAIT``)
+   * - ``WAIT``
+     - functional clock
+     - closed
+     - four more functional cycles have passed (to ``PULSE``)
+   * - ``PULSE``
+     - functional clock
+     - open for exactly two functional cycles
+     - the second pulse has passed (to ``DONE``)
+   * - ``DONE``
+     - functional clock
+     - closed
+     - synchronized ``scan_en`` is 1 (to ``TO_TEST``)
+
+The select changes only in ``TO_TEST`` and ``TO_FUNC``, while every gate of the
+domain is closed, so the switch is glitch-free. The gates open for shift only
+after the mux has selected ``test_clk``, so no functional pulse reaches a
+register that is already shifting. The tester must hold ``test_clk`` low for at
+least 16 functional cycles of the slowest domain (64 ns of ``hclk``) after each
+edge of ``scan_en``. The controller's own registers and its synchronizers are
+not on the scan chains.
+
+Clock path budget
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, slow corner, before the 5% derate
+     - Budget
+   * - port to the controller's mux, on M6 and M7 with a non-default rule
+     - 50 ps
+   * - controller mux
+     - 25 ps
+   * - trunk clock gate
+     - 35 ps
+   * - trunk and leaf tree
+     - 210 ps
+   * - total
+     - 320 ps
+
+With the 5% late derate the total is 336 ps, against the 350 ps limit on
+insertion delay. Skew within each domain must stay under 80 ps. Both limits
+apply to every clock in every mode in which it reaches registers. Clock
+buffers are LVT or SLVT and use M5 and above. ``test_clk`` has its own line from
+its pin to each of the three muxes.
+
+
+Data path
+---------
+
+The MAC delivers two 66-bit blocks per transfer on ``mac_data``. Grants arrive
+on their own port and wait in a four-entry grant queue per channel. The units
+are listed in data-flow order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Copies
+     - Trunk
+     - Function
+   * - time base
+     - 1
+     - always-on
+     - 32-bit local time in core cycles, loaded from the MAC port
+   * - grant scheduler
+     - 1
+     - always-on
+     - checks and queues grants, computes each grant's block capacity, opens
+       lead windows, starts bursts
+   * - envelope splitter
+     - 1
+     - always-on
+     - cuts the MAC stream into envelopes with headers and gives each to a
+       channel; drives ``mac_llid``
+   * - envelope queue
+     - 2
+     - channel
+     - ``ENV_QUEUE_BLOCKS`` entries (default 16, 8 to 24), flip-flops
+   * - idle deletion
+     - 2
+     - channel
+     - deletes idle blocks, up to 40 for each codeword
+   * - packer
+     - 2
+     - channel
+     - packs up to 220 blocks into 256-bit columns and writes them into staging
+   * - buffer control and staging port
+     - 2
+     - channel
+     - owns the states of the two staging buffers and their accumulator slots
+   * - staging
+     - 2
+     - channel
+     - two fakeram7_64x256 for each channel, used as a double buffer
+   * - LDPC encoder
+     - 1
+     - encoder
+     - shift table, column register, rotator and accumulator, shared by both
+       channels, earliest deadline first
+   * - framer
+     - 2
+     - channel
+     - sync pattern, burst delimiter, codewords, end-of-burst delimiter,
+       scrambling, 64-bit words
+   * - asynchronous FIFO
+     - 2
+     - channel, lane
+     - 8 words of 64 bits and two flags, Gray pointers
+   * - gearbox
+     - 2
+     - lane
+     - 64 to 32 bits, registered lane outputs
+   * - register file
+     - 1
+     - hclk, always-on core
+     - control, status, counters, and the shift-table window
+
+Throughput
+~~~~~~~~~~
+
+A full codeword carries 220 blocks (14,520 bits) and 72 zero bits as 57
+information columns of 256 bits, and 2,688 parity bits. It occupies 17,280 bits,
+270 words of 64 bits, 670.25 ns or 785.45 core cycles on its lane. Both lanes at
+full rate need one codeword every 392.7 core cycles, and 0.56 blocks per core
+cycle from the MAC, which can deliver two blocks per cycle.
+
+The encoder processes one shift-table entry per cycle. A codeword takes at most
+the number of entries it processes, plus 10 cycles of pipeline fill and drain,
+plus one cycle for each parity row that a framer reads from the accumulator
+while it runs (at most 11 for each framer). A full table of 256 entries gives
+256 + 10 + 22 = 288 cycles, against the limit of 320.
+
+
+Codewords and the LDPC code
+---------------------------
+
+Information bits
+~~~~~~~~~~~~~~~~
+
+A codeword holds ``b`` blocks, 1 to 220. A codeword that is not the last of its
+burst holds exactly 220. Block ``k`` of the codeword occupies information bits
+``66k`` to ``66k + 65``, block bit ``j`` at information bit ``66k + j``. The
+information bits are grouped into columns of 256 bits. Column ``c`` holds
+information bits ``256c`` to ``256c + 255``, column bit ``j`` being information
+bit ``256c + j``. The codeword has ``m = ceil(66b / 256)`` columns that hold
+data. A full codeword has ``m`` = 57. Bits beyond ``66b`` are zero, and columns
+``m`` to 56 are zero and are neither encoded nor transmitted.
+
+Parity structure
+~~~~~~~~~~~~~~~~
+
+The code is quasi-cyclic with circulants of 256 bits, 57 information columns
+and 12 parity rows. Its parity-check matrix is ``H = [A | I]``, where ``A`` is a
+12 by 57 array of circulants, each zero or a single cyclic shift, and ``I`` is
+the identity. Parity row ``r`` is therefore
+
+``P_r = XOR over the processed entries e with row(e) = r of rot(U_col(e), shift(e))``
+
+where ``U_c`` is information column ``c`` and ``rot(x, s)[j] = x[(j + s) mod 256]``
+for ``j`` = 0 to 255. A row that no processed entry names is zero. Because the
+parity part is the identity, the accumulated rows are the parity rows, and the
+encoder needs no back substitution. This structure is this design's own; the
+standard's code has another parity part.
+
+Puncturing
+~~~~~~~~~~
+
+The first 384 bits of the parity sequence are punctured: all of row 0 and bits
+0 to 127 of row 1. The transmitted parity is row 1 bits 128 to 255, then rows 2
+to 11, 2,688 bits in all. A codeword with ``m`` columns therefore occupies
+``4m + 42`` lane words of 64 bits (270 for a full one).
+
+Shift table
+~~~~~~~~~~~
+
+The shift table is a fakeram7_256x32, loaded over AHB. Each word describes one
+non-zero circulant of ``A``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 7:0
+     - ``shift``
+     - cyclic shift, 0 to 255
+   * - 11:8
+     - ``row``
+     - parity row, 0 to 11
+   * - 17:12
+     - ``column``
+     - information column, 0 to 56
+   * - 18
+     - ``column_last``
+     - the last entry of its column
+   * - 19
+     - ``table_last``
+     - the last entry of the table
+   * - 31:20
+     - reserved
+     - written 0, ignored
+
+The encoder accepts a table that meets these rules: at most 256 entries from
+address 0, columns in non-decreasing order, ``column_last`` set on exactly the
+last entry of each column, ``table_last`` set on the last entry, every column
+from 0 to 56 present with at least two entries, rows 0 to 11, columns 0 to 56.
+The cycle bound above holds for such a table.
+
+For any table, the encoder does exactly this for a codeword with ``m``
+columns. It reads entries from address 0. It stops before the first entry whose
+``column`` is ``m`` or more, and after an entry with ``table_last`` set or after
+address 255. Its column register is loaded with information column
+``column(e)`` for the first entry and for each entry that follows one with
+``column_last`` set. Each entry with ``row`` 0 to 11 and ``column`` 0 to 56
+rotates the column register's content by ``shift`` and adds it into its row. An
+entry with a larger row or column adds nothing and counts in ``TABLE_SKIP``. A
+table outside the rules thus still gives a defined parity, and the reference
+model computes the same. A codeword with ``m`` = 0 processes no entry and has
+zero parity.
+
+Accumulator
+~~~~~~~~~~~
+
+The accumulator is four fakeregfile_64x64. Macro ``k`` holds bits ``64k`` to
+``64k + 63`` of a 256-bit row. The address is ``16 s + r`` for slot ``s`` and
+row ``r``. Slot ``s`` = ``2c + b`` belongs to staging buffer ``b`` of channel
+``c``. Each slot has a 12-bit touched mask, cleared when the encoder starts a
+codeword in it. The value written for an entry is ``rotated XOR previous``,
+where ``previous`` is
+
+* zero, when the row's touched bit is clear (its first touch in this codeword);
+* the value written in the same clock edge at which this entry's read was
+  issued, when that write was to the same row of the same slot;
+* the macro's read data otherwise.
+
+The framer reads only rows whose touched bit is set, and sends zeros for the
+others, so a row that a shortened codeword never touches is never taken from an
+earlier codeword.
+
+The read of a row is issued one cycle before its write. A framer's read of the
+accumulator has priority, and the encoder's read waits one cycle. The
+fakeregfile model returns the row as it was before a write in the same edge.
+
+
+Bursts
+------
+
+Grants and capacity
+~~~~~~~~~~~~~~~~~~~
+
+A grant names a channel, a start time in core cycles of the local time, a
+length in block slots and an LLID. Its length is lane time: the burst must end
+on the lane within ``3 L`` core cycles of its start. The grant scheduler
+computes, when it accepts a grant, the number of blocks that fit, including
+envelope headers:
+
+* ``D = floor(66 L / 64) - SP_WORDS - 2`` lane words remain for codewords;
+* ``f = floor(D / 270)`` full codewords fit, leaving ``R = D - 270 f`` words;
+* a last codeword of ``t`` columns fits, ``t = min(floor((R - 42) / 4), 56)``
+  when ``R`` is 46 or more, else 0;
+* the capacity is ``C = 220 f + floor(256 t / 66)`` blocks.
+
+A grant with ``C`` below 3 (room for a header and two blocks) carries no data.
+
+Checks
+~~~~~~
+
+Each accepted grant is checked in this order against the local time ``now`` of
+the cycle in which it is accepted. All time comparisons are of the 32-bit
+difference read as a signed number, so the time may wrap.
+
+#. In the past: ``start - now`` is less than 16. The grant is dropped and
+   counted in ``PAST``.
+#. Overlapping: ``start`` is before the end (``start + 3 L``) of the last grant
+   queued on its channel. It is dropped and counted in ``OVERLAP``.
+#. Short: ``L`` is zero or ``C`` is below 3. It is dropped and counted in
+   ``SHORT``.
+
+A dropped grant produces no burst and does not change the end that the next
+grant is compared with. A grant must start within 2^31 - 1 core cycles (1.83 s)
+of ``now``, since a later start reads as the past. A grant of the largest
+length, 65,535 slots (167.8 us), carries 55,220 blocks at the default
+``SP_WORDS``. Its data is streamed through the buffers while the burst runs.
+
+Lead window
+~~~~~~~~~~~
+
+The splitter takes a grant's data only once the grant is the oldest of its
+channel whose data is not complete, and ``start - now`` is at most
+``LEAD_WINDOW``. The first codeword must have its parity before the framer has
+written the burst delimiter. With the default 32 sync-pattern words, the framer
+writes the delimiter about 85 core cycles after the start, because the
+eight-word FIFO lets it run ahead of the lane. The encoder may first finish a
+codeword of the other channel, so the buffer must be full
+85 - 640 = -555 cycles from the start. Taking 220 blocks from the MAC at two
+blocks a cycle, through the splitter, queue and packer, takes about 122 cycles.
+The derived minimum of the window is therefore 677 core cycles, rounded up to
+768. The default is 1,024, which leaves 256 cycles for a MAC that is busy with
+the other channel. A write of ``LEAD_WINDOW`` below 768 stores 768.
+
+Envelopes
+~~~~~~~~~
+
+Among the channels that have an open window, remaining capacity ``R`` of at
+least 3 blocks and credit of at least 3 blocks, the splitter gives the next
+envelope to the one whose next block is due first. A channel's due time is its
+grant's start plus three cycles for each block already taken for that grant.
+Ties go to channel 0.
+
+The envelope's length ``n`` (MAC blocks, not counting the header) is the
+largest even number not above ``min(R, credit) - 1``. It is fixed when the
+envelope opens, and the envelope is never interrupted by the other channel.
+Because ``n`` is even, every transfer of two blocks belongs wholly to one
+envelope. If fewer than 3 blocks of capacity would remain after it, the
+envelope is the grant's last and its last block is marked last of burst.
+
+A channel's credit starts at ``ENV_QUEUE_BLOCKS + 440``. Each block given to the
+channel, header included, takes one. One returns for each idle block deleted;
+``220 - b`` return when a codeword of ``b < 220`` blocks closes; ``b`` return
+when the framer starts sending a codeword. Credit ensures that every block of an
+envelope has a place in the queue or the buffers without waiting for a later
+grant. The MAC transfer still waits while the queue holds fewer than two free
+entries, which can happen while the packer fills a buffer behind the framer.
+
+Idle deletion
+~~~~~~~~~~~~~
+
+An idle block is ``{56'h0, 8'h1E, 2'b01}``. Idle deletion removes idle blocks
+from a channel's stream, at most 40 for each codeword, counted from the
+codeword's first block. Envelope headers and every other block pass.
+
+Buffers and ownership
+~~~~~~~~~~~~~~~~~~~~~
+
+Each channel's codewords use its two staging buffers alternately, so codeword
+``k`` of a channel is in buffer ``k mod 2``, and its parity in that buffer's
+slot. Each buffer has a fill side and a send side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fill side
+     - Meaning
+   * - ``EMPTY``
+     - no codeword of the fill side
+   * - ``FILLING``
+     - the packer is writing columns
+   * - ``FULL``
+     - closed, with ``m`` columns, its last-of-burst flag and its deadline
+   * - ``ENCODING``
+     - the encoder is processing it
+   * - ``ENCODED``
+     - its parity is complete
+
+.. list-table::
+   :header-rows: 1
+
+   * - Send side
+     - Meaning
+   * - ``IDLE``
+     - no codeword is being sent
+   * - ``INFO``
+     - the framer is reading information columns; it has read ``read`` of them
+   * - ``PARITY``
+     - all information has been read; the framer is reading parity rows
+
+The transitions are:
+
+#. The packer claims the channel's next buffer in order when its fill side is
+   ``EMPTY`` (``FILLING``). It writes column ``c`` only while ``c < read`` or the
+   send side is ``IDLE`` or ``PARITY``, so it fills behind the framer.
+#. The packer closes the codeword at 220 blocks, at a last-of-burst block or at
+   an end marker (``FULL``).
+#. The encoder takes the channel's next codeword in order when it is ``FULL``
+   and the send side of its buffer is ``IDLE``, which means the slot is free
+   (``ENCODING``). When its last write is done, it is ``ENCODED``.
+#. The framer takes the channel's next codeword in order when it is
+   ``ENCODED`` (fill side ``EMPTY``, send side ``INFO`` with ``read`` = 0).
+#. When the framer has read the last information column, the send side is
+   ``PARITY``. When it has read the last parity row, the send side is ``IDLE`` and
+   the slot is free.
+
+A buffer's columns are therefore never written while the encoder reads them,
+and never written before the framer has read them. The packer may fill a new
+codeword behind the framer, but the encoder cannot start it before the slot is
+free.
+
+Encoder scheduling
+~~~~~~~~~~~~~~~~~~
+
+Each channel offers at most one candidate, its next codeword in order. The
+encoder takes the candidate with the earlier deadline, and the channel 0
+candidate on a tie. It is not preempted. A codeword's deadline is its burst's
+start time plus 785 cycles for each codeword before it in the burst, which is
+when it is due on the lane, give or take the sync pattern. A pending write or
+read of the shift table takes priority over starting a new codeword.
+
+Framing
+~~~~~~~
+
+When ``now`` reaches a grant's start, the framer of its channel begins the
+burst. It writes ``SP_WORDS`` sync-pattern words, the burst delimiter, the
+burst's codewords in order, and the end-of-burst delimiter. Every codeword
+except the last carries 220 blocks. The formats and the scrambler are given in
+:doc:`interface`.
+
+A codeword is late if its parity is not complete when the framer has written
+the word before it. The framer then writes the end-of-burst delimiter at once,
+counts the burst in ``LATE``, and discards every later codeword of the burst:
+it takes each one when it is encoded and frees its buffer and slot without
+reading it, until it has discarded the one marked last of burst. The grant
+scheduler stops the splitter's intake for that grant, and the splitter sends an
+end marker that closes the burst's last codeword. A burst whose first codeword
+is late consists of the sync pattern and the two delimiters.
+
+The lane's ``tx_en`` rises with the first sync-pattern bit and falls after the
+last bit of the end-of-burst delimiter. The burst fits in its grant's lane time
+by the capacity rule, and it reaches the lane port a fixed latency after the
+start.
+
+Grant latency
+~~~~~~~~~~~~~
+
+From the core cycle in which ``now`` equals the start, the framer's first word
+is written two cycles later and seen in the FIFO one cycle after that. The read
+side sees it after at most three ``pma_clk`` cycles of pointer synchronization,
+and the gearbox registers its first half in the next two. This gives about
+3 x 0.853 + 5 x 1.241 = 8.8 ns against the limit of 16 ns. A channel's trunks
+are awake whenever a grant of that channel is in its lead window, so wake-up
+adds nothing.
+
+
+Wake control
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trunk
+     - Awake while
+   * - channel ``c``
+     - a grant of channel ``c`` is in its lead window or its burst runs; its
+       queue holds a block; a buffer of the channel is not ``EMPTY`` and
+       ``IDLE``; its framer is busy or its FIFO is not empty
+   * - encoder
+     - a buffer is ``FULL`` or ``ENCODING``; a slot is held; a shift-table access
+       is pending; the encoder is busy
+   * - lane ``c``
+     - channel ``c`` is awake (through a synchronizer); the lane is in a burst;
+       its FIFO is not empty; and for 4 ``pma_clk`` cycles after the last of these
+       ends
+
+Each wake signal is registered in the always-on trunk of its domain and drives
+the trunk gate's enable.
+
+
+Resets
+------
+
+There are three resets, ``core_rst_n``, ``pma_rst_n`` and ``hresetn``. Each is
+asserted asynchronously and released through a reset synchronizer, which
+``test_mode`` bypasses. Control registers use a synchronous reset from the
+synchronizer, and datapath registers have no reset. The trunk gates are open
+while their domain's reset is asserted. ``lane0_tx_en`` and ``lane1_tx_en`` come
+from flip-flops with an asynchronous clear from the ``pma`` reset, kept off the
+scan chains, so they fall at once even while ``pma_clk`` is stopped.
+
+Each side of each asynchronous FIFO clears its pointers while its own reset or
+the other side's reset is asserted, the other side's reset being seen through a
+reset synchronizer of its own (asserted asynchronously, released on this
+side's clock). Both sides stay clear until both resets have ended. The channel
+trunk gates are open while the ``pma`` reset is seen in the core domain, and the
+lane trunk gates while the core reset is seen in the ``pma`` domain, so the
+pointers clear even on a trunk that was gated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Own domain
+     - Other domains
+   * - ``core_rst_n``
+     - Grant queues, envelope queues, buffers, slots, encoder, framers,
+       counters and the local time are cleared. ``mac_ready`` and ``grant_ready``
+       are 0. The shift table keeps its content.
+     - Both FIFOs are cleared on both sides. A burst on a lane is cut: its
+       ``tx_en`` falls within 4 ``pma_clk`` cycles. Table and counter accesses on
+       AHB end with an ERROR response. When the reset ends, every control field
+       is sent to the core again.
+   * - ``pma_rst_n``
+     - ``lane*_tx_en`` fall at once and ``lane*_data`` are 0. Gearboxes and FIFO
+       read sides are cleared.
+     - The FIFO write sides are cleared. A burst in progress is dropped and
+       counted in ``ABORT`` of its channel. A burst that starts while the reset
+       is seen is dropped and counted the same way, and its codewords are
+       discarded. Grants are still accepted.
+   * - ``hresetn``
+     - The register file returns to its reset values. The AHB outputs are
+       ``hreadyout`` = 1, ``hresp`` = 0.
+     - The core keeps its control fields while ``hresetn`` is asserted. When it
+       ends, every control field is sent to the core again, so the core then
+       holds the reset values (``ENABLE`` = 0).
+
+A one-domain reset thus gives the same result whatever writes came before it.
+A counter that would count an event caused by a core reset is itself cleared
+by it, so a burst cut by ``core_rst_n`` is not counted.
+
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Scheme
+   * - FIFO write pointer to the read side, read pointer to the write side
+     - Gray code through two-stage synchronizers
+   * - FIFO words
+     - qualified by the synchronized write pointer
+   * - channel wake to the lane
+     - two-stage synchronizer
+   * - lane underrun events to the core
+     - toggle through a two-stage synchronizer
+   * - control fields, register file to the core
+     - held values qualified by a toggle handshake (request and acknowledge)
+   * - shift-table and counter window
+     - request and acknowledge toggles with held address and data
+   * - each reset into the other domains
+     - reset synchronizers
+   * - ``scan_en`` into each controller
+     - two-stage synchronizer
+
+Every synchronizer, clock gate and clock mux sits behind a wrapper module.
+
+
+Test
+----
+
+Scan uses 16 chains, ``scan_in[15:0]`` to ``scan_out[15:0]``, each within one
+clock domain, so no chain needs a lockup latch. Flip-flops are swapped for scan
+flip-flops after the floorplan and stitched by placement after a first global
+placement. No chain ends on a synchronizer's first stage. The controllers'
+registers, the reset synchronizers and the two ``tx_en`` flip-flops stay off the
+chains. In the RTL, the scan ports exist and ``scan_out`` is tied low.
+
+In ``capture``, ``scan_en`` is left free and bounded by a maximum delay of the
+controller's wait before its first pulse (eight functional cycles, from the
+``TO_FUNC`` and ``WAIT`` states), because its tree must settle at every scan
+enable pin before that pulse.
+
+
+Floorplan and power
+-------------------
+
+The outline is a 3:2 rectangle with the long sides north and south, sized for
+54% utilization of the placed design after the scan swap and stitching
+(standard cells, taps and macros over the core). The first estimate is 208 um by
+139 um. It is recomputed from the placed trial netlist, and the figure and the
+run that gives it are recorded in `Sizes and margins`_.
+
+::
+
+   north +------------------------------------------------------------+
+         | MAC,    | queue 0,  | STG0a  STG0b       | table | framer 0 | gearbox 0
+   west  | grant,  | packer 0  |  (north edge)      |       | FIFO 0   |      east
+   pins  | splitter|---- column registers, rotator, accumulator x4 ---|      pins
+         | time    | queue 1,  | STG1a  STG1b       |       | framer 1 |
+         | base    | packer 1  |  (south edge)      |       | FIFO 1   | gearbox 1
+   south +--AHB, hclk domain-------core_clk, test and scan pins---------+
+
+Data flows from west to east. Channel 0 occupies the northern half and channel
+1 the southern half, as mirror images. The two staging macros of a channel
+stand side by side against their edge, mirrored so that their pin edges face a
+shared channel where the write data and read multiplexers sit. The encoder's
+column registers, rotator and the four accumulator macros run along the centre
+band, and the shift table stands beside the encoder control. Signals use M1 to
+M7. The power grid uses the M1 and M2 rails, M5 and M6 straps, and an M8 and M9
+mesh over every macro. The static drop must stay under 3% on each rail, with each
+SRAM drawing 3 mW.
+
+Idle power is limited to 15% of full-load standard-cell power. The gated
+trunks, the wake control and a Vt mix with RVT off the critical paths serve
+this limit. SLVT stays at or below 25% of instances.
+
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - codeword on the lane
+     - 17,280 bits at 25.78125 Gb/s
+     - 785.45 core cycles
+   * - encoder time, full table
+     - 256 entries + 10 + 22 framer reads
+     - 288 cycles (limit 320)
+   * - encoder wait, worst
+     - one codeword of the other channel and its own
+     - 640 cycles
+   * - channel storage
+     - queue + two buffers of 220 blocks
+     - ``ENV_QUEUE_BLOCKS`` + 440 blocks
+   * - lead window minimum
+     - 640 - 85 + 122
+     - 768 cycles (677 rounded up)
+   * - grant latency
+     - 3 core + 5 ``pma_clk`` cycles
+     - 8.8 ns (limit 16 ns)
+   * - clock insertion
+     - 320 ps x 1.05
+     - 336 ps (limit 350 ps)
+   * - FIFO depth
+     - 8 words cover the pointer round trip (about 6 core and 3 ``pma_clk``
+       cycles) with the writer running ahead
+     - 8 words
+
+The logic-cell count at the first synthesis, the setting of
+``ENV_QUEUE_BLOCKS`` that comes nearest 50,000 instances, and the core outline
+are recorded in the run records.
+
+
+Departures from the standard
+----------------------------
+
+* The parity part of the code is the identity (``H = [A | I]``), and the shift
+  table, not the standard's matrix, defines ``A``.
+* The puncturing pattern, the sync-pattern word, the burst and end-of-burst
+  delimiter words, the envelope header's block type and field layout, and the
+  additive scrambler with its seed are this design's own.
+* A shortened codeword sends whole information columns, zero-filled.
+* Idle deletion is bounded by a fixed 40 blocks per codeword.
