@@ -225,7 +225,9 @@ reset and while ``ENABLE`` is 0.
 A block is a 66-bit vector. Bits 1:0 are the sync header (``2'b10`` for a data
 block, ``2'b01`` for a control block) and bits 9:2 of a control block are its
 block type. The idle block is ``{56'h0, 8'h1E, 2'b01}``. The MAC must not send a
-control block of type ``8'hC3``.
+control block of type ``8'hC3``, nor a block with the sync header ``2'b00`` or
+``2'b11``. A receiver takes a trailing all-zero vector in a codeword's last
+column as zero fill.
 
 ``mac_time_load`` sets the local time to ``mac_time_value`` in the next cycle,
 from which it counts up by one each core cycle, wrapping at 2^32. A grant

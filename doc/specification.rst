@@ -328,9 +328,12 @@ address 255. Its column register is loaded with information column
 ``column(e)`` for the first entry and for each entry that follows one with
 ``column_last`` set. Each entry with ``row`` 0 to 11 and ``column`` 0 to 56
 rotates the column register's content by ``shift`` and adds it into its row. An
-entry with a larger row or column adds nothing and counts in ``TABLE_SKIP``. A
-table outside the rules thus still gives a defined parity, and the reference
-model computes the same. A codeword with ``m`` = 0 processes no entry and has
+entry with a row of 12 or more adds nothing and counts in ``TABLE_SKIP``, but it
+still loads the column register and its ``column_last`` still counts. An entry
+with a column of 57 or more always stops the codeword, since ``m`` is at most 57.
+A table outside the rules thus still gives a defined parity, and the reference
+model computes the same. Table words that were never written are undefined
+after reset, so load all 256 words or end the table with ``table_last``. A codeword with ``m`` = 0 processes no entry and has
 zero parity.
 
 Accumulator
@@ -373,9 +376,13 @@ envelope headers:
 * ``f = floor(D / 270)`` full codewords fit, leaving ``R = D - 270 f`` words;
 * a last codeword of ``t`` columns fits, ``t = min(floor((R - 42) / 4), 56)``
   when ``R`` is 46 or more, else 0;
-* the capacity is ``C = 220 f + floor(256 t / 66)`` blocks.
+* the capacity is ``C = 220 f + floor(256 t / 66)`` blocks, and 0 when ``D`` is
+  not positive.
 
 A grant with ``C`` below 3 (room for a header and two blocks) carries no data.
+The capacity uses ``SP_WORDS`` as it stands when the grant is accepted, and the
+framer uses it as it stands when the burst starts, so change ``SP_WORDS`` only
+while no grant is queued.
 
 Checks
 ~~~~~~
@@ -387,14 +394,16 @@ difference read as a signed number, so the time may wrap.
 #. In the past: ``start - now`` is less than 16. The grant is dropped and
    counted in ``PAST``.
 #. Overlapping: ``start`` is before the end (``start + 3 L``) of the last grant
-   queued on its channel. It is dropped and counted in ``OVERLAP``.
+   queued on its channel. It is dropped and counted in ``OVERLAP``. The last end
+   is forgotten once ``now`` reaches it, since no later grant can then start
+   before it.
 #. Short: ``L`` is zero or ``C`` is below 3. It is dropped and counted in
    ``SHORT``.
 
 A dropped grant produces no burst and does not change the end that the next
 grant is compared with. A grant must start within 2^31 - 1 core cycles (1.83 s)
 of ``now``, since a later start reads as the past. A grant of the largest
-length, 65,535 slots (167.8 us), carries 55,220 blocks at the default
+length, 65,535 slots (167.8 us), carries 55,003 blocks at the default
 ``SP_WORDS``. Its data is streamed through the buffers while the burst runs.
 
 Lead window
@@ -419,7 +428,8 @@ Envelopes
 Among the channels that have an open window, remaining capacity ``R`` of at
 least 3 blocks and credit of at least 3 blocks, the splitter gives the next
 envelope to the one whose next block is due first. A channel's due time is its
-grant's start plus three cycles for each block already taken for that grant.
+grant's start plus three cycles for each block already taken for that grant,
+headers included.
 Ties go to channel 0.
 
 The envelope's length ``n`` (MAC blocks, not counting the header) is the
@@ -441,8 +451,10 @@ Idle deletion
 ~~~~~~~~~~~~~
 
 An idle block is ``{56'h0, 8'h1E, 2'b01}``. Idle deletion removes idle blocks
-from a channel's stream, at most 40 for each codeword, counted from the
-codeword's first block. Envelope headers and every other block pass.
+from a channel's stream, at most 40 for each codeword. The count restarts when a
+codeword closes, so idles that arrive between two codewords count against the
+next one. The last block of a burst is never deleted, so a burst never needs an
+empty codeword. Envelope headers and every other block pass.
 
 Buffers and ownership
 ~~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,162 @@
+Design review
+=============
+
+The plan of Pamir-UTX was reviewed twice before the RTL was written, by
+reviewers who had no part in it and worked from the requirements and the plan
+alone. Each finding below gives the failing case, its severity, the fix that
+the specification now carries (or the reason for none), and the test or run of
+this project that covers it. Bench runs are named by their ``+test`` argument
+(see the testbench's README). The state of each test is kept in the run records
+and in the pending lists, not here.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Channel 0 has a long grant now and channel 1 a grant far in the future.
+       Alternating whole envelopes stalls the single MAC stream until the far
+       start, and channel 0 runs dry.
+     - high
+     - The splitter takes a grant's data only inside its lead window, gives each
+       envelope to the channel whose next block is due first, and sizes it to the
+       channel's credit. ``mac_llid`` names the LLID taken next.
+     - bench run ``overlap``; bench run ``workload``
+   * - R2
+     - A 10-block burst needs its parity within about 30 cycles while the encoder
+       serves the other channel, and a buffer freed after the framer read it
+       could be overwritten before the encoder read it.
+     - high
+     - The framer starts a codeword only when its parity is complete. A buffer's
+       fill side is free only after the framer has taken the codeword, and its
+       slot only after the parity is read. The encoder serves the earliest
+       deadline and skips columns without data.
+     - bench run ``short_bursts``; the ownership assertion in the staging port;
+       the Murphi pipeline and message models
+   * - R3
+     - A trunk woken 64 cycles before the start cannot fill and encode the first
+       codeword in time.
+     - high
+     - A channel trunk is awake while a grant of its channel is in the lead window;
+       the encoder trunk while any buffer is full or any slot held.
+     - bench run ``wake``; bench runs ``idle`` and ``workload`` (power)
+   * - R4
+     - With a trunk gated at power-up or a reset with ``pma_clk`` stopped,
+       ``tx_en`` keeps its power-up value.
+     - high
+     - Trunk gates are open during their domain's reset. ``tx_en`` comes from
+       flip-flops with an asynchronous clear, off the scan chains.
+     - bench run ``pma_reset`` (with ``pma_clk`` stopped); the four-state reset
+       simulation
+   * - R5
+     - A reset of one side of an asynchronous FIFO leaves the other side's pointer,
+       so stale words go out twice or a Gray pointer jumps.
+     - high
+     - Each FIFO is reset as a whole from both resets, and stays clear until both
+       have ended. The interrupted burst is dropped and counted.
+     - bench runs ``core_reset`` and ``pma_reset``
+   * - R6
+     - After one or two writes of ``CONTROL``, a core reset alone leaves the core
+       with different values.
+     - medium
+     - After ``hresetn`` or the core reset ends, every control field is sent
+       again.
+     - bench runs ``core_reset`` and ``ahb_reset``
+   * - R7
+     - ``scan_en`` held constant in every mode leaves its tree untimed.
+     - medium
+     - ``scan_en`` is held in ``func`` and ``shift``, free in ``capture`` with a
+       maximum delay of the controller's wait, and each controller's select is
+       held on its own inner pin.
+     - sign-off timing in ``capture`` (constrained, exceptions, slack); the
+       controller netlist simulations
+   * - R8
+     - The insertion budget summed to exactly 350 ps and broke with the derate.
+     - high
+     - One clock gate per trunk after the controller's mux; stages budgeted to
+       320 ps before derate.
+     - the insertion and skew script on the routed design (with the clock trees)
+   * - R9
+     - A core sized from the first synthesis exceeds 54% after the scan swap and
+       hold buffers.
+     - medium
+     - Utilization is measured on the placed, scan-stitched design, and the core
+       is sized from it.
+     - the floorplan check on the placed design in CI
+   * - R10
+     - Fill order differs from envelope order when an envelope spans buffers.
+     - medium
+     - Order is kept per channel, and the receiver rebuilds the stream from the
+       headers' positions.
+     - the Murphi message model; the bench's checker in every run
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A shortened codeword of three blocks touches four rows, and the other eight
+       rows of its slot still hold an earlier codeword's parity, which the framer
+       sends.
+     - high
+     - Each slot has a touched mask, cleared when a codeword starts. The framer
+       sends zeros for rows not touched.
+     - bench runs ``short_bursts`` and ``workload`` (slots reused); the Murphi
+       pipeline model
+   * - S2
+     - When ``scan_en`` rises after capture, the gates open at once while the mux
+       still selects the functional clock, so functional pulses reach shifting
+       registers.
+     - high
+     - The controller opens the gates for shift only in a state reached after the
+       mux has selected ``test_clk``, and keeps them closed during every select
+       change.
+     - the controller unit test; the controller netlist simulations
+   * - S3
+     - A reset of one domain while the other side's trunk is gated leaves that
+       side's FIFO pointer uncleared.
+     - high
+     - Channel trunk gates are open while the ``pma`` reset is seen in the core,
+       and lane trunk gates while the core reset is seen in the ``pma`` domain.
+     - bench runs ``core_reset`` and ``pma_reset`` after an idle period
+   * - S4
+     - A grant's length counted in MAC blocks lets the burst run about 108 ns past
+       the end of its grant.
+     - high
+     - A grant's length is lane time. Its capacity in blocks is computed from the
+       sync pattern, delimiters, headers and the parity of every codeword.
+     - the bench's grant-window check in every run; bench run ``grant_errors``
+   * - S5
+     - An odd envelope length splits a two-block MAC transfer between two
+       envelopes of different LLIDs.
+     - medium
+     - Every envelope holds an even number of MAC blocks.
+     - bench run ``grant_errors`` (odd capacities); the bench's stream check
+   * - S6
+     - With the MAC at line rate, a buffer freed only after the framer has read
+       all its information cannot be refilled and encoded in time.
+     - high
+     - The packer fills a buffer behind the framer, column by column, and the
+       framer has priority on the staging port.
+     - bench run ``line_rate``; the Murphi message model
+
+Not reached by either review, and settled in the specification: the 32-bit
+time wrap, zero- and maximum-length grants, shift-table writes while the encoder
+runs, scan chain balance, capture-mode masking across domains, the LDPC parity
+structure, and the skew rule for port registers.

@@ -1,0 +1,56 @@
+Integration notes
+=================
+
+``utx`` is delivered as one hard block for the ONU SoC. It sits between the
+50G MAC and two SerDes TX lanes, and it is programmed over AHB-Lite. The ports,
+registers and formats are in :doc:`interface`. These notes cover what you need
+to place and connect the block.
+
+Clocks and resets
+-----------------
+
+Connect ``core_clk`` to the SoC PLL output at 1.171875 GHz, ``pma_clk`` to the
+SerDes TX PLL's word clock at 805.664 MHz and ``hclk`` to the fabric clock. The
+three are asynchronous to each other, and the block does its own crossings.
+``test_clk`` serves scan shift only. The block's insertion delay from each clock
+pin to its registers is budgeted at 320 ps at the slow corner (336 ps with the
+derate), which you must allow for when you balance the SoC's clocks against the
+block's port budgets.
+
+Each reset may be asserted asynchronously and alone. The block releases it
+through its own synchronizer. Hold ``core_rst_n`` low for at least four
+``core_clk`` cycles, ``pma_rst_n`` for four ``pma_clk`` cycles and ``hresetn``
+for four ``hclk`` cycles. ``lane0_tx_en`` and ``lane1_tx_en`` fall as soon as
+``pma_rst_n`` is asserted, even without ``pma_clk``.
+
+Start-up
+--------
+
+#. Release the three resets.
+#. Load the shift table through the ``TABLE`` window.
+#. Write ``LEAD_WINDOW`` and ``SP_WORDS`` if the defaults do not suit.
+#. Load the local time from the MAC port with ``mac_time_load``.
+#. Set ``ENABLE``. Grants and MAC blocks are then taken.
+
+Load the table while ``ENABLE`` is 0, or accept that a codeword started during
+the load uses the table as it stood at its start.
+
+Test
+----
+
+Tie ``test_mode`` to 0 in mission mode. In scan, ``test_mode`` is 1 and
+``scan_en`` selects shift (1) or capture (0). Hold ``test_clk`` low for 64 ns
+after each edge of ``scan_en``, because each clock controller first
+synchronizes ``scan_en`` on its functional clock and switches its mux only while
+its trunk gates are closed. All three functional clocks must run during
+capture. Each capture gives exactly two functional pulses in every domain.
+
+Floorplan and power
+-------------------
+
+The block is a 3:2 rectangle with the long sides north and south. MAC and grant
+pins are on the west edge, lane pins on the east edge, and AHB, clock, reset,
+test and scan pins on the south edge. Signals use M1 to M7. The block's power
+grid ends in an M8 and M9 mesh, which you connect to the SoC's grid at its
+points. Its static drop is held under 3% of the supply on each rail, with each
+SRAM drawing 3 mW.
