@@ -20,7 +20,9 @@ block's port budgets.
 Each reset may be asserted asynchronously and alone. The block releases it
 through its own synchronizer. Hold ``core_rst_n`` low for at least four
 ``core_clk`` cycles, ``pma_rst_n`` for four ``pma_clk`` cycles and ``hresetn``
-for four ``hclk`` cycles. ``lane0_tx_en`` and ``lane1_tx_en`` fall as soon as
+for four ``hclk`` cycles. Each reset ends inside the block two clock edges
+after its pin rises, so start AHB transfers from the third ``hclk`` cycle after
+``hresetn`` rises. ``lane0_tx_en`` and ``lane1_tx_en`` fall as soon as
 ``pma_rst_n`` is asserted, even without ``pma_clk``.
 
 Start-up

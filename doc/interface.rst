@@ -462,6 +462,12 @@ registers are ignored.
      - core
      - shift-table words, address ``(offset - 0x400) / 4``
 
+Each reset takes effect at once and ends two edges of the domain's clock after
+its pin rises, because the block releases it through a synchronizer. Start AHB
+transfers no earlier than the third ``hclk`` cycle after ``hresetn`` rises. The
+``hclk`` domain sees the end of a core reset two ``hclk`` edges after the core
+itself, and until then counter and table accesses get an ERROR response.
+
 Counters are 16 bits wide, saturate at 0xFFFF and are cleared by the core
 reset. Each control field is sent to the core after every write, after
 ``hresetn`` ends and after the core reset ends. A write while a send is in
