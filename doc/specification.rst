@@ -440,9 +440,12 @@ envelope. If fewer than 3 blocks of capacity would remain after it, the
 envelope is the grant's last and its last block is marked last of burst.
 
 A channel's credit starts at ``ENV_QUEUE_BLOCKS + 440``. Each block given to the
-channel, header included, takes one. One returns for each idle block deleted;
-``220 - b`` return when a codeword of ``b < 220`` blocks closes; ``b`` return
-when the framer starts sending a codeword. Credit ensures that every block of an
+channel, header included, takes one, and one returns for each idle block
+deleted. A codeword of ``b < 220`` blocks also takes the ``220 - b`` places of
+its buffer that stay empty when it closes, and all 220 places of a buffer return
+when the framer starts sending its codeword. An end marker takes nothing. When
+no codeword is open, an end marker closes an empty codeword (``b`` = 0, ``m`` =
+0) marked last of burst, so the framer's discard always ends. Credit ensures that every block of an
 envelope has a place in the queue or the buffers without waiting for a later
 grant. The MAC transfer still waits while the queue holds fewer than two free
 entries, which can happen while the packer fills a buffer behind the framer.
@@ -525,8 +528,10 @@ read of the shift table takes priority over starting a new codeword.
 Framing
 ~~~~~~~
 
-When ``now`` reaches a grant's start, the framer of its channel begins the
-burst. It writes ``SP_WORDS`` sync-pattern words, the burst delimiter, the
+When ``now`` reaches or passes a grant's start (``start - now`` is zero or
+negative), the framer of its channel begins the burst. A time load that moves
+``now`` past a queued start therefore starts that burst at once, late against
+its grant, so load the time only while no grant is queued. It writes ``SP_WORDS`` sync-pattern words, the burst delimiter, the
 burst's codewords in order, and the end-of-burst delimiter. Every codeword
 except the last carries 220 blocks. The formats and the scrambler are given in
 :doc:`interface`.
