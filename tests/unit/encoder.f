@@ -1,0 +1,2 @@
+-f tests/unit/encoder_rtl.f
+tests/unit/encoder_tb.sv
