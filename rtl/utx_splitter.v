@@ -1,0 +1,334 @@
+// Envelope splitter
+
+module utx_splitter #(
+    parameter QUEUE_BITS  = 5,
+    parameter CREDIT_INIT = 456
+) (
+    input  wire                    clk,
+    input  wire                    rst_n,
+    input  wire                    cfg_enable,
+
+    input  wire                    mac_valid,
+    input  wire [131:0]            mac_data,
+    output reg                     mac_ready,
+    output reg  [15:0]             mac_llid,
+
+    input  wire [1:0]              data_valid,
+    input  wire [63:0]             data_start,
+    input  wire [31:0]             data_llid,
+    input  wire [31:0]             data_capacity,
+    input  wire [1:0]              data_open,
+    input  wire [1:0]              data_abort,
+    output reg  [1:0]              data_done,
+
+    input  wire [2*QUEUE_BITS-1:0] queue_free,
+    output reg  [3:0]              write_count,
+    output wire [102:0]            write_entry0,
+    output wire [102:0]            write_entry1,
+
+    input  wire [3:0]              credit_deleted,
+    input  wire [15:0]             credit_take,
+    input  wire [1:0]              credit_start
+);
+
+    localparam [1:0] IDLE    = 2'd0;
+    localparam [1:0] DATA    = 2'd1;
+    localparam [1:0] ENDMARK = 2'd2;
+    localparam [1:0] GAP     = 2'd3;
+
+    localparam [65:0] IDLE_BLOCK = {56'h0, 8'h1E, 2'b01};
+
+    // envelope sequencing
+    reg [1:0]  phase;
+    reg [1:0]  gap_count;
+    reg        env_channel;
+    reg [9:0]  env_left;
+    reg        env_last;
+
+    // write stage into the queue
+    reg        stage_channel;
+    reg [1:0]  stage_count;
+    reg [1:0]  stage_charge;
+    reg        stage_mac;
+    reg [65:0] stage_block0;
+    reg [65:0] stage_block1;
+    reg [31:0] stage_side;
+    reg        stage_header;
+    reg        stage_first;
+    reg        stage_last;
+    reg        stage_endmark;
+
+    // stream position
+    reg [29:0] position;
+    reg [1:0]  stage_nonidle;
+
+    // per-channel grant state
+    reg [1:0]  loaded;
+    reg [1:0]  first;
+    reg [15:0] remaining [0:1];
+    reg [31:0] due [0:1];
+    reg [15:0] llid [0:1];
+    reg [31:0] start [0:1];
+    reg signed [11:0] credit [0:1];
+    reg signed [9:0]  credit_return [0:1];
+
+    // choice pipeline
+    reg [1:0]  pick_ready;
+    reg [9:0]  pick_min [0:1];
+    reg [17:0] pick_surplus [0:1];
+    reg        pick_later0;
+    reg [1:0]  choice_ready;
+    reg [9:0]  choice_length [0:1];
+    reg [1:0]  choice_last;
+    reg        choice_prefer1;
+
+    wire transfer = mac_valid & mac_ready;
+
+    // queue room for the envelope's channel, counting the stage not yet written
+    wire [QUEUE_BITS-1:0] env_free = env_channel ? queue_free[2*QUEUE_BITS-1:QUEUE_BITS] : queue_free[QUEUE_BITS-1:0];
+    wire [2:0] env_staged = (stage_channel == env_channel) ? {1'b0, stage_count} : 3'd0;
+    wire room_idle = {1'b0, env_free} >= ({{(QUEUE_BITS-2){1'b0}}, env_staged} + 'd2);
+    wire room_transfer = {1'b0, env_free} >= ({{(QUEUE_BITS-2){1'b0}}, env_staged} + 'd4);
+    wire room_marker = {1'b0, env_free} >= ({{(QUEUE_BITS-2){1'b0}}, env_staged} + 'd1);
+    wire env_abort = env_channel ? data_abort[1] : data_abort[0];
+
+    // idle flags of the staged blocks
+    wire idle0 = stage_mac & (stage_block0 == IDLE_BLOCK);
+    wire idle1 = stage_mac & (stage_block1 == IDLE_BLOCK);
+
+    assign write_entry0 = {idle0, stage_endmark, 1'b0, stage_first, stage_header, stage_side, stage_block0};
+    assign write_entry1 = {idle1, 1'b0, stage_last, 1'b0, 1'b0, stage_side, stage_block1};
+
+    // choice between the two channels
+    wire [1:0] abort_pending = loaded & data_abort;
+    wire [1:0] room_header;
+    wire [1:0] candidate;
+    wire       chosen = candidate[1] & (~candidate[0] | choice_prefer1);
+    wire       marker_channel = ~abort_pending[0];
+    wire       gap_done = gap_count == 2'd0;
+
+    genvar c;
+    generate
+        for (c = 0; c < 2; c = c + 1) begin : g_pick
+            assign room_header[c] = queue_free[QUEUE_BITS*c+QUEUE_BITS-1:QUEUE_BITS*c] != {QUEUE_BITS{1'b0}};
+            assign candidate[c] = choice_ready[c] & loaded[c] & ~data_abort[c] & data_open[c] & room_header[c];
+        end
+    endgenerate
+
+    // envelope header block
+    wire [9:0]  header_length = choice_length[chosen];
+    wire [65:0] header_block = {position, header_length, llid[chosen], 8'hC3, 2'b01};
+
+
+    // stage A: bounds per channel, and which is due first
+    always @(posedge clk) begin
+        for (int i = 0; i < 2; i = i + 1) begin
+            pick_min[i] <= ($signed({2'b00, remaining[i]}) < $signed({{6{credit[i][11]}}, credit[i]})) ? remaining[i][9:0] : credit[i][9:0];
+            pick_surplus[i] <= {2'b00, remaining[i]} - {{6{credit[i][11]}}, credit[i]};
+        end
+        pick_later0 <= $signed(due[1] - due[0]) < 32'sd0;
+    end
+
+    // stage B: envelope length and last flag
+    always @(posedge clk) begin
+        for (int i = 0; i < 2; i = i + 1) begin
+            choice_length[i] <= (pick_min[i] - 10'd1) & 10'h3FE;
+            choice_last[i] <= $signed(pick_surplus[i]) <= (pick_min[i][0] ? 18'sd2 : 18'sd1);
+        end
+        choice_prefer1 <= pick_later0;
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            pick_ready <= 2'b00;
+            choice_ready <= 2'b00;
+        end else begin
+            for (int i = 0; i < 2; i = i + 1) begin
+                pick_ready[i] <= loaded[i] & (remaining[i] >= 16'd3) & (credit[i] >= 12'sd3);
+            end
+            choice_ready <= pick_ready;
+        end
+    end
+
+    // envelope sequence
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            phase <= IDLE;
+            gap_count <= 2'd0;
+            mac_ready <= 1'b0;
+            mac_llid <= 16'd0;
+            env_channel <= 1'b0;
+            env_left <= 10'd0;
+            env_last <= 1'b0;
+            stage_count <= 2'd0;
+            stage_charge <= 2'd0;
+            stage_mac <= 1'b0;
+            write_count <= 4'd0;
+            data_done <= 2'b00;
+            loaded <= 2'b00;
+            first <= 2'b00;
+        end else begin
+            stage_count <= 2'd0;
+            stage_charge <= 2'd0;
+            stage_mac <= 1'b0;
+            write_count <= 4'd0;
+            data_done <= 2'b00;
+            mac_ready <= 1'b0;
+
+            // load a new data grant
+            for (int i = 0; i < 2; i = i + 1) begin
+                if (data_valid[i] & ~loaded[i] & ~data_done[i]) begin
+                    loaded[i] <= 1'b1;
+                    first[i] <= 1'b1;
+                end
+            end
+
+            case (phase)
+                IDLE: begin
+                    if (abort_pending != 2'b00) begin
+                        if (queue_free[QUEUE_BITS*marker_channel+:QUEUE_BITS] != {QUEUE_BITS{1'b0}}) begin
+                            stage_channel <= marker_channel;
+                            stage_count <= 2'd1;
+                            write_count[2*marker_channel+:2] <= 2'd1;
+                            data_done[marker_channel] <= 1'b1;
+                            loaded[marker_channel] <= 1'b0;
+                            phase <= GAP;
+                            gap_count <= 2'd2;
+                        end
+                    end else if (cfg_enable & gap_done & (candidate != 2'b00)) begin
+                        env_channel <= chosen;
+                        env_left <= choice_length[chosen];
+                        env_last <= choice_last[chosen];
+                        mac_llid <= llid[chosen];
+                        stage_channel <= chosen;
+                        stage_count <= 2'd1;
+                        stage_charge <= 2'd1;
+                        write_count[2*chosen+:2] <= 2'd1;
+                        first[chosen] <= 1'b0;
+                        phase <= DATA;
+                    end
+                end
+                DATA: begin
+                    if (transfer) begin
+                        stage_channel <= env_channel;
+                        stage_count <= 2'd2;
+                        stage_charge <= 2'd2;
+                        stage_mac <= 1'b1;
+                        write_count[2*env_channel+:2] <= 2'd2;
+                        env_left <= env_left - 10'd2;
+                        if (env_left == 10'd2) begin
+                            phase <= GAP;
+                            gap_count <= 2'd2;
+                            if (env_last) begin
+                                data_done[env_channel] <= 1'b1;
+                                loaded[env_channel] <= 1'b0;
+                            end
+                        end else begin
+                            mac_ready <= cfg_enable & ~env_abort & room_transfer;
+                        end
+                    end else if (env_abort) begin
+                        phase <= ENDMARK;
+                    end else begin
+                        mac_ready <= cfg_enable & room_idle;
+                    end
+                end
+                ENDMARK: begin
+                    if (room_marker) begin
+                        stage_channel <= env_channel;
+                        stage_count <= 2'd1;
+                        write_count[2*env_channel+:2] <= 2'd1;
+                        data_done[env_channel] <= 1'b1;
+                        loaded[env_channel] <= 1'b0;
+                        phase <= GAP;
+                        gap_count <= 2'd2;
+                    end
+                end
+                default: begin
+                    if (gap_done) begin
+                        phase <= IDLE;
+                    end else begin
+                        gap_count <= gap_count - 2'd1;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // staged entries: header, two MAC blocks or an end marker
+    always @(posedge clk) begin
+        stage_header <= 1'b0;
+        stage_first <= 1'b0;
+        stage_last <= 1'b0;
+        stage_endmark <= 1'b0;
+        case (phase)
+            IDLE: begin
+                if (abort_pending != 2'b00) begin
+                    stage_endmark <= 1'b1;
+                    stage_side <= start[marker_channel];
+                    stage_block0 <= 66'd0;
+                end else begin
+                    stage_header <= 1'b1;
+                    stage_first <= first[chosen];
+                    stage_side <= start[chosen];
+                    stage_block0 <= header_block;
+                end
+            end
+            DATA: begin
+                stage_block0 <= mac_data[65:0];
+                stage_block1 <= mac_data[131:66];
+                stage_last <= env_last & (env_left == 10'd2);
+                stage_side <= start[env_channel];
+            end
+            default: begin
+                stage_endmark <= 1'b1;
+                stage_side <= start[env_channel];
+                stage_block0 <= 66'd0;
+            end
+        endcase
+    end
+
+    // position counts the non-idle MAC blocks taken
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            position <= 30'd0;
+            stage_nonidle <= 2'd0;
+        end else begin
+            stage_nonidle <= {1'b0, stage_mac & ~idle0} + {1'b0, stage_mac & ~idle1};
+            position <= position + {28'd0, stage_nonidle};
+        end
+    end
+
+    // per-channel grant state, charged from the stage
+    always @(posedge clk) begin
+        for (int i = 0; i < 2; i = i + 1) begin
+            if (data_valid[i] & ~loaded[i] & ~data_done[i]) begin
+                remaining[i] <= data_capacity[16*i+:16];
+                due[i] <= data_start[32*i+:32];
+                llid[i] <= data_llid[16*i+:16];
+                start[i] <= data_start[32*i+:32];
+            end else if (stage_channel == i[0]) begin
+                remaining[i] <= remaining[i] - {14'd0, stage_charge};
+                due[i] <= due[i] + {30'd0, stage_charge} + {29'd0, stage_charge, 1'b0};
+            end
+        end
+    end
+
+    // credit: returns summed a cycle ahead of the charge
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            for (int i = 0; i < 2; i = i + 1) begin
+                credit[i] <= CREDIT_INIT[11:0];
+                credit_return[i] <= 10'sd0;
+            end
+        end else begin
+            for (int i = 0; i < 2; i = i + 1) begin
+                credit_return[i] <= $signed({8'd0, credit_deleted[2*i+:2]})
+                                    + (credit_start[i] ? 10'sd220 : 10'sd0)
+                                    - $signed({2'b00, credit_take[8*i+:8]});
+                credit[i] <= credit[i] + {{2{credit_return[i][9]}}, credit_return[i]}
+                             - ((stage_channel == i[0]) ? {10'd0, stage_charge} : 12'd0);
+            end
+        end
+    end
+
+endmodule

@@ -1,0 +1,2 @@
+-f tests/unit/ingress_rtl.f
+tests/unit/ingress_tb.sv
