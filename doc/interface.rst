@@ -360,7 +360,7 @@ registers are ignored.
    * - 0x008
      - ``LEAD_WINDOW``
      - RW
-     - 1024
+     - 2048
      - hclk, sent to core
      - bits 15:0, core cycles; a write below 768 stores 768
    * - 0x00C

@@ -419,8 +419,14 @@ codeword of the other channel, so the buffer must be full
 85 - 640 = -555 cycles from the start. Taking 220 blocks from the MAC at two
 blocks a cycle, through the splitter, queue and packer, takes about 122 cycles.
 The derived minimum of the window is therefore 677 core cycles, rounded up to
-768. The default is 1,024, which leaves 256 cycles for a MAC that is busy with
-the other channel. A write of ``LEAD_WINDOW`` below 768 stores 768.
+768, which is the register's floor. A write of ``LEAD_WINDOW`` below 768 stores
+768.
+
+A MAC that delivers only the two lanes' line rate, two blocks per three core
+cycles, needs more. The 220 blocks then take 330 cycles, and the MAC may first
+finish an envelope of the other channel of up to ``ENV_QUEUE_BLOCKS + 439``
+blocks (455 at the default), which takes 683 cycles. The window must then be
+555 + 342 + 683 = 1,580 cycles, and the default is 2,048.
 
 Envelopes
 ~~~~~~~~~
@@ -527,6 +533,24 @@ read of the shift table takes priority over starting a new codeword.
 
 Framing
 ~~~~~~~
+
+Back-to-back grants
+~~~~~~~~~~~~~~~~~~~
+
+A burst's first codeword goes into the buffer after the one that holds the
+previous burst's last codeword, so its slot frees only when the codeword before
+that last one has sent its parity, which is when the last codeword starts on
+the lane. The encoder may then need 640 cycles, and the first codeword must be
+complete about 85 cycles after the start. A burst is therefore on time only if
+its start is at least 555 core cycles after the previous burst's last codeword
+starts on the lane. After a full last codeword (785 cycles on the lane) any gap
+serves. After a shortened one of ``m`` columns, the next start must be at
+least ``555 - (4m + 43) x 32 / 11`` cycles after the previous burst ends on the
+lane, 419 cycles after a one-column codeword. A closer grant gives a late first codeword, which is counted in
+``LATE``.
+
+Starting a burst
+~~~~~~~~~~~~~~~~
 
 When ``now`` reaches or passes a grant's start (``start - now`` is zero or
 negative), the framer of its channel begins the burst. A time load that moves
@@ -738,8 +762,11 @@ Sizes and margins
      - queue + two buffers of 220 blocks
      - ``ENV_QUEUE_BLOCKS`` + 440 blocks
    * - lead window minimum
-     - 640 - 85 + 122
+     - 640 - 85 + 122, MAC at its port rate
      - 768 cycles (677 rounded up)
+   * - lead window default
+     - 555 + 342 + 683, MAC at the lanes' line rate
+     - 2,048 cycles (1,580 rounded up)
    * - grant latency
      - 3 core + 5 ``pma_clk`` cycles
      - 8.8 ns (limit 16 ns)

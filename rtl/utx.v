@@ -475,7 +475,9 @@ module utx #(
         .lane_busy      (lane_busy[0])
     );
 
-    utx_lane_path u_lane_path_1 (
+    utx_lane_path #(
+        .CHANNEL (1)
+    ) u_lane_path_1 (
         .clk_core       (clk_ch[1]),
         .rst_n_core     (rst_n_core),
         .pma_rst_in_core(pma_rst_in_core),

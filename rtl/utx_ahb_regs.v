@@ -219,7 +219,7 @@ module utx_ahb_regs (
     always @(posedge clk) begin
         if (!rst_n) begin
             reg_enable      <= 1'b0;
-            reg_lead_window <= 16'd1024;
+            reg_lead_window <= 16'd2048;
             reg_sp_words    <= 8'd32;
         end else begin
             reg_enable      <= enable_next;

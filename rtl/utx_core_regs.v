@@ -74,7 +74,7 @@ module utx_core_regs (
         if (!rst_n) begin
             ctl_ack         <= ctl_req_sync;
             cfg_enable      <= 1'b0;
-            cfg_lead_window <= 16'd1024;
+            cfg_lead_window <= 16'd2048;
             cfg_sp_words    <= 8'd32;
         end else if (ctl_req_sync != ctl_ack) begin
             ctl_ack         <= ctl_req_sync;

@@ -359,25 +359,25 @@ module regs_tb;
         repeat (writes)
             write_word(12'h004, 32'd1, 1'b0, what);
         settle(what);
-        expect_fields(1'b1, 16'd1024, 8'd32, {what, ", before"});
+        expect_fields(1'b1, 16'd2048, 8'd32, {what, ", before"});
         @(negedge hclk);
         if (bus_reset) begin
             hresetn = 1'b0;
             wait_h(4);
-            expect_fields(1'b1, 16'd1024, 8'd32, {what, ", kept during hresetn"});
+            expect_fields(1'b1, 16'd2048, 8'd32, {what, ", kept during hresetn"});
             hresetn = 1'b1;
             wait_bus_reset_end();
             settle(what);
-            expect_fields(1'b0, 16'd1024, 8'd32, {what, ", resent"});
+            expect_fields(1'b0, 16'd2048, 8'd32, {what, ", resent"});
             read_word(12'h004, 32'd0, 1'b0, what);
         end else begin
             core_rst_n = 1'b0;
             wait_h(4);
-            expect_fields(1'b0, 16'd1024, 8'd32, {what, ", during core reset"});
+            expect_fields(1'b0, 16'd2048, 8'd32, {what, ", during core reset"});
             core_rst_n = 1'b1;
             wait_core_reset_end();
             settle(what);
-            expect_fields(1'b1, 16'd1024, 8'd32, {what, ", resent"});
+            expect_fields(1'b1, 16'd2048, 8'd32, {what, ", resent"});
             read_word(12'h004, 32'd1, 1'b0, what);
         end
         $display("%s: core ends with the register file's value", what);
@@ -406,10 +406,10 @@ module regs_tb;
         // Read the reset values in the first cycle after the reset
         read_word(12'h000, 32'h5554_5801, 1'b0, "ID in the first cycle");
         read_word(12'h004, 32'd0, 1'b0, "CONTROL reset value");
-        read_word(12'h008, 32'd1024, 1'b0, "LEAD_WINDOW reset value");
+        read_word(12'h008, 32'd2048, 1'b0, "LEAD_WINDOW reset value");
         read_word(12'h00C, 32'd32, 1'b0, "SP_WORDS reset value");
         settle("first send");
-        expect_fields(1'b0, 16'd1024, 8'd32, "reset values in the core");
+        expect_fields(1'b0, 16'd2048, 8'd32, "reset values in the core");
         read_word(12'h010, 32'd0, 1'b0, "STATUS idle");
         $display("reset values: checked");
 
