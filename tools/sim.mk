@@ -26,3 +26,9 @@ reset-xcheck-selftest:
 	    > $(RESET_DIR)/bad/reset_xcheck.log 2>&1
 	grep -q 'FAIL lane0_tx_en' $(RESET_DIR)/bad/reset_xcheck.log
 	@echo "reset check fails on the broken copy, as it must"
+
+# Run one simulation: file list, top, seed, plusargs, log
+SIMULATOR ?= $(POPPY)
+define run_simulation
+	$(SIMULATOR) sim --timescale 1ns/1ps -f $(1) --top $(2) --seed $(3) $(4) > $(5) 2>&1
+endef
