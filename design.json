@@ -83,9 +83,9 @@
     "files": [
       "tb/utx_tb_pkg.sv",
       "tb/utx_tb_ahb.sv",
+      "tb/utx_tb_mac.sv",
       "tb/utx_tb_grant.sv",
       "tb/utx_tb_lane.sv",
-      "tb/utx_tb_mac.sv",
       "tb/utx_tb_rx.sv",
       "tb/utx_tb.sv"
     ],
@@ -95,8 +95,20 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=idle",
+      "+test=short_bursts",
+      "+test=overlap",
+      "+test=wake",
+      "+test=core_reset",
+      "+test=pma_reset",
+      "+test=ahb_reset",
+      "+test=table",
+      "+test=grant_errors",
+      "+test=line_rate",
+      "+test=random +seed=3"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": null,

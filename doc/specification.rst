@@ -546,7 +546,7 @@ its start is at least 555 core cycles after the previous burst's last codeword
 starts on the lane. After a full last codeword (785 cycles on the lane) any gap
 serves. After a shortened one of ``m`` columns, the next start must be at
 least ``555 - (4m + 43) x 32 / 11`` cycles after the previous burst ends on the
-lane, 419 cycles after a one-column codeword. A closer grant gives a late first codeword, which is counted in
+lane, 419 cycles after a one-column codeword. A closer grant can give a late first codeword, which is counted in
 ``LATE``.
 
 Starting a burst
