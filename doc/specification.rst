@@ -564,7 +564,8 @@ A codeword is late if its parity is not complete when the framer has written
 the word before it. The framer then writes the end-of-burst delimiter at once,
 counts the burst in ``LATE``, and discards every later codeword of the burst:
 it takes each one when it is encoded and frees its buffer and slot without
-reading it, until it has discarded the one marked last of burst. The grant
+reading it, until it has discarded the one marked last of burst. The framer
+keeps count of up to seven cut bursts whose codewords have not all passed. The grant
 scheduler stops the splitter's intake for that grant, and the splitter sends an
 end marker that closes the burst's last codeword. A burst whose first codeword
 is late consists of the sync pattern and the two delimiters.
@@ -644,8 +645,9 @@ pointers clear even on a trunk that was gated.
        AHB end with an ERROR response. When the reset ends, every control field
        is sent to the core again.
    * - ``pma_rst_n``
-     - ``lane*_tx_en`` fall at once and ``lane*_data`` are 0. Gearboxes and FIFO
-       read sides are cleared.
+     - ``lane*_tx_en`` fall at once. ``lane*_data`` are 0 from the first
+       ``pma_clk`` edge of the reset. Gearboxes and FIFO read sides are
+       cleared.
      - The FIFO write sides are cleared. A burst in progress is dropped and
        counted in ``ABORT`` of its channel. A burst that starts while the reset
        is seen is dropped and counted the same way, and its codewords are
