@@ -1,0 +1,10 @@
+# utx functional mode
+
+set sdc_mode func
+set sdc_dir [file dirname [info script]]
+
+source $sdc_dir/clocks.tcl
+source $sdc_dir/test.tcl
+source $sdc_dir/derates.tcl
+source $sdc_dir/ports.tcl
+source $sdc_dir/crossings.tcl

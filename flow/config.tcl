@@ -1,0 +1,68 @@
+# Layout settings by stage
+
+# Platform
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt {R L SL} { file join $platform_dir lef asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set macro_masters {fakeram7_64x256 fakeregfile_64x64 fakeram7_256x32}
+set macro_lefs [lmap macro $macro_masters { file join $platform_dir lef $macro.lef }]
+set slow_libs {}
+foreach vt {LVT RVT SLVT} {
+    foreach group {AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz
+                   OA_${vt}_SS_nldm_211120.lib.gz SEQ_${vt}_SS_nldm_220123.lib
+                   SIMPLE_${vt}_SS_nldm_211120.lib.gz} {
+        lappend slow_libs [file join $platform_dir lib NLDM asap7sc7p5t_[subst $group]]
+    }
+}
+set macro_libs [lmap macro $macro_masters { file join $platform_dir lib NLDM $macro.lib }]
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set signal_layers M2-M7
+set clock_layers M5-M7
+
+# Floorplan
+# The core is 3:2 with the long sides north and south. Without a width and height the
+# floorplan sizes it from the netlist, its scan flip-flops and an allowance for taps, port
+# buffers and repair; the figures here come from the placed trial netlist.
+set core_utilization 0.54
+set core_aspect 1.5
+set core_width 211.4
+set core_height 140.9
+set placement_allowance 0.05
+set core_margin 1.35
+set macro_halo 2.0
+set tap_distance 25
+
+# Macros, placed from the data flow
+# Staging pairs stand against the north and south edges, their pin edges facing a shared
+# channel. The accumulators stand in a row in the centre band under that channel, and the
+# shift table east of the staging macros. Channels of 14 um or more keep their rows tapped.
+set staging_west 0.30
+set staging_channel 24.0
+set accumulator_channel 16.0
+set table_gap 14.4
+
+# Pins by interface
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300}
+set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+set mesh_m8 {-width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0}
+set mesh_m9 {-width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0}
+
+# Scan
+set scan_chains 16
+set scan_skip {*u_occ_* *_rst_*sync* *stage1*}
+
+# Placement and repair
+set place_density 0.62
+set setup_margin 0
+set dont_use_cells {
+    DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* DHLx*_ASAP7_75t_* DLLx*_ASAP7_75t_*
+    SDFL*_ASAP7_75t_* ICG*_ASAP7_75t_*
+    *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
+}

@@ -1,0 +1,157 @@
+# Floorplan
+
+source [file join [file dirname [info script]] read_design.tcl]
+
+read_verilog $::env(NETLIST)
+link_design $::env(DESIGN_TOP)
+read_sdc $::env(SDC_FUNC)
+source $platform_dir/setRC.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Size the core
+# Scan flip-flops are larger than plain ones, so the projected area counts them as swapped.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> size vt]} {
+        set scan [[ord::get_db] findMaster SDFHx${size}_ASAP7_75t_$vt]
+        set cell_area [expr {$cell_area + [$scan getWidth] * [$scan getHeight] / double($dbu * $dbu)}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set needed [expr {($cell_area * (1 + $placement_allowance) + $macro_area) / $core_utilization}]
+set derived_height [expr {sqrt($needed / $core_aspect)}]
+puts "floorplan: cells [format %.1f $cell_area] um2 with scan, macros [format %.1f $macro_area] um2"
+puts "floorplan: core for [expr {round($core_utilization * 100)}]% with the allowance would be\
+      [format %.1f [expr {$derived_height * $core_aspect}]] x [format %.1f $derived_height] um"
+if {$core_width eq "" || $core_height eq ""} {
+    set core_height $derived_height
+    set core_width [expr {$core_height * $core_aspect}]
+}
+puts "floorplan: core $core_width x $core_height um,\
+      [format %.1f [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]% before taps"
+
+# Outline
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Core box after snapping to the rows
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+
+# Macros by master, in name order
+proc macros_of {block master} {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            lappend found [$inst getName]
+        }
+    }
+    return [lsort -dictionary $found]
+}
+
+set staging [macros_of $block fakeram7_64x256]
+set accumulators [macros_of $block fakeregfile_64x64]
+set table [macros_of $block fakeram7_256x32]
+if {[llength $staging] != 4 || [llength $accumulators] != 4 || [llength $table] != 1} {
+    error "floorplan: expected 4 staging, 4 accumulator and 1 table macros,\
+           found [llength $staging], [llength $accumulators], [llength $table]"
+}
+set staging_master [[ord::get_db] findMaster fakeram7_64x256]
+set staging_width [expr {[$staging_master getWidth] / double($dbu)}]
+set staging_height [expr {[$staging_master getHeight] / double($dbu)}]
+set accumulator_master [[ord::get_db] findMaster fakeregfile_64x64]
+set accumulator_width [expr {[$accumulator_master getWidth] / double($dbu)}]
+set accumulator_height [expr {[$accumulator_master getHeight] / double($dbu)}]
+set table_master [[ord::get_db] findMaster fakeram7_256x32]
+set table_width [expr {[$table_master getWidth] / double($dbu)}]
+set table_height [expr {[$table_master getHeight] / double($dbu)}]
+
+# Place the staging macros
+# The pins are on the west edge in R0: MY turns them east, and MX or R180 mirror a macro to
+# the south edge, so each pair faces its write and read multiplexers.
+set west_x [expr {$core_x0 + $staging_west * $core_width}]
+set east_x [expr {$west_x + $staging_width + $staging_channel}]
+# Ask one M4 pitch lower at the north edge, since the macro snaps up onto the tracks
+set north_y [expr {$core_y1 - $staging_height - 0.048}]
+place_macro -macro_name [lindex $staging 0] -location [list $west_x $north_y] -orientation MY
+place_macro -macro_name [lindex $staging 1] -location [list $east_x $north_y] -orientation R0
+place_macro -macro_name [lindex $staging 2] -location [list $west_x $core_y0] -orientation R180
+place_macro -macro_name [lindex $staging 3] -location [list $east_x $core_y0] -orientation MX
+
+# Place the accumulators in the centre band, centred under the staging channel
+# Their read-modify-write logic and the framers that read the rows lie east of them, so
+# each faces east (MY) into a channel of its own.
+set band_x [expr {$west_x + $staging_width + $staging_channel / 2.0}]
+set band_width [expr {4 * $accumulator_width + 3 * $accumulator_channel}]
+set x [expr {$band_x - $band_width / 2.0}]
+set y [expr {($core_y0 + $core_y1 - $accumulator_height) / 2.0}]
+foreach name $accumulators {
+    place_macro -macro_name $name -location [list $x $y] -orientation MY
+    set x [expr {$x + $accumulator_width + $accumulator_channel}]
+}
+
+# Place the shift table east of the staging macros, its pins facing the encoder
+set x [expr {$east_x + $staging_width + $table_gap}]
+set y [expr {($core_y0 + $core_y1 - $table_height) / 2.0}]
+place_macro -macro_name $table -location [list $x $y] -orientation R0
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# Rows around the macros, and taps
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Pins by interface
+proc port_names {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        foreach port [get_ports -quiet $pattern] {
+            lappend names [get_name $port]
+        }
+    }
+    return $names
+}
+set core_length_x [expr {$core_x1 + $core_margin}]
+set core_length_y [expr {$core_y1 + $core_margin}]
+set_io_pin_constraint -region left:* -pin_names [port_names {mac_* grant_*}]
+set_io_pin_constraint -region right:[expr {0.55 * $core_length_y}]-* -pin_names [port_names {lane0_*}]
+set_io_pin_constraint -region right:0-[expr {0.45 * $core_length_y}] -pin_names [port_names {lane1_*}]
+set_io_pin_constraint -region right:[expr {0.45 * $core_length_y}]-[expr {0.55 * $core_length_y}] \
+    -pin_names [port_names {pma_clk pma_rst_n}]
+set_io_pin_constraint -region bottom:0-[expr {0.4 * $core_length_x}] \
+    -pin_names [port_names {hclk hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready hrdata* hreadyout hresp}]
+set_io_pin_constraint -region bottom:[expr {0.4 * $core_length_x}]-* \
+    -pin_names [port_names {core_clk core_rst_n test_clk test_mode scan_en scan_in* scan_out*}]
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# Scan flip-flops
+source [file join [file dirname [info script]] scan_swap.tcl]
+
+# Power grid
+source [file join [file dirname [info script]] pdn.tcl]
+
+file mkdir [file dirname $::env(RESULT)]
+write_db $::env(RESULT).odb
+write_def $::env(RESULT).def

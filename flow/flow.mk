@@ -1,0 +1,95 @@
+# Layout flow: synthesis to detailed placement
+#
+# Each stage reruns when the content of its inputs changes. Its stamp holds the sums of those
+# inputs and is rewritten only when they differ, so make sees a newer stamp only then.
+
+include tools/tools.mk
+
+DESIGN_TOP   := utx
+FLOW_BUILD   ?= build/flow
+RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.v)
+SDC_FUNC     := constraints/utx_func.sdc
+SDC_MODES    := func shift capture
+SDC_FILES    := $(wildcard constraints/*.sdc constraints/*.tcl)
+FLOW_CONFIG  := flow/config.tcl flow/read_design.tcl
+ENV_QUEUE_BLOCKS ?=
+SYNTH_PARAMETERS := $(if $(ENV_QUEUE_BLOCKS),ENV_QUEUE_BLOCKS=$(ENV_QUEUE_BLOCKS))
+
+SYNTH_RESULT     := $(FLOW_BUILD)/synth/$(DESIGN_TOP).v
+FLOORPLAN_RESULT := $(FLOW_BUILD)/floorplan/$(DESIGN_TOP)
+PLACE_RESULT     := $(FLOW_BUILD)/place/$(DESIGN_TOP)
+STAMPS           := $(FLOW_BUILD)/stamps
+PICTURE          := doc/images/utx_placed.png
+
+.PHONY: synth floorplan place picture check-floorplan check-floorplan-bad eqcheck early ci-flow flow-reports FORCE
+
+synth: $(SYNTH_RESULT)
+floorplan: $(FLOORPLAN_RESULT).odb
+place: $(PLACE_RESULT).odb
+
+# Stamp $(STAMPS)/$(1).sum over the files $(2) and the words $(3), once $(4) is built
+define content_stamp
+$(STAMPS)/$(1).sum: FORCE | $(4)
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stage $(1): inputs changed"; fi
+endef
+
+$(eval $(call content_stamp,synth,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,$(SYNTH_PARAMETERS) $(SLOW_LIBS) $(MACRO_LIBS)))
+$(eval $(call content_stamp,floorplan,$(SYNTH_RESULT) $(SDC_FILES) $(FLOW_CONFIG) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl,,$(SYNTH_RESULT)))
+$(eval $(call content_stamp,place,$(FLOORPLAN_RESULT).odb $(SDC_FILES) $(FLOW_CONFIG) flow/place.tcl flow/scan_stitch.tcl,,$(FLOORPLAN_RESULT).odb))
+
+$(SYNTH_RESULT): $(STAMPS)/synth.sum
+	$(call run_synthesis,$(FLOW_BUILD)/synth,$(SYNTH_PARAMETERS))
+
+$(FLOORPLAN_RESULT).odb: $(STAMPS)/floorplan.sum
+	$(call run_layout,flow/floorplan.tcl,$(FLOW_BUILD)/logs/floorplan.log,\
+	  DESIGN_TOP=$(DESIGN_TOP) NETLIST=$(SYNTH_RESULT) SDC_FUNC=$(SDC_FUNC) RESULT=$(FLOORPLAN_RESULT))
+
+$(PLACE_RESULT).odb: $(STAMPS)/place.sum
+	$(call run_layout,flow/place.tcl,$(FLOW_BUILD)/logs/place.log,\
+	  FLOORPLAN=$(FLOORPLAN_RESULT) SDC_FUNC=$(SDC_FUNC) RESULT=$(PLACE_RESULT))
+
+# Timing of the placed design in each mode, and the flow's own checks
+flow-reports: $(PLACE_RESULT).odb
+	mkdir -p $(FLOW_BUILD)/reports
+	for mode in $(SDC_MODES); do \
+	  DATABASE=$(PLACE_RESULT).odb SDC_FILE=constraints/utx_$$mode.sdc REPORT=$(FLOW_BUILD)/reports/$$mode \
+	    $(LAYOUT_RUN) flow/report.tcl > $(FLOW_BUILD)/reports/$$mode.log 2>&1 \
+	    || { tail -30 $(FLOW_BUILD)/reports/$$mode.log; exit 1; }; \
+	  grep '^timing:' $(FLOW_BUILD)/reports/$$mode.log; \
+	done
+
+picture: $(PICTURE)
+$(PICTURE): $(PLACE_RESULT).odb flow/picture.tcl
+	$(call run_openroad,flow/picture.tcl,$(FLOW_BUILD)/logs/picture.log,\
+	  DEF=$(PLACE_RESULT).def IMAGE=$(FLOW_BUILD)/picture.png)
+	convert $(FLOW_BUILD)/picture.png -colors 16 PNG8:$@
+
+check-floorplan: $(PLACE_RESULT).odb
+	$(call run_openroad,tests/check_floorplan.tcl,$(FLOW_BUILD)/logs/check_floorplan.log,\
+	  DEF=$(PLACE_RESULT).def SDC_FUNC=$(SDC_FUNC))
+	@cat $(FLOW_BUILD)/logs/check_floorplan.log
+
+# The check must fail on a floorplan with a turned macro and a pin on the wrong edge
+check-floorplan-bad: $(PLACE_RESULT).odb
+	mkdir -p $(FLOW_BUILD)/bad
+	sed -f tests/cases/floorplan_bad.sed $(PLACE_RESULT).def > $(FLOW_BUILD)/bad/utx.def
+	if DEF=$(FLOW_BUILD)/bad/utx.def SDC_FUNC=$(SDC_FUNC) $(OPENROAD_RUN) tests/check_floorplan.tcl \
+	    > $(FLOW_BUILD)/logs/check_floorplan_bad.log 2>&1; then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
+	grep -E '^FAIL|cannot run' $(FLOW_BUILD)/logs/check_floorplan_bad.log
+
+eqcheck: $(PLACE_RESULT).odb
+	$(call run_equivalence,$(realpath $(FLOW_BUILD))/equivalence)
+
+early: $(PLACE_RESULT).odb
+	$(SIGNOFF) run signoff/utx.toml --early $(PLACE_RESULT).def --out build/signoff-early -j 4
+
+# CI: synthesis to placement, then the checks that fail the landing
+ci-flow: flow-reports
+	@if grep -E 'STA-0(351|363|364|365|366|471)' $(FLOW_BUILD)/logs/place.log $(FLOW_BUILD)/reports/*.log; then \
+	  echo "ci-flow: a constraint names nothing"; exit 1; fi
+	$(call run_layout,flow/checks.tcl,$(FLOW_BUILD)/logs/checks.log,DATABASE=$(PLACE_RESULT).odb)
+	@grep -E '^(check|checks|FAIL)' $(FLOW_BUILD)/logs/checks.log
+	$(MAKE) -f flow/flow.mk check-floorplan check-floorplan-bad early

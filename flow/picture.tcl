@@ -1,0 +1,20 @@
+# Picture of the placed layout
+
+source [file join [file dirname [info script]] config.tcl]
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+read_def $::env(DEF)
+
+# Show cells, macros and pins, without the power grid and the tracks
+set options {}
+foreach {control value} {
+    "Nets/Power" false "Nets/Ground" false "Tracks/Pref" false "Tracks/Non Pref" false
+} {
+    lappend options -display_option [list $control $value]
+}
+
+file mkdir [file dirname $::env(IMAGE)]
+save_image -width 900 {*}$options $::env(IMAGE)

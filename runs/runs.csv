@@ -1,0 +1,10 @@
+run,stage,core_clk_wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,instances,record
+synth-queue16,synthesis,-138.1,-16951.8,,,,15418.0,55430,queue_size.rst
+synth-queue8,synthesis,-85.7,-14228.6,,,,14346.8,48202,queue_size.rst
+synth-queue9,synthesis,-109.3,-17384.9,,,,14483.5,49026,queue_size.rst
+synth-queue10,synthesis,-121.7,-15375.8,,,,14676.8,50563,queue_size.rst
+synth-queue11,synthesis,-67.6,-10379.7,,,,14782.8,51092,queue_size.rst
+place-trial,detailed placement,47.8,0.0,25.2,0.0988,not routed,16175,59573,placement_trial.rst
+place-1,detailed placement,39.5,0.0,26.2,0.0989,not routed,16202,59816,placement_trial.rst
+synth-queue10-rtl2,synthesis,-72.6,-10624.4,,,,14658.7,50547,placement_trial.rst
+place-2,detailed placement,27.4,0.0,25.8,0.0994,not routed,16155,59741,placement_trial.rst

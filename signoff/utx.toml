@@ -1,0 +1,134 @@
+# utx sign-off configuration
+
+include = "signoff/utx.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/utx.v"
+def = "build/flow/final/utx.def"
+gds = "build/flow/final/utx.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/utx_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/utx_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/utx_capture.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/models/fakeram7_256x32.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# Functional clocks in shift, where they run the clock controllers alone
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["shift"]
+period_ns = 0.853333
+uncertainty_ns = [0.008, 0.0256]
+
+[[timing.clock]]
+name = ["pma_clk"]
+modes = ["shift"]
+period_ns = 1.241212
+uncertainty_ns = [0.008, 0.037236]
+
+[[timing.clock]]
+name = ["hclk"]
+modes = ["shift"]
+period_ns = 4.0
+uncertainty_ns = [0.008, 0.12]
+
+# Drive and load of the interface
+[[timing.port]]
+name = ["mac_*", "grant_*", "h*", "scan_*", "test_mode", "core_clk", "core_rst_n", "pma_clk", "pma_rst_n", "test_clk"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["lane*"]
+load_ff = 4
+
+# In shift every data port is on test_clk, with the scan budget
+[[timing.port]]
+name = ["mac_*", "grant_*", "lane*", "h*", "scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Crossings, in the order of the specification's table
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_path_*.u_fifo.write_gray*", "u_lane_path_*.u_fifo.read_gray*"]
+reason = "Gray-coded FIFO pointers, each through a two-stage synchronizer of the other side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane_path_*.u_fifo.memory*"]
+reason = "FIFO words, read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_wake.wake_ch*"]
+reason = "channel wake into the lane domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_path_*.u_underrun_sync.toggle*"]
+reason = "lane underrun events as a toggle into the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.ctl_req*", "u_ahb_regs.win_req*", "u_core_regs.ctl_ack*", "u_core_regs.win_ack*"]
+reason = "request and acknowledge toggles of the register handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.ctl_enable*", "u_ahb_regs.ctl_lead_window*", "u_ahb_regs.ctl_sp_words*",
+        "u_ahb_regs.win_table*", "u_ahb_regs.win_index*", "u_ahb_regs.win_write*", "u_ahb_regs.win_wdata*",
+        "u_core_regs.win_rdata*"]
+reason = "control fields, table words and counter values, held until the far side acknowledges"
+
+[[crossing]]
+scheme = "other"
+from = ["pma_rst_n"]
+to = ["u_lane_path_*.u_gearbox.lane_tx_en*"]
+modes = ["func"]
+reason = "tx_en is cleared at once by the raw pma reset and released while its data input is held low by the synchronized reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "pma_rst_n", "hresetn"]
+modes = ["func"]
+reason = "each reset is asserted at once and released through a reset synchronizer of every domain that sees it"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "pma_rst_n", "hresetn"]
+modes = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizers, and the resets stay still during scan test"
+
+[[crossing]]
+scheme = "other"
+from = ["u_occ_*"]
+modes = ["shift"]
+reason = "each controller opens its gates only after its mux has selected test_clk, which the tester holds low for 16 functional cycles"
