@@ -206,6 +206,9 @@ Port timing
    * - ``scan_in``, ``scan_out``, ``scan_en``
      - 4 ns in and out of ``test_clk``
      - BUFx4 drive, 4 fF load
+   * - clocks, resets, ``test_mode``
+     - none (asynchronous or static)
+     - BUFx4 drive
 
 Budgets count from the mean clock arrival at the block's registers.
 

@@ -189,7 +189,7 @@ are listed in data-flow order.
    * - envelope queue
      - 2
      - channel
-     - ``ENV_QUEUE_BLOCKS`` entries (default 16, 8 to 24), flip-flops
+     - ``ENV_QUEUE_BLOCKS`` entries (default 10, 8 to 24), flip-flops
    * - idle deletion
      - 2
      - channel
@@ -425,8 +425,8 @@ The derived minimum of the window is therefore 677 core cycles, rounded up to
 A MAC that delivers only the two lanes' line rate, two blocks per three core
 cycles, needs more. The 220 blocks then take 330 cycles, and the MAC may first
 finish an envelope of the other channel of up to ``ENV_QUEUE_BLOCKS + 439``
-blocks (455 at the default), which takes 683 cycles. The window must then be
-555 + 342 + 683 = 1,580 cycles, and the default is 2,048.
+blocks (449 at the default), which takes 674 cycles. The window must then be
+555 + 342 + 674 = 1,571 cycles, and the default is 2,048.
 
 Envelopes
 ~~~~~~~~~
@@ -714,8 +714,8 @@ Floorplan and power
 The outline is a 3:2 rectangle with the long sides north and south, sized for
 54% utilization of the placed design after the scan swap and stitching
 (standard cells, taps and macros over the core). The first estimate is 208 um by
-139 um. It is recomputed from the placed trial netlist, and the figure and the
-run that gives it are recorded in `Sizes and margins`_.
+139 um. It was recomputed from the placed trial netlist as 211.36 um by 140.67 um
+(`Sizes and margins`_).
 
 ::
 
@@ -767,8 +767,8 @@ Sizes and margins
      - 640 - 85 + 122, MAC at its port rate
      - 768 cycles (677 rounded up)
    * - lead window default
-     - 555 + 342 + 683, MAC at the lanes' line rate
-     - 2,048 cycles (1,580 rounded up)
+     - 555 + 342 + 674, MAC at the lanes' line rate
+     - 2,048 cycles (1,571 rounded up)
    * - grant latency
      - 3 core + 5 ``pma_clk`` cycles
      - 8.8 ns (limit 16 ns)
@@ -780,9 +780,11 @@ Sizes and margins
        cycles) with the writer running ahead
      - 8 words
 
-The logic-cell count at the first synthesis, the setting of
-``ENV_QUEUE_BLOCKS`` that comes nearest 50,000 instances, and the core outline
-are recorded in the run records.
+``ENV_QUEUE_BLOCKS`` is set to 10, which comes nearest the planned 50,000
+instances. The first syntheses at 853.333 ps gave 48,202 cells at 8, 50,563 at
+10 and 55,430 at 16 (run records, queue size). The core is 211.36 um by
+140.67 um, which gives 54.3% utilization on the placed, scan-stitched design
+of that netlist (run records, placement trial).
 
 
 Departures from the standard

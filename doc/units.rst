@@ -13,7 +13,7 @@ Top level and clocking
 
 ``utx`` (``rtl/utx.v``) instantiates the groups, the three clock controllers,
 the reset synchronizers, the register file and the wake control. Its only
-parameter is ``ENV_QUEUE_BLOCKS`` (default 16), which it checks against the
+parameter is ``ENV_QUEUE_BLOCKS`` (default 10), which it checks against the
 range 8 to 24 and passes to ``utx_ingress``.
 
 Trunk clocks: ``clk_core_aon``, ``clk_ch[1:0]``, ``clk_enc``, ``clk_pma_aon``,

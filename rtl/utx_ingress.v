@@ -1,7 +1,7 @@
 // Ingress group
 
 module utx_ingress #(
-    parameter ENV_QUEUE_BLOCKS = 16
+    parameter ENV_QUEUE_BLOCKS = 10
 ) (
     input  wire         clk_aon,
     input  wire [1:0]   clk_ch,

@@ -21,7 +21,9 @@ module utx_reset_sync (
         end
     end
 
-    // Scan needs the reset straight from its pin, so test_mode bypasses the stages.
-    assign rst_n = test_mode ? arst_n : stage2;
+    // Scan needs the reset straight from its pin, so test_mode bypasses the
+    // stages. Written as an OR because a low arst_n has already cleared stage2,
+    // which keeps the raw pin out of the functional-mode cone.
+    assign rst_n = stage2 | (test_mode & arst_n);
 
 endmodule
