@@ -21,7 +21,7 @@ PLACE_RESULT     := $(FLOW_BUILD)/place/$(DESIGN_TOP)
 STAMPS           := $(FLOW_BUILD)/stamps
 PICTURE          := doc/images/utx_placed.png
 
-.PHONY: synth floorplan place picture check-floorplan check-floorplan-bad eqcheck early ci-flow flow-reports FORCE
+.PHONY: synth floorplan place picture check-floorplan check-floorplan-bad equivalence early ci-flow flow-reports FORCE
 
 synth: $(SYNTH_RESULT)
 floorplan: $(FLOORPLAN_RESULT).odb
@@ -80,7 +80,7 @@ check-floorplan-bad: $(PLACE_RESULT).odb
 	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
 	grep -E '^FAIL|cannot run' $(FLOW_BUILD)/logs/check_floorplan_bad.log
 
-eqcheck: $(PLACE_RESULT).odb
+equivalence: $(PLACE_RESULT).odb
 	$(call run_equivalence,$(realpath $(FLOW_BUILD))/equivalence)
 
 early: $(PLACE_RESULT).odb
