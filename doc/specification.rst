@@ -332,7 +332,8 @@ entry with a row of 12 or more adds nothing and counts in ``TABLE_SKIP``, but it
 still loads the column register and its ``column_last`` still counts. An entry
 with a column of 57 or more always stops the codeword, since ``m`` is at most 57.
 A table outside the rules thus still gives a defined parity, and the reference
-model computes the same. Table words that were never written are undefined
+model computes the same. For a table within the rules this is the formula of
+`Parity structure`_. Table words that were never written are undefined
 after reset, so load all 256 words or end the table with ``table_last``. A codeword with ``m`` = 0 processes no entry and has
 zero parity.
 
@@ -353,7 +354,9 @@ where ``previous`` is
 
 The framer reads only rows whose touched bit is set, and sends zeros for the
 others, so a row that a shortened codeword never touches is never taken from an
-earlier codeword.
+earlier codeword. The touched bit is set when an entry's read is issued, so a
+second entry on the same row in the next cycle takes the forwarded value, not
+zero.
 
 The read of a row is issued one cycle before its write. A framer's read of the
 accumulator has priority, and the encoder's read waits one cycle. The
@@ -449,7 +452,9 @@ A channel's credit starts at ``ENV_QUEUE_BLOCKS + 440``. Each block given to the
 channel, header included, takes one, and one returns for each idle block
 deleted. A codeword of ``b < 220`` blocks also takes the ``220 - b`` places of
 its buffer that stay empty when it closes, and all 220 places of a buffer return
-when the framer starts sending its codeword. An end marker takes nothing. When
+when the framer takes its codeword, to send it or to discard it. An end marker
+takes nothing. A header or an end marker waits for a free queue entry, as a MAC
+transfer does. When
 no codeword is open, an end marker closes an empty codeword (``b`` = 0, ``m`` =
 0) marked last of burst, so the framer's discard always ends. Credit ensures that every block of an
 envelope has a place in the queue or the buffers without waiting for a later
@@ -555,7 +560,9 @@ Starting a burst
 When ``now`` reaches or passes a grant's start (``start - now`` is zero or
 negative), the framer of its channel begins the burst. A time load that moves
 ``now`` past a queued start therefore starts that burst at once, late against
-its grant, so load the time only while no grant is queued. It writes ``SP_WORDS`` sync-pattern words, the burst delimiter, the
+its grant, so load the time only while no grant is queued.
+
+The framer writes ``SP_WORDS`` sync-pattern words, the burst delimiter, the
 burst's codewords in order, and the end-of-burst delimiter. Every codeword
 except the last carries 220 blocks. The formats and the scrambler are given in
 :doc:`interface`.
@@ -564,11 +571,17 @@ A codeword is late if its parity is not complete when the framer has written
 the word before it. The framer then writes the end-of-burst delimiter at once,
 counts the burst in ``LATE``, and discards every later codeword of the burst:
 it takes each one when it is encoded and frees its buffer and slot without
-reading it, until it has discarded the one marked last of burst. The framer
-keeps count of up to seven cut bursts whose codewords have not all passed. The grant
-scheduler stops the splitter's intake for that grant, and the splitter sends an
-end marker that closes the burst's last codeword. A burst whose first codeword
-is late consists of the sync pattern and the two delimiters.
+reading it, until it has discarded the one marked last of burst. If the
+splitter is still taking data for that grant, the grant scheduler stops the
+intake and the splitter sends an end marker, which closes the burst's last
+codeword. If the intake was already complete, no end marker is sent. A
+``pma`` reset in the middle of a codeword frees its buffer and slot at once and
+counts the codeword as discarded. A grant's queue entry frees once its burst
+has ended and its intake is complete. The framer keeps count of up to seven
+cut bursts whose codewords have not all passed.
+
+A burst whose first codeword is late consists of the sync pattern and the two
+delimiters.
 
 The lane's ``tx_en`` rises with the first sync-pattern bit and falls after the
 last bit of the end-of-burst delimiter. The burst fits in its grant's lane time

@@ -183,13 +183,18 @@ module utx_splitter #(
                 end
             end
 
+            // Select the channel's write count with an if, not a variable
+            // part-select, which some netlist readers turn into a negative shift.
             case (phase)
                 IDLE: begin
                     if (abort_pending != 2'b00) begin
                         if (queue_free[QUEUE_BITS*marker_channel+:QUEUE_BITS] != {QUEUE_BITS{1'b0}}) begin
                             stage_channel <= marker_channel;
                             stage_count <= 2'd1;
-                            write_count[2*marker_channel+:2] <= 2'd1;
+                            if (marker_channel)
+                                write_count[3:2] <= 2'd1;
+                            else
+                                write_count[1:0] <= 2'd1;
                             data_done[marker_channel] <= 1'b1;
                             loaded[marker_channel] <= 1'b0;
                             phase <= GAP;
@@ -203,7 +208,10 @@ module utx_splitter #(
                         stage_channel <= chosen;
                         stage_count <= 2'd1;
                         stage_charge <= 2'd1;
-                        write_count[2*chosen+:2] <= 2'd1;
+                        if (chosen)
+                            write_count[3:2] <= 2'd1;
+                        else
+                            write_count[1:0] <= 2'd1;
                         first[chosen] <= 1'b0;
                         phase <= DATA;
                     end
@@ -214,7 +222,10 @@ module utx_splitter #(
                         stage_count <= 2'd2;
                         stage_charge <= 2'd2;
                         stage_mac <= 1'b1;
-                        write_count[2*env_channel+:2] <= 2'd2;
+                        if (env_channel)
+                            write_count[3:2] <= 2'd2;
+                        else
+                            write_count[1:0] <= 2'd2;
                         env_left <= env_left - 10'd2;
                         if (env_left == 10'd2) begin
                             phase <= GAP;
@@ -236,7 +247,10 @@ module utx_splitter #(
                     if (room_marker) begin
                         stage_channel <= env_channel;
                         stage_count <= 2'd1;
-                        write_count[2*env_channel+:2] <= 2'd1;
+                        if (env_channel)
+                            write_count[3:2] <= 2'd1;
+                        else
+                            write_count[1:0] <= 2'd1;
                         data_done[env_channel] <= 1'b1;
                         loaded[env_channel] <= 1'b0;
                         phase <= GAP;
