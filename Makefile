@@ -7,7 +7,6 @@ SHELL := /bin/bash
 BUILD := build
 THREADS ?= 8
 
--include tools/tools.mk
 -include flow/flow.mk
 -include tb/bench.mk
 -include model/model.mk
@@ -27,5 +26,6 @@ signoff-function:
 signoff-mutants:
 	signoff run signoff/utx.toml --only mutants -j $(THREADS) --out $(BUILD)/signoff/mutants
 
-# Run what every landing must pass
-check: model-test signoff-function
+# Run what every landing must pass: the model's tests, the testbench and
+# its mutants, the flow to placement with its checks, and equivalence
+check: model-test signoff-function signoff-mutants ci-flow equivalence
