@@ -8,3 +8,5 @@ place-trial,detailed placement,47.8,0.0,25.2,0.0988,not routed,16175,59573,place
 place-1,detailed placement,39.5,0.0,26.2,0.0989,not routed,16202,59816,placement_trial.rst
 synth-queue10-rtl2,synthesis,-72.6,-10624.4,,,,14658.7,50547,placement_trial.rst
 place-2,detailed placement,27.4,0.0,25.8,0.0994,not routed,16155,59741,placement_trial.rst
+synth-default10,synthesis,,,,,,14610.2,49319,place_final_rtl.rst
+place-3,detailed placement,33.7,0.0,26.7,0.0988,not routed,16163,58631,place_final_rtl.rst
