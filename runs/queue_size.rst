@@ -49,9 +49,9 @@ functional constraints at 853.333 ps and the slow corner.
      - -138.1
 
 A setting of 10 comes nearest 50,000 instances (50,563, 50,451 logic cells
-without buffers and ties). The flow passes it as a top-level parameter to
-synthesis and to the equivalence reference (``ENV_QUEUE_BLOCKS ?= 10`` in
-``flow/flow.mk``). The RTL default stays at 16.
+without buffers and ties). It was first passed to synthesis as a top-level
+parameter, and then made the RTL's default, so that the testbench, equivalence
+and sign-off see the same design (run place-3).
 
 The worst slack is the synthesis estimate with ideal clocks and fan-out wire
 loads, before any repair. Its own layout estimate met 853 ps with 1 to 3 ps to
@@ -62,6 +62,5 @@ The standard-cell area at 10 entries is 7,165 um2 before the scan swap, and
 the macros take 7,512 um2. The mix is 95.9% RVT, 2.3% LVT and 1.8% SLVT by
 instance count.
 
-Not checked here: the throughput with a queue of 10 entries. The
-specification accepts 8 to 24, and the workload run of the testbench decides
-whether the MAC stalls more often.
+The throughput with a queue of 10 entries is checked by the testbench's
+workload and line-rate runs, which pass with the default of 10.
