@@ -57,7 +57,7 @@
     },
     {
       "port": "test_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -106,7 +106,7 @@
       "+test=table",
       "+test=grant_errors",
       "+test=line_rate",
-      "+test=random +seed=3"
+      "+test=scan"
     ],
     "timescale": "1ns/1ps"
   },
