@@ -534,4 +534,5 @@ Errors seen on the lane
      - none (cleared)
    * - FIFO underrun in a burst
      - ``tx_en`` falls; the rest of the burst is dropped
-     - ``UNDERRUN0``, ``UNDERRUN1``
+     - ``UNDERRUN0``, ``UNDERRUN1``; the framer, which then finds room in the
+       FIFO sooner, can also count the burst in ``LATE``
