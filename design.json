@@ -57,7 +57,7 @@
     },
     {
       "port": "test_clk",
-      "period_ns": 10.0,
+      "period_ns": null,
       "target_ns": 10.0
     }
   ],
@@ -105,8 +105,7 @@
       "+test=ahb_reset",
       "+test=table",
       "+test=grant_errors",
-      "+test=line_rate",
-      "+test=scan"
+      "+test=line_rate"
     ],
     "timescale": "1ns/1ps"
   },

@@ -132,3 +132,11 @@ scheme = "other"
 from = ["u_occ_*"]
 modes = ["shift"]
 reason = "each controller opens its gates only after its mux has selected test_clk, which the tester holds low for 16 functional cycles"
+
+# The scan run needs the RTL's flip-flops in shift mode, which the stitched
+# netlist replaces with its chains, so it runs as a bench of its own that gate
+# simulation leaves out.
+[[extra_bench]]
+top = "utx_tb"
+files = ["tb/utx_tb_pkg.sv", "tb/utx_tb_ahb.sv", "tb/utx_tb_mac.sv", "tb/utx_tb_grant.sv", "tb/utx_tb_lane.sv", "tb/utx_tb_rx.sv", "tb/utx_tb.sv"]
+plusargs = ["+test=scan"]
