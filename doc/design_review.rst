@@ -76,8 +76,8 @@ First review
      - ``scan_en`` is held in ``func`` and ``shift``, free in ``capture`` with a
        maximum delay of the controller's wait, and each controller's select is
        held on its own inner pin.
-     - sign-off timing in ``capture`` (constrained, exceptions, slack); the
-       controller netlist simulations
+     - sign-off timing in ``capture`` (constrained, exceptions, slack); bench
+       run ``scan`` (two capture pulses); the controller netlist simulations
    * - R8
      - The insertion budget summed to exactly 350 ps and broke with the derate.
      - high
@@ -127,7 +127,8 @@ Second review
      - The controller opens the gates for shift only in a state reached after the
        mux has selected ``test_clk``, and keeps them closed during every select
        change.
-     - the controller unit test; the controller netlist simulations
+     - the controller unit test; bench run ``scan``; the controller netlist
+       simulations
    * - S3
      - A reset of one domain while the other side's trunk is gated leaves that
        side's FIFO pointer uncleared.
@@ -147,7 +148,8 @@ Second review
        envelopes of different LLIDs.
      - medium
      - Every envelope holds an even number of MAC blocks.
-     - bench run ``grant_errors`` (odd capacities); the bench's stream check
+     - bench runs ``grant_errors`` and ``short_bursts`` (odd capacities and
+       credit bounds); the header length check in every run
    * - S6
      - With the MAC at line rate, a buffer freed only after the framer has read
        all its information cannot be refilled and encoded in time.
@@ -155,6 +157,10 @@ Second review
      - The packer fills a buffer behind the framer, column by column, and the
        framer has priority on the staging port.
      - bench run ``line_rate``; the Murphi message model
+
+The controller netlist simulations and the insertion and skew script run on
+the routed design, so they come with the clock trees. Until then both stand in
+the pending list.
 
 Not reached by either review, and settled in the specification: the 32-bit
 time wrap, zero- and maximum-length grants, shift-table writes while the encoder
