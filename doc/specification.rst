@@ -8,9 +8,11 @@ SerDes TX lanes at 25.78125 Gb/s each. The block is one flat level, ``utx``, in
 ASAP7, with nine SRAM macros and about 50,000 instances. Its core clock runs at
 1.171875 GHz.
 
-The formats follow the structure of IEEE Std 802.3ca-2020, clauses
-"Multi-channel reconciliation sublayer (MCRS)" and "Physical Coding Sublayer
-(PCS) for 25G-EPON", wherever this document does not fix them. Where a field
+The formats follow the structure of IEEE Std 802.3ca-2020 (Physical Layer
+Specifications and Management Parameters for 25 Gb/s and 50 Gb/s Passive
+Optical Networks), clauses "Multi-Channel Reconciliation Sublayer (MCRS)" and
+"Physical Coding Sublayer and Physical Media Attachment for Nx25G-EPON",
+wherever this document does not fix them. Where a field
 value, a code or a pattern is given here, it is this design's own and departs
 from the standard. The departures are listed in `Departures from the
 standard`_. What is seen at the ports and registers is specified in
