@@ -33,7 +33,7 @@ define run_synthesis
 	  || { tail -30 $(1)/synth.log; exit 1; }
 endef
 
-LAYOUT_RUN   = $(LAYOUT) -threads $(THREADS) -no_init -no_splash -exit
+LAYOUT_RUN   = LAYOUT_HOOKS=tools/layout_hooks.tcl $(LAYOUT) -threads $(THREADS) -no_init -no_splash -exit
 OPENROAD_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads 4 -no_init -no_splash -exit
 
 # A layout stage: script $(1), log $(2), then the variables it reads
