@@ -66,3 +66,38 @@ set dont_use_cells {
     SDFL*_ASAP7_75t_* ICG*_ASAP7_75t_*
     *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
 }
+
+# Timing scenes of the clock tree and routing stages
+set timing_modes {func shift capture}
+set constraints_dir [file join [file dirname [info script]] .. constraints]
+
+# Clock tree
+# Clock cells are SLVT, because the 350 ps insertion budget leaves the tree 210 ps after the
+# controller. Each controller stands at the centre of its domain's sinks. An SRAM clock pin
+# loads 25 fF, as much as 40 flip-flops, so each SRAM gets a strong buffer of its own.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set sram_clock_buffer BUFx12f_ASAP7_75t_SL
+set clock_controller_swaps {
+    AO22x2_ASAP7_75t_R AO22x2_ASAP7_75t_SL
+    ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_SL
+    INVx2_ASAP7_75t_R INVx2_ASAP7_75t_SL
+}
+set clock_max_skew 40
+set clock_trunk_rule {-width {M5:M7 *2} -spacing {M5:M7 *2}}
+set hold_margin 10
+set cts_setup_margin 10
+
+# Routing
+set route_setup_margin 5
+set routed_setup_margin 0
+set fill_cells {
+    DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R
+    FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+}
+
+# Router hooks: commands and options of the router's own
+set tree_options {}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}

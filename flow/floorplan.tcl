@@ -142,8 +142,12 @@ set_io_pin_constraint -region right:[expr {0.45 * $core_length_y}]-[expr {0.55 *
     -pin_names [port_names {pma_clk pma_rst_n}]
 set_io_pin_constraint -region bottom:0-[expr {0.4 * $core_length_x}] \
     -pin_names [port_names {hclk hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready hrdata* hreadyout hresp}]
-set_io_pin_constraint -region bottom:[expr {0.4 * $core_length_x}]-* \
-    -pin_names [port_names {core_clk core_rst_n test_clk test_mode scan_en scan_in* scan_out*}]
+# Put the core and test clocks under the core controller, which the clock tree stage places at
+# the centre of the core domain's sinks, near the middle of the core
+set_io_pin_constraint -region bottom:[expr {0.44 * $core_length_x}]-[expr {0.48 * $core_length_x}] \
+    -pin_names [port_names {core_clk test_clk}]
+set_io_pin_constraint -region bottom:[expr {0.48 * $core_length_x}]-* \
+    -pin_names [port_names {core_rst_n test_mode scan_en scan_in* scan_out*}]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 # Scan flip-flops

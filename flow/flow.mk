@@ -18,14 +18,22 @@ SYNTH_PARAMETERS := $(if $(ENV_QUEUE_BLOCKS),ENV_QUEUE_BLOCKS=$(ENV_QUEUE_BLOCKS
 SYNTH_RESULT     := $(FLOW_BUILD)/synth/$(DESIGN_TOP).v
 FLOORPLAN_RESULT := $(FLOW_BUILD)/floorplan/$(DESIGN_TOP)
 PLACE_RESULT     := $(FLOW_BUILD)/place/$(DESIGN_TOP)
+CTS_RESULT       := $(FLOW_BUILD)/cts/$(DESIGN_TOP)
+ROUTE_RESULT     := $(FLOW_BUILD)/route/$(DESIGN_TOP)
+FINAL_RESULT     ?= $(FLOW_BUILD)/final/$(DESIGN_TOP)
+SCENE_CONFIG     := $(FLOW_CONFIG) flow/read_scenes.tcl
 STAMPS           := $(FLOW_BUILD)/stamps
 PICTURE          := doc/images/utx_placed.png
 
-.PHONY: synth floorplan place picture check-floorplan check-floorplan-bad equivalence early ci-flow flow-reports FORCE
+.PHONY: synth floorplan place cts route final gds picture check-floorplan check-floorplan-bad equivalence early ci-flow flow-reports FORCE
 
 synth: $(SYNTH_RESULT)
 floorplan: $(FLOORPLAN_RESULT).odb
 place: $(PLACE_RESULT).odb
+cts: $(CTS_RESULT).odb
+route: $(ROUTE_RESULT).odb
+final: $(FINAL_RESULT).odb
+gds: $(FINAL_RESULT).gds
 
 # Stamp $(STAMPS)/$(1).sum over the files $(2) and the words $(3), once $(4) is built
 define content_stamp
@@ -39,6 +47,10 @@ $(eval $(call content_stamp,synth,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,$(SY
 $(eval $(call content_stamp,floorplan,$(SYNTH_RESULT) $(SDC_FILES) $(FLOW_CONFIG) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl,,$(SYNTH_RESULT)))
 $(eval $(call content_stamp,place,$(FLOORPLAN_RESULT).odb $(SDC_FILES) $(FLOW_CONFIG) flow/place.tcl flow/scan_stitch.tcl,,$(FLOORPLAN_RESULT).odb))
 
+$(eval $(call content_stamp,cts,$(PLACE_RESULT).odb $(SDC_FILES) $(SCENE_CONFIG) flow/cts.tcl,,$(PLACE_RESULT).odb))
+$(eval $(call content_stamp,route,$(CTS_RESULT).odb $(SDC_FILES) $(SCENE_CONFIG) flow/route.tcl,,$(CTS_RESULT).odb))
+$(eval $(call content_stamp,final,$(ROUTE_RESULT).odb $(SDC_FILES) $(FLOW_CONFIG) flow/final.tcl,,$(ROUTE_RESULT).odb))
+
 $(SYNTH_RESULT): $(STAMPS)/synth.sum
 	$(call run_synthesis,$(FLOW_BUILD)/synth,$(SYNTH_PARAMETERS))
 
@@ -49,6 +61,16 @@ $(FLOORPLAN_RESULT).odb: $(STAMPS)/floorplan.sum
 $(PLACE_RESULT).odb: $(STAMPS)/place.sum
 	$(call run_layout,flow/place.tcl,$(FLOW_BUILD)/logs/place.log,\
 	  FLOORPLAN=$(FLOORPLAN_RESULT) SDC_FUNC=$(SDC_FUNC) RESULT=$(PLACE_RESULT))
+
+$(CTS_RESULT).odb: $(STAMPS)/cts.sum
+	$(call run_layout,flow/cts.tcl,$(FLOW_BUILD)/logs/cts.log,DATABASE=$(PLACE_RESULT).odb RESULT=$(CTS_RESULT))
+
+$(ROUTE_RESULT).odb: $(STAMPS)/route.sum
+	$(call run_layout,flow/route.tcl,$(FLOW_BUILD)/logs/route.log,DATABASE=$(CTS_RESULT).odb RESULT=$(ROUTE_RESULT))
+
+$(FINAL_RESULT).odb: $(STAMPS)/final.sum
+	$(call run_layout,flow/final.tcl,$(FLOW_BUILD)/logs/final.log,\
+	  DATABASE=$(ROUTE_RESULT).odb SDC_FILE=constraints/utx_func.sdc RESULT=$(FINAL_RESULT))
 
 # Timing of the placed design in each mode, and the flow's own checks
 flow-reports: $(PLACE_RESULT).odb
@@ -93,3 +115,18 @@ ci-flow: flow-reports
 	$(call run_layout,flow/checks.tcl,$(FLOW_BUILD)/logs/checks.log,DATABASE=$(PLACE_RESULT).odb)
 	@grep -E '^(check|checks|FAIL)' $(FLOW_BUILD)/logs/checks.log
 	$(MAKE) -f flow/flow.mk check-floorplan check-floorplan-bad early
+
+# Insertion delay and skew of every clock in every mode, at the slow corner of the routed design
+clock-insertion: $(FINAL_RESULT).odb
+	mkdir -p $(FLOW_BUILD)/reports
+	$(call run_layout,flow/clock_insertion.tcl,$(FLOW_BUILD)/logs/clock_insertion.log,\
+	  DATABASE=$(FINAL_RESULT).odb SPEF=$(FINAL_RESULT).spef REPORT=$(FLOW_BUILD)/reports/clock_insertion.tsv)
+	grep -E '^clock insertion|^CLOCK INSERTION' $(FLOW_BUILD)/logs/clock_insertion.log
+
+# The script must fail on a design without clock trees
+clock-insertion-selftest: $(PLACE_RESULT).odb
+	mkdir -p $(FLOW_BUILD)/bad
+	if DATABASE=$(PLACE_RESULT).odb SPEF= REPORT=$(FLOW_BUILD)/bad/clock_insertion.tsv \
+	    $(LAYOUT_RUN) flow/clock_insertion.tcl > $(FLOW_BUILD)/bad/clock_insertion.log 2>&1; then \
+	  echo "clock insertion passed a design without clock trees"; exit 1; fi
+	grep -E '^CLOCK INSERTION FAIL' $(FLOW_BUILD)/bad/clock_insertion.log
