@@ -130,3 +130,28 @@ clock-insertion-selftest: $(PLACE_RESULT).odb
 	    $(LAYOUT_RUN) flow/clock_insertion.tcl > $(FLOW_BUILD)/bad/clock_insertion.log 2>&1; then \
 	  echo "clock insertion passed a design without clock trees"; exit 1; fi
 	grep -E '^CLOCK INSERTION FAIL' $(FLOW_BUILD)/bad/clock_insertion.log
+
+# Utilization of the placed, scan-stitched design against the 54% that sizes the core, and of
+# the final layout; the SLVT share of both
+cell-mix: $(PLACE_RESULT).odb $(FINAL_RESULT).odb
+	DATABASE=$(PLACE_RESULT).odb UTILIZATION_TARGET=54 $(LAYOUT_RUN) flow/cell_mix.tcl \
+	  > $(FLOW_BUILD)/logs/cell_mix_placed.log 2>&1 || { tail -5 $(FLOW_BUILD)/logs/cell_mix_placed.log; exit 1; }
+	grep -E '^(cell mix|CELL MIX)' $(FLOW_BUILD)/logs/cell_mix_placed.log
+	DATABASE=$(FINAL_RESULT).odb UTILIZATION_TARGET= $(LAYOUT_RUN) flow/cell_mix.tcl \
+	  > $(FLOW_BUILD)/logs/cell_mix_final.log 2>&1 || { tail -5 $(FLOW_BUILD)/logs/cell_mix_final.log; exit 1; }
+	grep -E '^(cell mix|CELL MIX)' $(FLOW_BUILD)/logs/cell_mix_final.log
+
+# The script must fail on a core sized for another utilization
+cell-mix-selftest: $(PLACE_RESULT).odb
+	mkdir -p $(FLOW_BUILD)/bad
+	if DATABASE=$(PLACE_RESULT).odb UTILIZATION_TARGET=60 $(LAYOUT_RUN) flow/cell_mix.tcl \
+	    > $(FLOW_BUILD)/bad/cell_mix.log 2>&1; then \
+	  echo "cell mix passed a utilization target that the core does not meet"; exit 1; fi
+	grep -E '^CELL MIX FAIL' $(FLOW_BUILD)/bad/cell_mix.log
+
+# GDS of the final layout, merged with the kit's cell layouts by KLayout
+PYTHON_EXE ?= python3
+$(FINAL_RESULT).gds: $(FINAL_RESULT).odb flow/gds_merge.py
+	$(PYTHON_EXE) flow/gds_merge.py -o $@ $(FINAL_RESULT).def > $(FLOW_BUILD)/logs/gds.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/logs/gds.log; exit 1; }
+	tail -2 $(FLOW_BUILD)/logs/gds.log

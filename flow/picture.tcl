@@ -1,4 +1,4 @@
-# Picture of the placed layout
+# Pictures of a layout
 
 source [file join [file dirname [info script]] config.tcl]
 
@@ -14,6 +14,16 @@ foreach {control value} {
     "Nets/Power" false "Nets/Ground" false "Tracks/Pref" false "Tracks/Non Pref" false
 } {
     lappend options -display_option [list $control $value]
+}
+
+# Show the estimated routing demand over the cells instead, where a congestion map is asked for
+if {[info exists ::env(HEATMAP)] && $::env(HEATMAP) ne ""} {
+    foreach {control value} {
+        "Heat Maps/Estimated Congestion (RUDY)" true "Instances/StdCells" false "Nets/Signal" false
+        "Nets/Clock" false
+    } {
+        lappend options -display_option [list $control $value]
+    }
 }
 
 file mkdir [file dirname $::env(IMAGE)]

@@ -8,6 +8,23 @@ synth = "build/flow/synth/utx.v"
 def = "build/flow/final/utx.def"
 gds = "build/flow/final/utx.gds"
 
+# The SoC feeds the grid from bumps on a 43.2 um pitch, each over an M9 strap of its net where
+# that strap crosses an M8 strap of the same net (every second strap each way)
+[power]
+mode = "func"
+sources.VDD = [
+    ["M9", 5.95, 5.95], ["M9", 49.15, 5.95], ["M9", 92.35, 5.95], ["M9", 135.55, 5.95], ["M9", 178.75, 5.95],
+    ["M9", 5.95, 49.15], ["M9", 49.15, 49.15], ["M9", 92.35, 49.15], ["M9", 135.55, 49.15], ["M9", 178.75, 49.15],
+    ["M9", 5.95, 92.35], ["M9", 49.15, 92.35], ["M9", 92.35, 92.35], ["M9", 135.55, 92.35], ["M9", 178.75, 92.35],
+    ["M9", 5.95, 135.55], ["M9", 49.15, 135.55], ["M9", 92.35, 135.55], ["M9", 135.55, 135.55], ["M9", 178.75, 135.55],
+]
+sources.VSS = [
+    ["M9", 3.35, 3.35], ["M9", 46.55, 3.35], ["M9", 89.75, 3.35], ["M9", 132.95, 3.35], ["M9", 176.15, 3.35],
+    ["M9", 3.35, 46.55], ["M9", 46.55, 46.55], ["M9", 89.75, 46.55], ["M9", 132.95, 46.55], ["M9", 176.15, 46.55],
+    ["M9", 3.35, 89.75], ["M9", 46.55, 89.75], ["M9", 89.75, 89.75], ["M9", 132.95, 89.75], ["M9", 176.15, 89.75],
+    ["M9", 3.35, 132.95], ["M9", 46.55, 132.95], ["M9", 89.75, 132.95], ["M9", 132.95, 132.95], ["M9", 176.15, 132.95],
+]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/utx_func.sdc"]
