@@ -23,7 +23,8 @@ ROUTE_RESULT     := $(FLOW_BUILD)/route/$(DESIGN_TOP)
 FINAL_RESULT     ?= $(FLOW_BUILD)/final/$(DESIGN_TOP)
 SCENE_CONFIG     := $(FLOW_CONFIG) flow/read_scenes.tcl
 STAMPS           := $(FLOW_BUILD)/stamps
-PICTURE          := doc/images/utx_placed.png
+PICTURE          := doc/images/utx_layout.png
+CONGESTION_MAP   := doc/images/utx_congestion.png
 
 .PHONY: synth floorplan place cts route final gds picture check-floorplan check-floorplan-bad equivalence early ci-flow flow-reports FORCE
 
@@ -82,11 +83,16 @@ flow-reports: $(PLACE_RESULT).odb
 	  grep '^timing:' $(FLOW_BUILD)/reports/$$mode.log; \
 	done
 
-picture: $(PICTURE)
-$(PICTURE): $(PLACE_RESULT).odb flow/picture.tcl
+picture: $(PICTURE) $(CONGESTION_MAP)
+$(PICTURE): $(FINAL_RESULT).odb flow/picture.tcl
 	$(call run_openroad,flow/picture.tcl,$(FLOW_BUILD)/logs/picture.log,\
-	  DEF=$(PLACE_RESULT).def IMAGE=$(FLOW_BUILD)/picture.png)
-	convert $(FLOW_BUILD)/picture.png -colors 16 PNG8:$@
+	  DEF=$(FINAL_RESULT).def IMAGE=$(FLOW_BUILD)/picture.png)
+	convert $(FLOW_BUILD)/picture.png -colors 32 PNG8:$@
+
+$(CONGESTION_MAP): $(FINAL_RESULT).odb flow/picture.tcl
+	$(call run_openroad,flow/picture.tcl,$(FLOW_BUILD)/logs/congestion.log,\
+	  DEF=$(FINAL_RESULT).def IMAGE=$(FLOW_BUILD)/congestion.png HEATMAP=1)
+	convert $(FLOW_BUILD)/congestion.png -colors 32 PNG8:$@
 
 check-floorplan: $(PLACE_RESULT).odb
 	$(call run_openroad,tests/check_floorplan.tcl,$(FLOW_BUILD)/logs/check_floorplan.log,\

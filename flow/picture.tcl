@@ -8,10 +8,10 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(DEF)
 
-# Show cells, macros and pins, without the power grid and the tracks
+# Show cells, macros, pins and clock wires, without the power grid, signal wires and tracks
 set options {}
 foreach {control value} {
-    "Nets/Power" false "Nets/Ground" false "Tracks/Pref" false "Tracks/Non Pref" false
+    "Nets/Power" false "Nets/Ground" false "Nets/Signal" false "Tracks/Pref" false "Tracks/Non Pref" false
 } {
     lappend options -display_option [list $control $value]
 }
@@ -19,8 +19,7 @@ foreach {control value} {
 # Show the estimated routing demand over the cells instead, where a congestion map is asked for
 if {[info exists ::env(HEATMAP)] && $::env(HEATMAP) ne ""} {
     foreach {control value} {
-        "Heat Maps/Estimated Congestion (RUDY)" true "Instances/StdCells" false "Nets/Signal" false
-        "Nets/Clock" false
+        "Heat Maps/Estimated Congestion (RUDY)" true "Nets/Clock" false
     } {
         lappend options -display_option [list $control $value]
     }
