@@ -8,11 +8,16 @@ BUILD := build
 THREADS ?= 8
 
 -include flow/flow.mk
+-include flow/views.mk
 -include tb/bench.mk
 -include model/model.mk
 -include tools/sim.mk
+-include tests/audit/audit.mk
+-include tests/occ/occ.mk
+-include tests/scan/scan.mk
+-include tests/power/power.mk
 
-.PHONY: check model-test signoff-function signoff-mutants
+.PHONY: check model-test signoff-function signoff-mutants signoff-coverage signoff signoff-run own-checks own-selftests
 
 # Run the reference model's tests, which also regenerate the cases
 model-test:
@@ -26,6 +31,24 @@ signoff-function:
 signoff-mutants:
 	signoff run signoff/utx.toml --only mutants -j $(THREADS) --out $(BUILD)/signoff/mutants
 
-# Run what every landing must pass: the model's tests, the testbench and
-# its mutants, the flow to placement with its checks, and equivalence
-check: model-test signoff-function signoff-mutants ci-flow equivalence
+# Measure the line and branch coverage of the testbench
+signoff-coverage:
+	signoff run signoff/utx.toml --only coverage -j $(THREADS) --out $(BUILD)/signoff/coverage
+
+# Run what every landing must pass: the model's tests, the testbench, its
+# coverage and mutants, the flow to placement with its checks, and equivalence
+check: model-test signoff-function signoff-coverage signoff-mutants ci-flow equivalence
+
+# Build every view from a clean checkout to GDS, run the project's own checks and the whole
+# sign-off; run it as make -k signoff, so that one failure does not hide the others
+signoff: views picture own-checks signoff-run
+
+signoff-run: $(FINAL_RESULT).gds
+	signoff run signoff/utx.toml -j $(THREADS) --out $(BUILD)/signoff/utx
+
+# The project's own checks of the targets that sign-off does not measure
+own-checks: cell-mix clock-insertion clock-audit occ-netlist-sim scan-flush idle-power reset-xcheck
+
+# Show that each of them fails on a bad input
+own-selftests: cell-mix-selftest clock-insertion-selftest clock-audit-selftest occ-netlist-sim-selftest \
+    scan-flush-selftest idle-power-selftest reset-xcheck-selftest

@@ -51,8 +51,10 @@ set rail_width 0.018
 set rail_pitch 0.54
 set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300}
 set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
-set mesh_m8 {-width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0}
-set mesh_m9 {-width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0}
+# The M8 and M9 mesh carries the whole current from the SoC's bumps, so its straps are as wide
+# as the layers allow (2 um) at half the strap pitch of the first run, which dropped 5%
+set mesh_m8 {-width 2.0 -spacing 1.0 -pitch 10.8 -offset 2.0}
+set mesh_m9 {-width 2.0 -spacing 1.0 -pitch 10.8 -offset 2.0}
 
 # Scan
 set scan_chains 16
@@ -91,9 +93,10 @@ set cts_setup_margin 10
 # Routing
 set route_setup_margin 5
 set routed_setup_margin 0
+# Each threshold flavour has its own fill, so the rows take all three
 set fill_cells {
-    DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R
-    FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+    DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*
+    FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*
 }
 
 # Router hooks: commands and options of the router's own

@@ -19,6 +19,10 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # Buffer the ports, scan_out now among them
 buffer_ports -inputs -outputs
 
+# Buffer scan_en, which the port buffering leaves out because case analysis holds it in func;
+# repair then builds its tree to every scan flip-flop from this buffer
+insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_R -buffer_name scan_en_port -net_name scan_en_port
+
 # Place again with the chains and timing
 global_placement -incremental -timing_driven -density $place_density
 write_db $::env(RESULT).global.odb

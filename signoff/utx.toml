@@ -55,6 +55,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
 
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "an AHB-Lite slave tells NONSEQ from SEQ only by htrans[1], since it accepts both alike"
+
 # Functional clocks in shift, where they run the clock controllers alone
 [[timing.clock]]
 name = ["core_clk"]
@@ -126,13 +131,6 @@ from = ["u_ahb_regs.ctl_enable*", "u_ahb_regs.ctl_lead_window*", "u_ahb_regs.ctl
 reason = "control fields, table words and counter values, held until the far side acknowledges"
 
 [[crossing]]
-scheme = "other"
-from = ["pma_rst_n"]
-to = ["u_lane_path_*.u_gearbox.lane_tx_en*"]
-modes = ["func"]
-reason = "tx_en is cleared at once by the raw pma reset and released while its data input is held low by the synchronized reset"
-
-[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "pma_rst_n", "hresetn"]
 modes = ["func"]
@@ -157,3 +155,24 @@ reason = "each controller opens its gates only after its mux has selected test_c
 top = "utx_tb"
 files = ["tb/utx_tb_pkg.sv", "tb/utx_tb_ahb.sv", "tb/utx_tb_mac.sv", "tb/utx_tb_grant.sv", "tb/utx_tb_lane.sv", "tb/utx_tb_rx.sv", "tb/utx_tb.sv"]
 plusargs = ["+test=scan"]
+
+# Coverage exclusions, each unreachable from the ports
+[[coverage.exclude]]
+module = "utx_core_regs"
+text = ["default: begin"]
+reason = "the window state machine assigns only IDLE, COUNTER and TABLE, so its fourth code is never reached"
+
+[[coverage.exclude]]
+module = "utx_occ"
+text = ["default: begin"]
+reason = "the clock controller assigns only its seven named states, so code 7 is never reached"
+
+[[coverage.exclude]]
+module = "utx_enc_control"
+text = ["if (cycle_count != 16'hFFFF) begin"]
+reason = "the cycle count restarts with every codeword, which ends within 256 table entries and the framers' parity reads, far below the 65,535 at which the count would hold"
+
+[[coverage.exclude]]
+module = "utx_framer"
+text = ["state <= cfg_sp_words == 8'd0 ? S_DELIM : S_SYNC;"]
+reason = "SP_WORDS resets to 32 in both register domains and a write below 4 is raised to 4, so the framer never sees a count of 0"
