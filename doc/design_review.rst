@@ -55,7 +55,7 @@ First review
      - Trunk gates are open during their domain's reset. ``tx_en`` comes from
        flip-flops with an asynchronous clear, off the scan chains.
      - bench run ``pma_reset`` (with ``pma_clk`` stopped); the four-state reset
-       simulation
+       simulation (``make reset-xcheck``)
    * - R5
      - A reset of one side of an asynchronous FIFO leaves the other side's pointer,
        so stale words go out twice or a Gray pointer jumps.
@@ -78,19 +78,22 @@ First review
        held on its own inner pin.
      - sign-off timing in ``capture`` (constrained, exceptions, slack); bench
        run ``scan`` (two capture pulses); the controller netlist simulations
+       (``make occ-netlist-sim``)
    * - R8
      - The insertion budget summed to exactly 350 ps and broke with the derate.
      - high
      - One clock gate per trunk after the controller's mux; stages budgeted to
        320 ps before derate.
-     - the insertion and skew script on the routed design (with the clock trees)
+     - the insertion and skew script on the routed design
+       (``make clock-insertion``)
    * - R9
      - A core sized from the first synthesis exceeds 54% after the scan swap and
        hold buffers.
      - medium
      - Utilization is measured on the placed, scan-stitched design, and the core
        is sized from it.
-     - the floorplan check on the placed design in CI
+     - the floorplan check on the placed design in CI; the utilization script
+       (``make cell-mix``)
    * - R10
      - Fill order differs from envelope order when an envelope spans buffers.
      - medium
@@ -128,7 +131,7 @@ Second review
        mux has selected ``test_clk``, and keeps them closed during every select
        change.
      - the controller unit test; bench run ``scan``; the controller netlist
-       simulations
+       simulations (``make occ-netlist-sim``)
    * - S3
      - A reset of one domain while the other side's trunk is gated leaves that
        side's FIFO pointer uncleared.
@@ -159,8 +162,8 @@ Second review
      - bench run ``line_rate``; the Murphi message model
 
 The controller netlist simulations and the insertion and skew script run on
-the routed design, so they come with the clock trees. Until then both stand in
-the pending list.
+the routed design. Their results, with those of every other test named here,
+are in the run records.
 
 Not reached by either review, and settled in the specification: the 32-bit
 time wrap, zero- and maximum-length grants, shift-table writes while the encoder

@@ -562,7 +562,12 @@ Starting a burst
 When ``now`` reaches or passes a grant's start (``start - now`` is zero or
 negative), the framer of its channel begins the burst. A time load that moves
 ``now`` past a queued start therefore starts that burst at once, late against
-its grant, so load the time only while no grant is queued.
+its grant, so load the time only while no grant is queued. If the framer is
+still sending the channel's previous burst when a start is passed, it begins
+the new burst right after that burst's end-of-burst delimiter, with the same
+latency from that point as from a start. The framer holds one such pending
+start. A third start passed while it is busy and one start is pending is lost,
+so its data goes out in the next grant's burst.
 
 The framer writes ``SP_WORDS`` sync-pattern words, the burst delimiter, the
 burst's codewords in order, and the end-of-burst delimiter. Every codeword
