@@ -70,8 +70,9 @@ logic, and one clock gate at the head of every trunk of its domain.
      - Always-on trunk
      - Gated trunks
    * - core
-     - time base, grant scheduler, splitter, register side, wake control
-     - channel 0, channel 1, encoder
+     - time base, grant checks and burst starts, splitter, register side, wake
+       control
+     - channel 0, channel 1, encoder, grant
    * - pma
      - wake synchronizers, reset side of both FIFOs' read logic
      - lane 0, lane 1
@@ -180,7 +181,7 @@ are listed in data-flow order.
      - 32-bit local time in core cycles, loaded from the MAC port
    * - grant scheduler
      - 1
-     - always-on
+     - always-on, grant
      - checks and queues grants, computes each grant's block capacity, opens
        lead windows, starts bursts
    * - envelope splitter
@@ -622,6 +623,9 @@ Wake control
    * - encoder
      - a buffer is ``FULL`` or ``ENCODING``; a slot is held; a shift-table access
        is pending; the encoder is busy
+   * - grant
+     - ``grant_valid`` is 1; a grant is being checked or its capacity computed;
+       a grant queue of either channel holds a grant
    * - lane ``c``
      - channel ``c`` is awake (through a synchronizer); the lane is in a burst;
        its FIFO is not empty; and for 4 ``pma_clk`` cycles after the last of these
@@ -629,6 +633,21 @@ Wake control
 
 Each wake signal is registered in the always-on trunk of its domain and drives
 the trunk gate's enable.
+
+The grant trunk clocks the two grant queues (entries, pointers, the end of the
+last queued grant, and the start and data registers loaded from the entries)
+and the capacity unit. The registers that compare with ``now`` or follow the
+lanes and the splitter in every cycle stay on the always-on trunk: the grant
+port's handshake and the checks, the burst-start comparison, the lead-window
+comparison, and the flag that forgets the last end once ``now`` reaches it. A
+time load while the grant trunk sleeps is therefore seen as it would be with the
+trunk running.
+
+The grant port's handshake is on the always-on trunk, so ``grant_ready`` is
+the same as with the trunk running. A grant is taken at a clock edge of the
+always-on trunk. The wake register samples ``grant_valid`` at that same edge, so
+the grant trunk's first edge is the next one, which is the first edge at which
+the capacity unit and the queues act on the grant.
 
 
 Resets

@@ -16,8 +16,8 @@ the reset synchronizers, the register file and the wake control. Its only
 parameter is ``ENV_QUEUE_BLOCKS`` (default 10), which it checks against the
 range 8 to 24 and passes to ``utx_ingress``.
 
-Trunk clocks: ``clk_core_aon``, ``clk_ch[1:0]``, ``clk_enc``, ``clk_pma_aon``,
-``clk_lane[1:0]``, ``clk_h``.
+Trunk clocks: ``clk_core_aon``, ``clk_ch[1:0]``, ``clk_enc``, ``clk_grant``,
+``clk_pma_aon``, ``clk_lane[1:0]``, ``clk_h``.
 
 Wrappers shared by every group:
 
@@ -55,10 +55,11 @@ staging RAMs).
      - Dir
      - Width
      - Meaning
-   * - ``clk_aon``, ``clk_ch``
+   * - ``clk_aon``, ``clk_ch``, ``clk_grant``
      - in
-     - 1, 2
-     - always-on core trunk, channel trunks
+     - 1, 2, 1
+     - always-on core trunk, channel trunks, grant trunk (grant queues and
+       capacity unit)
    * - ``rst_n``
      - in
      - 1
@@ -129,6 +130,14 @@ staging RAMs).
      - out
      - 2
      - a grant of channel ``c`` is in its window or its burst runs
+   * - ``grant_queued``
+     - out
+     - 2
+     - channel ``c``'s grant queue holds a grant
+   * - ``grant_busy``
+     - out
+     - 1
+     - a grant is being checked or its capacity computed
    * - ``chan_busy``
      - out
      - 2
@@ -141,6 +150,11 @@ staging RAMs).
      - out
      - 1 each
      - counter events
+
+The grant scheduler runs on ``clk_aon`` and ``clk_grant``. Its grant queues and
+capacity unit are on ``clk_grant``, whose wake is ``grant_valid``,
+``grant_busy`` or ``grant_queued``, registered in the wake control.
+Its handshake, checks, burst starts and lead windows are on ``clk_aon``.
 
 The encoder reads only buffers that are ``FULL`` or ``ENCODING``, and the
 framer only buffers whose send side is ``INFO``, so the two never read one

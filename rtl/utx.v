@@ -65,6 +65,7 @@ module utx #(
     wire         clk_core_aon;
     wire [1:0]   clk_ch;
     wire         clk_enc;
+    wire         clk_grant;
     wire         clk_pma_aon;
     wire [1:0]   clk_lane;
     wire         clk_h;
@@ -83,6 +84,7 @@ module utx #(
     // wake
     wire [1:0]   wake_ch;
     wire         wake_enc;
+    wire         wake_grant;
     wire [1:0]   wake_lane;
 
     // register crossing
@@ -151,6 +153,8 @@ module utx #(
 
     // status and events
     wire [1:0]   grant_active;
+    wire [1:0]   grant_queued;
+    wire         grant_busy;
     wire [1:0]   chan_busy;
     wire         enc_need;
     wire         enc_busy;
@@ -171,14 +175,14 @@ module utx #(
 
     // Control the core clock
     utx_occ #(
-        .TRUNKS(4)
+        .TRUNKS(5)
     ) u_occ_core (
         .clk_func (core_clk),
         .clk_test (test_clk),
         .test_mode(test_mode),
         .scan_en  (scan_en),
-        .wake     ({wake_enc, wake_ch, 1'b1}),
-        .clk_trunk({clk_enc, clk_ch, clk_core_aon})
+        .wake     ({wake_grant, wake_enc, wake_ch, 1'b1}),
+        .clk_trunk({clk_grant, clk_enc, clk_ch, clk_core_aon})
     );
 
     // Control the lane clock
@@ -272,8 +276,12 @@ module utx #(
         .enc_need       (enc_need),
         .enc_busy       (enc_busy),
         .table_pending  (tbl_req),
+        .grant_valid    (grant_valid),
+        .grant_queued   (grant_queued),
+        .grant_busy     (grant_busy),
         .wake_ch        (wake_ch),
         .wake_enc       (wake_enc),
+        .wake_grant     (wake_grant),
         .clk_pma        (clk_pma_aon),
         .rst_n_pma      (rst_n_pma),
         .core_rst_in_pma(core_rst_in_pma),
@@ -353,6 +361,7 @@ module utx #(
     ) u_ingress (
         .clk_aon        (clk_core_aon),
         .clk_ch         (clk_ch),
+        .clk_grant      (clk_grant),
         .rst_n          (rst_n_core),
         .cfg_enable     (cfg_enable),
         .cfg_lead_window(cfg_lead_window),
@@ -395,6 +404,8 @@ module utx #(
         .stage_rd_column(stage_rd_column),
         .stage_rd_data  (stage_rd_data),
         .grant_active   (grant_active),
+        .grant_queued   (grant_queued),
+        .grant_busy     (grant_busy),
         .chan_busy      (chan_busy),
         .enc_need       (enc_need),
         .ev_past        (ev_past),

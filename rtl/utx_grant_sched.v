@@ -2,6 +2,7 @@
 
 module utx_grant_sched (
     input  wire        clk,
+    input  wire        clk_grant,
     input  wire        rst_n,
     input  wire        cfg_enable,
     input  wire [15:0] cfg_lead_window,
@@ -30,7 +31,10 @@ module utx_grant_sched (
 
     output reg         ev_past,
     output reg         ev_overlap,
-    output reg         ev_short
+    output reg         ev_short,
+
+    output wire [1:0]  grant_queued,
+    output wire        grant_busy
 );
 
     // accepted grant
@@ -53,6 +57,8 @@ module utx_grant_sched (
     wire [1:0]  last_end_valid;
 
     wire accept = grant_valid & grant_ready;
+
+    assign grant_busy = busy;
 
     // capture the grant and the time it was taken at
     always @(posedge clk) begin
@@ -95,7 +101,7 @@ module utx_grant_sched (
     end
 
     utx_grant_capacity u_capacity (
-        .clk      (clk),
+        .clk      (clk_grant),
         .rst_n    (rst_n),
         .start    (checking),
         .length   (held_length),
@@ -120,6 +126,9 @@ module utx_grant_sched (
         end
     end
 
+    // Entries, pointers and the registers loaded only from them run on the grant
+    // trunk, which sleeps while both queues are empty. Registers that compare with
+    // now or follow the channel in every cycle stay on the always-on trunk.
     genvar c;
     generate
         for (c = 0; c < 2; c = c + 1) begin : g_channel
@@ -160,12 +169,13 @@ module utx_grant_sched (
             wire open_now = window_valid & data_valid[c] & ($signed(window_lead) <= $signed({16'd0, cfg_lead_window}));
 
             assign queue_has_room[c] = (write_ptr - head_ptr) != 3'd4;
+            assign grant_queued[c] = head_ptr != write_ptr;
             assign last_end[32*c+31:32*c] = end_time;
             assign last_end_valid[c] = end_valid;
             assign data_open[c] = &open_history;
 
             // entries
-            always @(posedge clk) begin
+            always @(posedge clk_grant) begin
                 if (push) begin
                     entry_start[write_ptr[1:0]] <= held_start;
                     entry_llid[write_ptr[1:0]] <= held_llid;
@@ -173,7 +183,7 @@ module utx_grant_sched (
                 end
             end
 
-            always @(posedge clk) begin
+            always @(posedge clk_grant) begin
                 if (!rst_n) begin
                     entry_abort <= 4'd0;
                 end else begin
@@ -187,7 +197,7 @@ module utx_grant_sched (
             end
 
             // pointers
-            always @(posedge clk) begin
+            always @(posedge clk_grant) begin
                 if (!rst_n) begin
                     write_ptr <= 3'd0;
                     head_ptr <= 3'd0;
@@ -224,14 +234,14 @@ module utx_grant_sched (
                 end
             end
 
-            always @(posedge clk) begin
+            always @(posedge clk_grant) begin
                 if (push) begin
                     end_time <= held_end;
                 end
             end
 
             // burst start, compared one cycle ahead so the pulse is registered
-            always @(posedge clk) begin
+            always @(posedge clk_grant) begin
                 start_minus_one <= entry_start[start_ptr[1:0]] - 32'd1;
             end
 
@@ -246,10 +256,13 @@ module utx_grant_sched (
             end
 
             // data grant for the splitter
-            always @(posedge clk) begin
+            always @(posedge clk_grant) begin
                 data_start[32*c+31:32*c] <= entry_start[data_ptr[1:0]];
                 data_llid[16*c+15:16*c] <= entry_llid[data_ptr[1:0]];
                 data_capacity[16*c+15:16*c] <= entry_capacity[data_ptr[1:0]];
+            end
+
+            always @(posedge clk) begin
                 window_lead <= data_start[32*c+31:32*c] - now;
             end
 

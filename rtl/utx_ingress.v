@@ -5,6 +5,7 @@ module utx_ingress #(
 ) (
     input  wire         clk_aon,
     input  wire [1:0]   clk_ch,
+    input  wire         clk_grant,
     input  wire         rst_n,
 
     input  wire         cfg_enable,
@@ -56,6 +57,8 @@ module utx_ingress #(
     output wire [511:0] stage_rd_data,
 
     output wire [1:0]   grant_active,
+    output wire [1:0]   grant_queued,
+    output wire         grant_busy,
     output wire [1:0]   chan_busy,
     output reg          enc_need,
 
@@ -96,8 +99,10 @@ module utx_ingress #(
         .now        (now)
     );
 
+    // grant queues and capacity on the grant trunk
     utx_grant_sched u_sched (
         .clk             (clk_aon),
+        .clk_grant       (clk_grant),
         .rst_n           (rst_n),
         .cfg_enable      (cfg_enable),
         .cfg_lead_window (cfg_lead_window),
@@ -122,7 +127,9 @@ module utx_ingress #(
         .data_done       (data_done),
         .ev_past         (ev_past),
         .ev_overlap      (ev_overlap),
-        .ev_short        (ev_short)
+        .ev_short        (ev_short),
+        .grant_queued    (grant_queued),
+        .grant_busy      (grant_busy)
     );
 
     utx_splitter #(

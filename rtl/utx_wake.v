@@ -11,8 +11,12 @@ module utx_wake (
     input  wire       enc_need,
     input  wire       enc_busy,
     input  wire       table_pending,
+    input  wire       grant_valid,
+    input  wire [1:0] grant_queued,
+    input  wire       grant_busy,
     output reg  [1:0] wake_ch,
     output reg        wake_enc,
+    output reg        wake_grant,
 
     // pma side
     input  wire       clk_pma,
@@ -45,6 +49,15 @@ module utx_wake (
             wake_enc <= 1'b1;
         else
             wake_enc <= enc_need || enc_busy || table_pending;
+    end
+
+    // Wake the grant trunk
+    // An offered grant wakes it, and grant_ready rises one cycle later.
+    always @(posedge clk_core) begin
+        if (!rst_n_core)
+            wake_grant <= 1'b1;
+        else
+            wake_grant <= grant_valid || grant_busy || (grant_queued != 2'b00);
     end
 
     // Carry the channel wake into the pma domain

@@ -11,7 +11,7 @@ OCC_SDF         ?= $(BUILD)/flow/final/utx_slow.sdf
 OCC_SDF_DELAY   ?= max
 OCC_RUN         ?= $(OCC_BUILD)/run
 OCC_SELFTEST    ?= $(OCC_BUILD)/selftest
-OCC_DOMAINS     := core:4 pma:3 h:1
+OCC_DOMAINS     := core:5 pma:3 h:1
 OCC_REGISTERS   ?= 2
 
 # Kit cell models, with LVT and SLVT copies renamed from the RVT files

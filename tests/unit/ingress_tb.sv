@@ -71,6 +71,7 @@ module ingress_tb;
     utx_ingress #(.ENV_QUEUE_BLOCKS(QUEUE)) dut (
         .clk_aon         (clk),
         .clk_ch          ({clk, clk}),
+        .clk_grant       (clk),
         .rst_n           (rst_n),
         .cfg_enable      (cfg_enable),
         .cfg_lead_window (LEAD[15:0]),
@@ -113,6 +114,8 @@ module ingress_tb;
         .stage_rd_column (stage_rd_column),
         .stage_rd_data   (stage_rd_data),
         .grant_active    (grant_active),
+        .grant_queued    (),
+        .grant_busy      (),
         .chan_busy       (chan_busy),
         .enc_need        (enc_need),
         .ev_past         (ev_past),

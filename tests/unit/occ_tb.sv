@@ -8,7 +8,7 @@ module occ_tb;
     localparam real PMA_HALF  = 0.6205;
     localparam real TEST_HALF = 5.0;
     localparam real SLACK     = 0.002;
-    localparam integer TRUNKS = 7;
+    localparam integer TRUNKS = 8;
 
     reg        core_clk = 1'b0;
     reg        pma_clk = 1'b0;
@@ -23,11 +23,15 @@ module occ_tb;
     reg        enc_need = 1'b0;
     reg        enc_busy = 1'b0;
     reg        table_pending = 1'b0;
+    reg        grant_valid = 1'b0;
+    reg  [1:0] grant_queued = 2'b00;
+    reg        grant_busy = 1'b0;
     reg  [1:0] lane_busy = 2'b00;
 
     wire       clk_core_aon;
     wire [1:0] clk_ch;
     wire       clk_enc;
+    wire       clk_grant;
     wire       clk_pma_aon;
     wire [1:0] clk_lane;
     wire       rst_n_core;
@@ -36,10 +40,11 @@ module occ_tb;
     wire       core_rst_n_pma;
     wire [1:0] wake_ch;
     wire       wake_enc;
+    wire       wake_grant;
     wire [1:0] wake_lane;
 
-    // trunk order: core always-on, channel 0, channel 1, encoder, pma always-on, lane 0, lane 1
-    wire [TRUNKS-1:0] trunk = {clk_lane, clk_pma_aon, clk_enc, clk_ch, clk_core_aon};
+    // trunk order: core always-on, channel 0, channel 1, encoder, grant, pma always-on, lane 0, lane 1
+    wire [TRUNKS-1:0] trunk = {clk_lane, clk_pma_aon, clk_grant, clk_enc, clk_ch, clk_core_aon};
 
     integer errors = 0;
     integer rises [0:TRUNKS-1];
@@ -53,14 +58,14 @@ module occ_tb;
     always #(PMA_HALF) pma_clk = !pma_clk;
 
     utx_occ #(
-        .TRUNKS(4)
+        .TRUNKS(5)
     ) u_occ_core (
         .clk_func (core_clk),
         .clk_test (test_clk),
         .test_mode(test_mode),
         .scan_en  (scan_en),
-        .wake     ({wake_enc, wake_ch, 1'b1}),
-        .clk_trunk({clk_enc, clk_ch, clk_core_aon})
+        .wake     ({wake_grant, wake_enc, wake_ch, 1'b1}),
+        .clk_trunk({clk_grant, clk_enc, clk_ch, clk_core_aon})
     );
 
     utx_occ #(
@@ -112,8 +117,12 @@ module occ_tb;
         .enc_need       (enc_need),
         .enc_busy       (enc_busy),
         .table_pending  (table_pending),
+        .grant_valid    (grant_valid),
+        .grant_queued   (grant_queued),
+        .grant_busy     (grant_busy),
         .wake_ch        (wake_ch),
         .wake_enc       (wake_enc),
+        .wake_grant     (wake_grant),
         .clk_pma        (clk_pma_aon),
         .rst_n_pma      (rst_n_pma),
         .core_rst_in_pma(!core_rst_n_pma),
@@ -127,7 +136,7 @@ module occ_tb;
         for (index = 0; index < TRUNKS; index = index + 1) begin : g_watch
             real half;
 
-            initial half = (index < 4) ? CORE_HALF : PMA_HALF;
+            initial half = (index < 5) ? CORE_HALF : PMA_HALF;
 
             always @(posedge trunk[index]) begin
                 if (rises[index] == 0)
@@ -192,8 +201,8 @@ module occ_tb;
                 $display("ERROR %s: trunk %0d has %0d pulses that are not a whole high phase", what, i, bad_width[i]);
                 errors = errors + 1;
             end
-            if ((rises[i] == 2) && ((last_rise[i] - first_rise[i] > 2.0 * ((i < 4) ? CORE_HALF : PMA_HALF) + SLACK) ||
-                                    (last_rise[i] - first_rise[i] < 2.0 * ((i < 4) ? CORE_HALF : PMA_HALF) - SLACK))) begin
+            if ((rises[i] == 2) && ((last_rise[i] - first_rise[i] > 2.0 * ((i < 5) ? CORE_HALF : PMA_HALF) + SLACK) ||
+                                    (last_rise[i] - first_rise[i] < 2.0 * ((i < 5) ? CORE_HALF : PMA_HALF) - SLACK))) begin
                 $display("ERROR %s: trunk %0d pulses are %0.3f ns apart, not one period", what, i, last_rise[i] - first_rise[i]);
                 errors = errors + 1;
             end
@@ -237,9 +246,10 @@ module occ_tb;
         expect_rises(1, 0, 0, "idle channel 0");
         expect_rises(2, 0, 0, "idle channel 1");
         expect_rises(3, 0, 0, "idle encoder");
-        expect_rises(4, 10, 10, "idle pma always-on trunk");
-        expect_rises(5, 0, 0, "idle lane 0");
-        expect_rises(6, 0, 0, "idle lane 1");
+        expect_rises(4, 0, 0, "idle grant trunk");
+        expect_rises(5, 10, 10, "idle pma always-on trunk");
+        expect_rises(6, 0, 0, "idle lane 0");
+        expect_rises(7, 0, 0, "idle lane 1");
         $display("idle: gated trunks stopped");
 
         // Wake channel 1 and see its lane follow
@@ -249,8 +259,8 @@ module occ_tb;
         wait_pma(10);
         expect_rises(1, 0, 0, "channel 1 awake, channel 0");
         expect_rises(2, 12, 16, "channel 1 awake");
-        expect_rises(6, 10, 10, "lane 1 follows channel 1");
-        expect_rises(5, 0, 0, "lane 0 stays gated");
+        expect_rises(7, 10, 10, "lane 1 follows channel 1");
+        expect_rises(6, 0, 0, "lane 0 stays gated");
         @(negedge core_clk) grant_active = 2'b00;
 
         // Hold a lane four cycles after its last busy cycle
@@ -259,7 +269,7 @@ module occ_tb;
         @(negedge pma_clk) lane_busy = 2'b00;
         clear_counts();
         wait_pma(12);
-        expect_rises(5, 5, 5, "lane 0 busy one cycle, then held four");
+        expect_rises(6, 5, 5, "lane 0 busy one cycle, then held four");
         $display("wake: channel, lane and hold checked");
 
         // Wake the encoder from each of its sources
@@ -274,6 +284,40 @@ module occ_tb;
         wait_core(4);
         expect_rises(3, 0, 0, "encoder asleep again");
 
+        // Wake the grant trunk from each of its sources
+        for (i = 0; i < 4; i = i + 1) begin
+            @(negedge core_clk);
+            grant_valid = (i == 0);
+            grant_busy = (i == 1);
+            grant_queued = {i == 3, i == 2};
+            wait_core(3);
+            clear_counts();
+            wait_core(4);
+            expect_rises(4, 3, 4, "grant trunk awake for its source");
+            expect_rises(3, 0, 0, "encoder stays gated while the grant trunk is awake");
+            @(negedge core_clk);
+            grant_valid = 1'b0;
+            grant_busy = 1'b0;
+            grant_queued = 2'b00;
+            wait_core(4);
+            clear_counts();
+            wait_core(4);
+            expect_rises(4, 0, 0, "grant trunk asleep again");
+        end
+
+        // See the grant trunk's first edge two cycles after an offer
+        @(negedge core_clk) grant_valid = 1'b1;
+        clear_counts();
+        wait_core(1);
+        #(0.1);
+        expect_rises(4, 0, 0, "grant trunk at the edge that registers the offer");
+        wait_core(1);
+        #(0.1);
+        expect_rises(4, 1, 1, "grant trunk at the next edge");
+        @(negedge core_clk) grant_valid = 1'b0;
+        wait_core(4);
+        $display("wake: grant trunk checked");
+
         // Keep the channel trunks open while the pma reset is seen
         @(negedge pma_clk) pma_rst_n = 1'b0;
         wait_pma(4);
@@ -281,8 +325,9 @@ module occ_tb;
         wait_core(8);
         expect_rises(1, 7, 8, "channel 0 open during pma reset");
         expect_rises(2, 7, 8, "channel 1 open during pma reset");
-        expect_rises(5, 5, 8, "lane 0 open during pma reset");
+        expect_rises(6, 5, 8, "lane 0 open during pma reset");
         expect_rises(3, 0, 0, "encoder gated during pma reset");
+        expect_rises(4, 0, 0, "grant trunk gated during pma reset");
         pma_rst_n = 1'b1;
         wait_pma(10);
 
@@ -291,9 +336,10 @@ module occ_tb;
         wait_pma(4);
         clear_counts();
         wait_pma(8);
-        expect_rises(5, 7, 8, "lane 0 open during core reset");
-        expect_rises(6, 7, 8, "lane 1 open during core reset");
+        expect_rises(6, 7, 8, "lane 0 open during core reset");
+        expect_rises(7, 7, 8, "lane 1 open during core reset");
         expect_rises(3, 9, 12, "encoder open during core reset");
+        expect_rises(4, 9, 12, "grant trunk open during core reset");
         core_rst_n = 1'b1;
         wait_pma(12);
         $display("resets: gates open checked");
