@@ -49,12 +49,16 @@ set pin_layer_vertical M5
 # Power grid
 set rail_width 0.018
 set rail_pitch 0.54
-set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300}
+# The M5 straps stand at 2.7 um, so that each register file's 19 M4 supply stripes meet
+# three or four straps of each net; at 5.4 um the accumulators dropped 3.5%
+set strap_m5 {-width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.300}
 set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
-# The M8 and M9 mesh carries the whole current from the SoC's bumps, so its straps are as wide
-# as the layers allow (2 um) at half the strap pitch of the first run, which dropped 5%
-set mesh_m8 {-width 2.0 -spacing 1.0 -pitch 10.8 -offset 2.0}
-set mesh_m9 {-width 2.0 -spacing 1.0 -pitch 10.8 -offset 2.0}
+# The M8 and M9 mesh carries the whole current from the SoC's bumps, so its straps stand at half
+# the pitch of the first run, which dropped 5%. M7 straps join M6 to M8, since a stacked via
+# from M5 to M8 leaves an M6 landing as tall as the M8 strap, over M6's largest width of 640 nm.
+set strap_m7 {-width 0.544 -spacing 0.576 -pitch 10.8 -offset 1.0}
+set mesh_m8 {-width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0}
+set mesh_m9 {-width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0}
 
 # Scan
 set scan_chains 16
@@ -75,11 +79,10 @@ set constraints_dir [file join [file dirname [info script]] .. constraints]
 
 # Clock tree
 # Clock cells are SLVT, because the 350 ps insertion budget leaves the tree 210 ps after the
-# controller. Each controller stands at the centre of its domain's sinks. An SRAM clock pin
-# loads 25 fF, as much as 40 flip-flops, so each SRAM gets a strong buffer of its own.
+# controller. Each controller stands at the centre of its domain's sinks.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
-set sram_clock_buffer BUFx12f_ASAP7_75t_SL
+set test_clock_buffer BUFx12f_ASAP7_75t_SL
 set clock_controller_swaps {
     AO22x2_ASAP7_75t_R AO22x2_ASAP7_75t_SL
     ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_SL
