@@ -75,85 +75,85 @@ foreach inst [instances_matching "u_occ_*.g_trunk*u_gate.u_cell"] {
     $inst setPlacementStatus FIRM
 }
 
-# Take the SRAM clock pins off their trunks, to hang them on the register tree later
-set macro_clocks {}
+# Build the trees
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr half {*}$tree_options
+
+# Rebuild test_clk's line to the three muxes: a buffer for each mux beside the port, each
+# driving its own wire, which later repair leaves as it is
+# The tree builder balances test_clk's branches against each other, which delays the line to
+# the core mux by over 100 ps, although shift needs no balance between the domains. The port
+# buffer, the repair's inverter pairs and the tree's buffers on the way to the muxes all go
+# first, and each mux input is joined to the port again.
+proc line_cells {net} {
+    set cells {}
+    set ends {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV|CKINV|CKBUF)} [[$inst getMaster] getName]]} {
+            lassign [line_cells [clock_output $inst]] below_cells below_ends
+            lappend cells $inst {*}$below_cells
+            lappend ends {*}$below_ends
+        } else {
+            lappend ends $iterm
+        }
+    }
+    return [list $cells $ends]
+}
+unset_dont_touch [get_nets test_clk]
+set test_net [$block findNet test_clk]
+lassign [line_cells $test_net] test_line test_ends
+foreach iterm $test_ends {
+    if {![string match u_occ_*.u_mux.u_cell [[$iterm getInst] getName]]} {
+        error "clock tree: test_clk reaches [[$iterm getInst] getName] on its way to the muxes"
+    }
+    $iterm disconnect
+    $iterm connect $test_net
+}
+set line_nets [lmap inst $test_line { clock_output $inst }]
+foreach inst $test_line {
+    odb::dbInst_destroy $inst
+}
+foreach net $line_nets {
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+    }
+}
+set test_port [$block findBTerm test_clk]
+set port_box [[lindex [$test_port getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+foreach domain {core pma h} {
+    set mux [lindex [instances_matching "u_occ_$domain.u_mux.u_cell"] 0]
+    insert_buffer -load_pins [list [get_pins [$mux getName]/B1]] -buffer_cell $test_clock_buffer \
+        -location [list [expr {double($port_x) / $dbu}] [expr {double($port_y) / $dbu + 2.0}]] \
+        -buffer_name test_clk_$domain -net_name test_clk_$domain
+    set_dont_touch [get_nets [[[$mux findITerm B1] getNet] getName]]
+
+    lassign [$mux getLocation] mux_x mux_y
+    set length [expr {double(abs($mux_x - $port_x) + abs($mux_y - $port_y)) / $dbu}]
+    puts "clock tree: test_clk line to the $domain mux, [format %.0f $length] um"
+}
+set_dont_touch [get_nets test_clk]
+puts "clock tree: test_clk line rebuilt, [llength $test_line] cells taken out, [llength $test_ends] mux inputs"
+
+# Report the leaf that clocks each SRAM
+# The tree builder gives each SRAM clock pin a leaf buffer of its own in the register tree of
+# its trunk, balanced with the registers, so the SRAMs stay on their trunks during the build.
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
     foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {clk rclk wclk}} {
+        if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
             set net [$iterm getNet]
-            lappend macro_clocks [list $iterm [$net getName]]
-            $iterm disconnect
+            puts "clock tree: [$inst getName]/[[$iterm getMTerm] getName] on [$net getName],\
+                  [llength [$net getITerms]] pins"
         }
     }
 }
-puts "clock tree: [llength $macro_clocks] SRAM clock pins taken off the trunks"
-
-# Build the trees
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr half {*}$tree_options
-
-# Hang each SRAM on the register tree of its own trunk
-# Each SRAM gets a buffer of its own, fed from the net that feeds the leaf buffer nearest to its
-# clock pins, so that it is clocked at the leaves' level without loading a leaf.
-proc leaf_nets {net} {
-    set below {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-            lappend below [clock_output $inst]
-        }
-    }
-    if {![llength $below]} {
-        return [list $net]
-    }
-    set leaves {}
-    foreach next $below {
-        lappend leaves {*}[leaf_nets $next]
-    }
-    return $leaves
-}
-set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
-set by_macro {}
-foreach entry $macro_clocks {
-    lassign $entry iterm trunk_name
-    dict lappend by_macro [[$iterm getInst] getName] $entry
-}
-dict for {macro entries} $by_macro {
-    lassign [lindex $entries 0] first_iterm trunk_name
-    lassign [$first_iterm getAvgXY] found pin_x pin_y
-    set best ""
-    set best_distance 0
-    foreach leaf [leaf_nets [$block findNet $trunk_name]] {
-        set driver [$leaf getFirstOutput]
-        if {$driver eq "NULL"} {
-            continue
-        }
-        lassign [$driver getAvgXY] found x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $driver
-            set best_distance $distance
-        }
-    }
-    set feed [[[$best getInst] findITerm A] getNet]
-    set name [string map {. _ [ _ ] _ \\ {}} $macro]
-    set buffer [odb::dbInst_create $block $sram_buffer_master clkbuf_sram_$name]
-    set net [odb::dbNet_create $block clknet_sram_$name]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    foreach entry $entries {
-        [lindex $entry 0] connect $net
-    }
-    $buffer setLocation [expr {$pin_x - 2 * $dbu}] $pin_y
-    $buffer setPlacementStatus PLACED
-    puts "clock tree: $macro on [$feed getName] through [$buffer getName],\
-          [format %.1f [expr {double($best_distance) / $dbu}]] um from the nearest leaf"
-}
-detailed_placement
-global_connect
 
 # Keep the trunks from the ports to the gates on wide, spaced wires
 create_ndr -name clock_trunk {*}$clock_trunk_rule

@@ -22,6 +22,10 @@ buffer_ports -inputs -outputs
 # Buffer scan_en, which the port buffering leaves out because case analysis holds it in func;
 # repair then builds its tree to every scan flip-flop from this buffer
 insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_R -buffer_name scan_en_port -net_name scan_en_port
+set_dont_touch [get_nets scan_en]
+
+# Keep repair off test_clk, which is a clock only in shift; the clock tree stage builds its line
+set_dont_touch [get_nets test_clk]
 
 # Place again with the chains and timing
 global_placement -incremental -timing_driven -density $place_density

@@ -31,6 +31,7 @@ detailed_route -output_drc [file dirname $::env(RESULT)]/route_drc.rpt -verbose 
 repair_on_routes
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_scenes detailed_route
+write_db $::env(RESULT).routed.odb
 
 # Fill the rows, decoupling cells first
 filler_placement $fill_cells
