@@ -16,6 +16,7 @@ THREADS ?= 8
 -include tests/occ/occ.mk
 -include tests/scan/scan.mk
 -include tests/power/power.mk
+-include tests/unit/unit.mk
 
 .PHONY: check model-test signoff-function signoff-mutants signoff-coverage signoff signoff-run own-checks own-selftests
 
@@ -47,8 +48,9 @@ signoff-run: $(FINAL_RESULT).gds
 	signoff run signoff/utx.toml -j $(THREADS) --out $(BUILD)/signoff/utx
 
 # The project's own checks of the targets that sign-off does not measure
-own-checks: cell-mix clock-insertion clock-audit occ-netlist-sim scan-flush idle-power reset-xcheck
+own-checks: cell-mix clock-insertion clock-audit occ-netlist-sim scan-flush idle-power reset-xcheck \
+    unit-grant-lockstep
 
 # Show that each of them fails on a bad input
 own-selftests: cell-mix-selftest clock-insertion-selftest clock-audit-selftest occ-netlist-sim-selftest \
-    scan-flush-selftest idle-power-selftest reset-xcheck-selftest
+    scan-flush-selftest idle-power-selftest reset-xcheck-selftest unit-grant-lockstep-selftest

@@ -161,6 +161,48 @@ Second review
        framer has priority on the staging port.
      - bench run ``line_rate``; the Murphi message model
 
+Grant trunk
+-----------
+
+The grant queues and the capacity unit moved to a gated trunk of their own
+after the first routed layout missed the idle power limit. The change was
+reviewed in the same way, by working each case cycle by cycle. No functional
+fault was found: a grant offered to a sleeping trunk, the last grant leaving
+the queue, time loads, dropped grants, ``ENABLE`` cleared, each reset alone and
+both test modes each gave the same outputs as with the trunk always running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The testbench cannot tell a gated grant trunk from an ungated one, and the
+       ingress unit bench ties the grant clock to the always-on clock, so a wake
+       that drops a term would pass every test.
+     - medium
+     - A lock-step unit bench runs a gated and an ungated grant scheduler side by
+       side, with the real wake and reset synchronizer, and compares every output
+       in every cycle.
+     - ``make unit-grant-lockstep`` (fails on a wake without the busy term)
+   * - G2
+     - The specification said the queues act on a grant at the grant trunk's
+       first edge, although a grant is queued nine edges later.
+     - low
+     - The sentence now gives both edges.
+     - the specification, Wake control
+   * - G3
+     - The idle power run queues no grant, while an ONU may hold a grant queued
+       far ahead, which keeps the grant trunk awake.
+     - low
+     - None: the trunk must run while a grant is queued. The idle limit is
+       judged on the idle run alone.
+     - the idle power script (idle run)
+
 The controller netlist simulations and the insertion and skew script run on
 the routed design. Their results, with those of every other test named here,
 are in the run records.

@@ -646,8 +646,9 @@ trunk running.
 The grant port's handshake is on the always-on trunk, so ``grant_ready`` is
 the same as with the trunk running. A grant is taken at a clock edge of the
 always-on trunk. The wake register samples ``grant_valid`` at that same edge, so
-the grant trunk's first edge is the next one, which is the first edge at which
-the capacity unit and the queues act on the grant.
+the grant trunk's first edge is the next one, at which the capacity unit
+starts. The grant is queued nine edges later, when its capacity is known, and
+the trunk stays awake while it is queued.
 
 
 Resets

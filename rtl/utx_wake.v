@@ -52,7 +52,7 @@ module utx_wake (
     end
 
     // Wake the grant trunk
-    // An offered grant wakes it, and grant_ready rises one cycle later.
+    // An offered grant wakes it, so the capacity unit starts at the next edge.
     always @(posedge clk_core) begin
         if (!rst_n_core)
             wake_grant <= 1'b1;
