@@ -753,9 +753,11 @@ Floorplan and power
 
 The outline is a 3:2 rectangle with the long sides north and south, sized for
 54% utilization of the placed design after the scan swap and stitching
-(standard cells, taps and macros over the core). The first estimate is 208 um by
-139 um. It was recomputed from the placed trial netlist as 211.36 um by 140.67 um
-(`Sizes and margins`_).
+(standard cells, taps and macros over the core). The first estimate was 208 um
+by 139 um. The die is 214.1 um by 143.6 um, a core of 211.36 um by 140.67 um
+inside a margin of 1.35 um, and the placed, scan-stitched design of layout run
+route-3 fills 54.2% of that core (`Sizes and margins`_). The routed layout,
+with its clock trees and hold buffers, fills 55.5%.
 
 ::
 
@@ -773,9 +775,17 @@ stand side by side against their edge, mirrored so that their pin edges face a
 shared channel where the write data and read multiplexers sit. The encoder's
 column registers, rotator and the four accumulator macros run along the centre
 band, and the shift table stands beside the encoder control. Signals use M1 to
-M7. The power grid uses the M1 and M2 rails, M5 and M6 straps, and an M8 and M9
-mesh over every macro. The static drop must stay under 3% on each rail, with each
+M7. The power grid uses the M1 and M2 rails, M5 straps at 2.7 um, M6 straps at
+5.4 um, M7 straps at 10.8 um, and an M8 and M9 mesh at 10.8 um over every macro.
+The M5 pitch gives each register file's 19 M4 supply stripes three or four
+straps of each net. The static drop must stay under 3% on each rail, with each
 SRAM drawing 3 mW.
+
+The SoC feeds the mesh from its bumps, which are assumed on a 43.2 um pitch,
+one for every fourth M9 strap of a net. Sign-off therefore feeds each supply at
+20 points on M9, where every fourth M9 strap of the net crosses every fourth M8
+strap of the same net. A grid fed over all its top straps would show almost no
+drop and hide the weak spots.
 
 Idle power is limited to 15% of full-load standard-cell power. The gated
 trunks, the wake control and a Vt mix with RVT off the critical paths serve
@@ -824,7 +834,18 @@ Sizes and margins
 instances. The first syntheses at 853.333 ps gave 48,202 cells at 8, 50,563 at
 10 and 55,430 at 16 (run records, queue size). The core is 211.36 um by
 140.67 um, which gives 54.3% utilization on the placed, scan-stitched design
-of that netlist (run records, placement trial).
+of that netlist (run records, placement trial), and 54.2% with the grant trunk
+of the frozen RTL (run records, first full pass).
+
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 3acda4d. Its last changes, the grant trunk and a
+comment in the wake control, came from the idle power measurement on the first
+routed layout (run records, first full pass). From here on an RTL change needs
+a reason from a report, a review or a failing test, and its commit and run
+record give that reason.
 
 
 Departures from the standard

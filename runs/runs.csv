@@ -10,3 +10,6 @@ synth-queue10-rtl2,synthesis,-72.6,-10624.4,,,,14658.7,50547,placement_trial.rst
 place-2,detailed placement,27.4,0.0,25.8,0.0994,not routed,16155,59741,placement_trial.rst
 synth-default10,synthesis,,,,,,14610.2,49319,place_final_rtl.rst
 place-3,detailed placement,33.7,0.0,26.7,0.0988,not routed,16163,58631,place_final_rtl.rst
+route-1,GDS,75.6,0.0,12.5,,109,16447,57073,first_full_pass.rst
+route-2,GDS,47.3,0.0,12.3,,0,16459,56941,first_full_pass.rst
+route-3,GDS,87.7,0.0,12.1,,0,16514,57699,first_full_pass.rst

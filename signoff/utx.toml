@@ -3,10 +3,14 @@
 include = "signoff/utx.limits.toml"
 design = "design.json"
 
+# The flow's build folder; -D flow=FOLDER judges another build of the layout
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/utx.v"
-def = "build/flow/final/utx.def"
-gds = "build/flow/final/utx.gds"
+synth = "$flow/synth/utx.v"
+def = "$flow/final/utx.def"
+gds = "$flow/final/utx.gds"
 
 # The SoC feeds the grid from bumps on a 43.2 um pitch, each over an M9 strap of its net where
 # that strap crosses an M8 strap of the same net (every second strap each way)
@@ -176,3 +180,21 @@ reason = "the cycle count restarts with every codeword, which ends within 256 ta
 module = "utx_framer"
 text = ["state <= cfg_sp_words == 8'd0 ? S_DELIM : S_SYNC;"]
 reason = "SP_WORDS resets to 32 in both register domains and a write below 4 is raised to 4, so the framer never sees a count of 0"
+
+# Outline at RTL freeze: 3:2, long sides north and south, sized for 54% utilization of the
+# placed, scan-stitched design
+[[goal]]
+figure = "die_width_um"
+min = 214.0
+max = 214.2
+
+[[goal]]
+figure = "die_height_um"
+min = 143.5
+max = 143.7
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.48
+max = 1.52
