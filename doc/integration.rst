@@ -50,9 +50,24 @@ capture. Each capture gives exactly two functional pulses in every domain.
 Floorplan and power
 -------------------
 
-The block is a 3:2 rectangle with the long sides north and south. MAC and grant
+The block is a 3:2 rectangle of 214.1 um by 143.6 um with the long sides north
+and south. MAC and grant
 pins are on the west edge, lane pins on the east edge, and AHB, clock, reset,
 test and scan pins on the south edge. Signals use M1 to M7. The block's power
-grid ends in an M8 and M9 mesh, which you connect to the SoC's grid at its
-points. Its static drop is held under 3% of the supply on each rail, with each
-SRAM drawing 3 mW.
+grid ends in an M8 and M9 mesh of 1.6 um straps at a 10.8 um pitch, which you
+connect to the SoC's grid at its bumps. The static drop of 2.24% was found with
+the block fed at 20 points of each net on M9, on a 43.2 um pitch, with each
+SRAM drawing 3 mW; a sparser feed gives more drop.
+
+Hand-off views
+--------------
+
+``make views`` writes the views into ``build/flow/views``: the abstract LEF,
+the netlist, the SPEF, the GDS, a Liberty model for the slow and one for the
+fast corner, and the constraints of the three modes. Each Liberty model is
+written in a session with its own corner alone, from the constraints without
+the ports' driving cells, so the fast model carries the fast clock-to-output
+times. The constraints count the port budgets from the mean clock arrival at
+the block's registers, through the helper that the sign-off command installs
+(``/opt/signoff/sdc.tcl``). Read them with that helper, or replace its two
+calls by the reference pins that it picks.
