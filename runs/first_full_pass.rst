@@ -206,6 +206,23 @@ their own (commit ed89111).
      - 11.9%
      - 10.1%
 
+From a clean checkout
+---------------------
+
+``make -k signoff THREADS=8`` in a fresh clone of commit 92fec22, with an
+empty home folder, rebuilt every stage from synthesis to GDS, the views and
+the pictures, ran every own check (all passed, idle power again 11.87%) and
+the whole sign-off run, in 51 minutes. It gave the same figures as signoff-3
+and failed one item: the record check, because the outline's aspect ratio,
+added as a goal after signoff-3, had no row in ``runs/signoff.csv``. A
+recording run of the placement and goal checks wrote that row (1.49095).
+
+::
+
+   FAIL  record       18 of 19 items passed
+           fail listed: 1 figures are not in runs/signoff.csv (--record writes them): die_aspect
+   SIGNOFF FAIL utx (not signed off): 26 passed; failed: record; open: mutants
+
 Not checked
 -----------
 

@@ -6,6 +6,7 @@ utx,bench_traffic_to_ns,16081.8
 utx,cell_area_um2,8861.3
 utx,core_area_um2,29731.4
 utx,die_area_um2,30744.8
+utx,die_aspect,1.49095
 utx,excepted_endpoints,30590
 utx,exceptions,30
 utx,hold_slack_ns,0.012082
