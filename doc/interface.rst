@@ -234,7 +234,11 @@ column as zero fill.
 
 ``mac_time_load`` sets the local time to ``mac_time_value`` in the next cycle,
 from which it counts up by one each core cycle, wrapping at 2^32. A grant
-accepted in the same cycle is checked against the time before the load.
+accepted in the same cycle is checked against the time before the load, and
+later grants against the new time. The MAC may load the time in any cycle,
+also while grants are queued, as it does for every MPCPDU it receives. Queued
+grants keep their starts. The specification (Bursts, "Starting a burst") gives
+when their bursts then begin, and the cases in which a start is lost.
 
 
 Grant port
@@ -503,7 +507,12 @@ Where requests meet
    * - a framer and a packer on one staging macro
      - the framer reads first, the packer writes in a later cycle
    * - a grant in the cycle of a time load
-     - it is checked against the time before the load
+     - it is checked against the time before the load, and later grants against
+       the new time
+   * - a time load while grants are queued
+     - every start keeps its value; a start that the load passes begins its
+       burst at once, a start that it moves away begins later, and a burst
+       that has begun goes on
    * - a control write while a send is in flight
      - the latest values are sent when that send completes
    * - a burst start on a channel whose framer is still discarding

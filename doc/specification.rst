@@ -561,14 +561,46 @@ Starting a burst
 ~~~~~~~~~~~~~~~~
 
 When ``now`` reaches or passes a grant's start (``start - now`` is zero or
-negative), the framer of its channel begins the burst. A time load that moves
-``now`` past a queued start therefore starts that burst at once, late against
-its grant, so load the time only while no grant is queued. If the framer is
-still sending the channel's previous burst when a start is passed, it begins
-the new burst right after that burst's end-of-burst delimiter, with the same
-latency from that point as from a start. The framer holds one such pending
-start. A third start passed while it is busy and one start is pending is lost,
-so its data goes out in the next grant's burst.
+negative), the framer of its channel begins the burst. The grant scheduler
+compares ``now`` with ``start - 1`` and registers the result, so while ``now``
+counts, the burst begins in the cycle in which ``now`` equals the start.
+
+The MAC loads the time from every MPCPDU it receives, GATEs included, so a load
+normally arrives while grants are queued and moves ``now`` by a few cycles
+either way. A load changes no queued grant. Each start keeps its value, and its
+burst begins when the new ``now`` reaches or passes it:
+
+* A load that moves ``now`` forward past a queued start begins that burst at
+  once, late against its grant. If ``now`` showed ``start - 1`` before the load,
+  the burst begins in the next cycle, as it would have without the load. If the
+  load skipped ``start - 1``, the burst begins one cycle after the first cycle
+  in which ``now`` is past the start, which adds 0.85 ns to the grant latency.
+* A load that moves ``now`` back delays every start that ``now`` has not yet
+  reached by the same number of cycles. A burst that has begun goes on, and
+  ``now`` passing its start a second time begins nothing.
+* Grants taken after the load are checked against the new time, and a grant
+  taken in the cycle of the load against the time before it (`Checks`_). A
+  channel's last end that ``now`` has reached stays forgotten after a load back.
+* The lead window follows the new time. The splitter opens an envelope only
+  after ``start - now`` has been at most ``LEAD_WINDOW`` in four cycles in a
+  row, and it finishes an envelope once opened. A load that moves ``now`` back
+  by more than 7 cycles as a window opens can therefore let the grant's first
+  blocks be taken before the window of the new time, by up to ``k - 7`` cycles
+  for a load of ``k`` cycles.
+
+A grant is queued 11 cycles after it is taken, and its channel wakes for it
+four cycles later. If loads bring ``now`` to ``start - 1`` or past it within
+the 13 cycles after the grant is taken, on a channel that has no other work,
+the start is lost and the grant's data goes out in the channel's next burst.
+This takes loads that add up to ``start - now - 14`` cycles or more forward,
+``now`` being the time of the cycle in which the grant is taken. For a grant
+taken 16 cycles ahead, one load of 2 cycles forward is enough.
+
+If the framer is still sending the channel's previous burst when a start is
+passed, it begins the new burst right after that burst's end-of-burst
+delimiter, with the same latency from that point as from a start. The framer
+holds one such pending start. A third start passed while it is busy and one
+start is pending is lost, so its data goes out in the next grant's burst.
 
 The framer writes ``SP_WORDS`` sync-pattern words, the burst delimiter, the
 burst's codewords in order, and the end-of-burst delimiter. Every codeword
