@@ -105,7 +105,8 @@
       "+test=ahb_reset",
       "+test=table",
       "+test=grant_errors",
-      "+test=line_rate"
+      "+test=line_rate",
+      "+test=capture"
     ],
     "timescale": "1ns/1ps"
   },
