@@ -589,12 +589,13 @@ burst begins when the new ``now`` reaches or passes it:
   for a load of ``k`` cycles.
 
 A grant is queued 11 cycles after it is taken, and its channel wakes for it
-four cycles later. If loads bring ``now`` to ``start - 1`` or past it within
-the 13 cycles after the grant is taken, on a channel that has no other work,
-the start is lost and the grant's data goes out in the channel's next burst.
-This takes loads that add up to ``start - now - 14`` cycles or more forward,
-``now`` being the time of the cycle in which the grant is taken. For a grant
-taken 16 cycles ahead, one load of 2 cycles forward is enough.
+four cycles later. The grant scheduler signals no start before the channel is
+awake for the edge on which the framer takes it. If loads bring ``now`` to the
+start sooner, on a channel that has no other work, the burst therefore begins
+15 cycles after the grant is taken, up to 4 cycles (3.4 ns) after ``now``
+reaches the start. A load can even pass the start before the grant is queued.
+The start cannot take effect earlier, so the latency of that burst counts from
+the cycle in which the grant is queued.
 
 If the framer is still sending the channel's previous burst when a start is
 passed, it begins the new burst right after that burst's end-of-burst
