@@ -163,8 +163,10 @@ module utx_grant_sched (
             wire [31:0] start_distance = start_minus_one - now;
 
             // Fire once now reaches the start or has passed it, so a time load
-            // that jumps over a queued start still starts that burst.
-            wire start_fire = start_armed & (start_distance[31] | (start_distance == 32'd0));
+            // that jumps over a queued start still starts that burst. Wait for
+            // grant_active, which wakes the channel trunk for the next edge, so
+            // that the framer sees the pulse.
+            wire start_fire = start_armed & grant_active[c] & (start_distance[31] | (start_distance == 32'd0));
             wire retire = (head_ptr != write_ptr) & (end_ptr != head_ptr) & (data_ptr != head_ptr);
             wire open_now = window_valid & data_valid[c] & ($signed(window_lead) <= $signed({16'd0, cfg_lead_window}));
 
