@@ -581,12 +581,13 @@ burst begins when the new ``now`` reaches or passes it:
 * Grants taken after the load are checked against the new time, and a grant
   taken in the cycle of the load against the time before it (`Checks`_). A
   channel's last end that ``now`` has reached stays forgotten after a load back.
-* The lead window follows the new time. The splitter opens an envelope only
-  after ``start - now`` has been at most ``LEAD_WINDOW`` in four cycles in a
-  row, and it finishes an envelope once opened. A load that moves ``now`` back
-  by more than 7 cycles as a window opens can therefore let the grant's first
-  blocks be taken before the window of the new time, by up to ``k - 7`` cycles
-  for a load of ``k`` cycles.
+* The lead window follows the new time, so a load forward only opens it
+  sooner. The splitter judges the window from ``start - now`` in the four
+  previous cycles, so it can still open an envelope in the few cycles after a
+  load back of any size has closed the window. That envelope is finished and
+  all its blocks reach the lane exactly once, the first of them up to ``k - 7``
+  cycles before the window of the new time for a load of ``k`` cycles, and the
+  grant's later envelopes wait until the window opens again by the new time.
 
 A grant is queued 11 cycles after it is taken, and its channel wakes for it
 four cycles later. The grant scheduler signals no start before the channel is
