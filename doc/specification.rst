@@ -639,7 +639,10 @@ side sees it after at most three ``pma_clk`` cycles of pointer synchronization,
 and the gearbox registers its first half in the next two. This gives about
 3 x 0.853 + 5 x 1.241 = 8.8 ns against the limit of 16 ns. A channel's trunks
 are awake whenever a grant of that channel is in its lead window, so wake-up
-adds nothing.
+adds nothing to a grant taken at least 16 cycles before its start while
+``now`` counts. Only a forward time load just after such a grant is taken can
+bring the start before the channel wakes, which adds up to 4 cycles (3.4 ns,
+`Starting a burst`_).
 
 
 Wake control
@@ -875,11 +878,23 @@ of the frozen RTL (run records, first full pass).
 RTL freeze
 ----------
 
-The RTL is frozen at commit 3acda4d. Its last changes, the grant trunk and a
-comment in the wake control, came from the idle power measurement on the first
-routed layout (run records, first full pass). From here on an RTL change needs
-a reason from a report, a review or a failing test, and its commit and run
-record give that reason.
+The RTL was frozen at commit 3acda4d. Its last changes before the freeze, the
+grant trunk and a comment in the wake control, came from the idle power
+measurement on the first routed layout (run records, first full pass). After
+the freeze an RTL change needs a reason from a report, a review or a failing
+test, and its commit and run record give that reason. Two changes were made
+so, each after a bench case had failed on the frozen RTL (run records,
+closure):
+
+* The grant scheduler signals a burst start only once the grant has woken its
+  channel. A forward time load in the cycle in which a grant 16 cycles ahead
+  was taken, on an idle channel, had fired the start before the channel's
+  trunk woke, so the framer missed it and every later burst of that channel
+  carried the grant before it.
+* The splitter keeps a channel's trunk awake from the choice of an envelope to
+  its end. A time load of 6 or more cycles back, two or three cycles before
+  ``mac_llid`` showed a grant's LLID, had closed the lead window and stopped
+  the trunk while the envelope's first entries went into its queue.
 
 
 Departures from the standard

@@ -88,6 +88,7 @@ module utx_ingress #(
     wire [3:0]   credit_deleted;
     wire [15:0]  credit_take;
     wire [1:0]   credit_start;
+    wire [1:0]   env_wake;
     wire [1:0]   need;
 
     // always-on trunk
@@ -156,7 +157,8 @@ module utx_ingress #(
         .write_entry1   (write_entry1),
         .credit_deleted (credit_deleted),
         .credit_take    (credit_take),
-        .credit_start   (credit_start)
+        .credit_start   (credit_start),
+        .env_wake       (env_wake)
     );
 
     always @(posedge clk_aon) begin
@@ -334,7 +336,7 @@ module utx_ingress #(
 
             reg busy;
 
-            assign chan_busy[c] = busy;
+            assign chan_busy[c] = busy | env_wake[c];
 
             // Pending credit pulses count as busy, so the trunk is not stopped
             // while one is still held in a register.

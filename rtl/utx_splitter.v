@@ -28,7 +28,9 @@ module utx_splitter #(
 
     input  wire [3:0]              credit_deleted,
     input  wire [15:0]             credit_take,
-    input  wire [1:0]              credit_start
+    input  wire [1:0]              credit_start,
+
+    output wire [1:0]              env_wake
 );
 
     localparam [1:0] IDLE    = 2'd0;
@@ -112,6 +114,16 @@ module utx_splitter #(
         for (c = 0; c < 2; c = c + 1) begin : g_pick
             assign room_header[c] = queue_free[QUEUE_BITS*c+QUEUE_BITS-1:QUEUE_BITS*c] != {QUEUE_BITS{1'b0}};
             assign candidate[c] = choice_ready[c] & loaded[c] & ~data_abort[c] & data_open[c] & room_header[c];
+        end
+    endgenerate
+
+    // Keep a channel's trunk awake from the cycle of its envelope's choice to the end of the envelope
+    // A time load can close the lead window, and with it the grant's own wake, after the choice
+    // has been taken from the window's history. The queue runs on the channel trunk, so it would
+    // then miss the envelope's first entries.
+    generate
+        for (c = 0; c < 2; c = c + 1) begin : g_wake
+            assign env_wake[c] = candidate[c] | abort_pending[c] | ((phase != IDLE) & (env_channel == c));
         end
     endgenerate
 
