@@ -18,7 +18,8 @@ THREADS ?= 8
 -include tests/power/power.mk
 -include tests/unit/unit.mk
 
-.PHONY: check model-test signoff-function signoff-mutants signoff-coverage signoff signoff-run own-checks own-selftests
+.PHONY: check model-test signoff-function signoff-mutants signoff-coverage signoff signoff-run signoff-views \
+    own-checks own-selftests
 
 # Run the reference model's tests, which also regenerate the cases
 model-test:
@@ -40,12 +41,21 @@ signoff-coverage:
 # coverage and mutants, the flow to placement with its checks, and equivalence
 check: model-test signoff-function signoff-coverage signoff-mutants ci-flow equivalence
 
-# Build every view from a clean checkout to GDS, run the project's own checks and the whole
-# sign-off; run it as make -k signoff, so that one failure does not hide the others
-signoff: views picture own-checks signoff-run
+# Build every stage from a clean checkout to GDS, run the project's own checks and the whole
+# sign-off at the release bars, then write the hand-off views from that run and time them; run
+# it as make -k signoff, so that one failure does not hide the others
+SIGNOFF_FLAGS ?= --release --record
+SIGNOFF_OUT   := $(BUILD)/signoff/utx
+
+signoff: picture own-checks signoff-run signoff-views
 
 signoff-run: $(FINAL_RESULT).gds
-	signoff run signoff/utx.toml -j $(THREADS) --out $(BUILD)/signoff/utx
+	signoff run signoff/utx.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_OUT)
+
+# The views take their parasitics from the whole run, so they follow it in this order and do
+# not depend on its verdict
+signoff-views:
+	$(MAKE) --no-print-directory views handoff-sdc-check VIEWS_SIGNOFF=$(SIGNOFF_OUT) VIEWS_SIGNOFF_RUN=0
 
 # The project's own checks of the targets that sign-off does not measure
 own-checks: cell-mix clock-insertion clock-audit occ-netlist-sim scan-flush idle-power reset-xcheck \
@@ -53,4 +63,5 @@ own-checks: cell-mix clock-insertion clock-audit occ-netlist-sim scan-flush idle
 
 # Show that each of them fails on a bad input
 own-selftests: cell-mix-selftest clock-insertion-selftest clock-audit-selftest occ-netlist-sim-selftest \
-    scan-flush-selftest idle-power-selftest reset-xcheck-selftest unit-grant-lockstep-selftest
+    scan-flush-selftest idle-power-selftest reset-xcheck-selftest unit-grant-lockstep-selftest \
+    handoff-sdc-check-selftest

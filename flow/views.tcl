@@ -38,30 +38,13 @@ rename sdc_set_driving_cell set_driving_cell
 puts "views: skipped $dropped_drivers set_driving_cell commands of the SDC"
 set_propagated_clock [all_clocks]
 
-# Take the parasitics from a given SPEF, or extract the routed metal
-# The timer sees an extraction only once a SPEF brings it back, so the extracted wires are
-# written and read again. PARASITICS=placement estimates them on a database that is not
-# routed yet, which serves only to try the script before routing, and leaves no SPEF.
+# Read the parasitics that sign-off timed at this corner
 set design [[ord::get_db_block] getName]
-set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "extract"}]
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-    set parasitics spef
-    read_spef $::env(SPEF)
-} elseif {$parasitics eq "placement"} {
-    source $platform_dir/setRC.tcl
-    set_wire_rc -clock -layer M5
-    estimate_parasitics -placement
-} elseif {$parasitics eq "extract"} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    set spef [expr {$corner eq "slow" ? "$views/$design.spef" : "$views/${design}_$corner.spef"}]
-    write_spef $spef
-    puts "views: wrote $spef"
-    read_spef $spef
-} else {
-    error "views: PARASITICS is extract or placement, not '$parasitics'"
+if {![file exists $::env(SPEF)]} {
+    error "views: no parasitics $::env(SPEF)"
 }
-puts "views: $corner corner, parasitics by $parasitics"
+read_spef $::env(SPEF)
+puts "views: $corner corner, parasitics from [file tail $::env(SPEF)]"
 report_parasitic_annotation
 
 # Write the timing model
