@@ -3,27 +3,118 @@ Integration notes
 
 ``utx`` is delivered as one hard block for the ONU SoC. It sits between the
 50G MAC and two SerDes TX lanes, and it is programmed over AHB-Lite. The ports,
-registers and formats are in :doc:`interface`. These notes cover what you need
-to place and connect the block.
+registers, formats and port timing budgets are in :doc:`interface`. These notes
+give what you need to place, connect, clock, reset and test the block. The
+figures come from the layout and sign-off run that the views' manifest names
+(`Hand-off views`_).
 
-Clocks and resets
------------------
+Outline and pins
+----------------
 
-Connect ``core_clk`` to the SoC PLL output at 1.171875 GHz, ``pma_clk`` to the
-SerDes TX PLL's word clock at 805.664 MHz and ``hclk`` to the fabric clock. The
-three are asynchronous to each other, and the block does its own crossings.
-``test_clk`` serves scan shift only. The block's insertion delay from each clock
-pin to its registers is budgeted at 320 ps at the slow corner (336 ps with the
-derate), which you must allow for when you balance the SoC's clocks against the
-block's port budgets.
+The block is a 3:2 rectangle of 214.1 um by 143.6 um, with the long sides north
+and south. Its core is 211.36 um by 140.67 um inside a margin of 1.35 um.
+Signals use M1 to M7, and M8 and M9 hold only the supply mesh.
 
-Each reset may be asserted asynchronously and alone. The block releases it
-through its own synchronizer. Hold ``core_rst_n`` low for at least four
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+   * - west
+     - ``mac_*``, ``grant_*``
+     - M4
+   * - east, north part
+     - ``lane0_data``, ``lane0_tx_en``
+     - M4
+   * - east, middle
+     - ``pma_clk``, ``pma_rst_n``
+     - M4
+   * - east, south part
+     - ``lane1_data``, ``lane1_tx_en``
+     - M4
+   * - south, western 40%
+     - ``hclk``, ``hresetn`` and the AHB-Lite pins
+     - M5
+   * - south, 44% to 48% from the west
+     - ``core_clk``, ``test_clk``
+     - M5
+   * - south, east of 48%
+     - ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - M5
+
+The pin positions are in the LEF. Route the lane pins straight east to the
+SerDes, because their budget is counted to ``pma_clk`` at the block's pin.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Source
+     - Frequency
+     - Insertion delay added by the block (SS, with the 5% derate)
+   * - ``core_clk``
+     - SoC PLL
+     - 1.171875 GHz
+     - 279.4 ps at worst, 70.6 ps of skew
+   * - ``pma_clk``
+     - SerDes TX PLL's word clock, asynchronous
+     - 805.664 MHz
+     - 144.0 ps at worst, 25.3 ps of skew
+   * - ``hclk``
+     - fabric, asynchronous
+     - 250 MHz
+     - 159.2 ps at worst, 26.8 ps of skew
+   * - ``test_clk``
+     - tester, shift only
+     - 100 MHz
+     - 274.7 ps to the core registers, 177.8 ps to the lane registers, 146.1 ps
+       to the register file
+
+Each delay runs from the pin, through the domain's clock controller and trunk
+gate, to the latest register. The block's own port budgets already count from
+the mean arrival at its registers, so balance the SoC's clock at each pin
+against these delays, as the Liberty models give them. The three functional
+clocks are asynchronous to each other, and the block does its own crossings.
+
+Resets
+------
+
+Each reset may be asserted asynchronously and alone, and is released through
+the block's own synchronizer. Hold ``core_rst_n`` low for at least four
 ``core_clk`` cycles, ``pma_rst_n`` for four ``pma_clk`` cycles and ``hresetn``
-for four ``hclk`` cycles. Each reset ends inside the block two clock edges
-after its pin rises, so start AHB transfers from the third ``hclk`` cycle after
-``hresetn`` rises. ``lane0_tx_en`` and ``lane1_tx_en`` fall as soon as
-``pma_rst_n`` is asserted, even without ``pma_clk``.
+for four ``hclk`` cycles. No port accepts a transfer while the logic behind it
+is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect in its own domain
+     - Effect on the other domains
+   * - ``core_rst_n``
+     - Grants, envelopes, buffers, the encoder, the framers, the counters and
+       the local time are cleared. ``mac_ready`` and ``grant_ready`` are 0 until
+       two ``core_clk`` edges after the pin rises. The shift table keeps its
+       content.
+     - A burst on a lane is cut, its ``tx_en`` falling within four ``pma_clk``
+       cycles. Table and counter accesses end in an AHB ERROR. When the reset
+       ends, the register file sends every control field to the core again.
+   * - ``pma_rst_n``
+     - ``lane0_tx_en`` and ``lane1_tx_en`` fall at once, even while ``pma_clk``
+       is stopped, and the lane data are 0 from the first ``pma_clk`` edge.
+     - A burst in progress, or one that starts during the reset, is dropped and
+       counted in ``ABORT``. Grants are still taken.
+   * - ``hresetn``
+     - The registers return to their reset values, and the AHB outputs are
+       ``hreadyout`` 1 and ``hresp`` 0. Start transfers from the third ``hclk``
+       cycle after ``hresetn`` rises.
+     - The core keeps its control fields during the reset and takes the reset
+       values (``ENABLE`` 0) when it ends, so ``grant_ready`` and ``mac_ready``
+       then fall.
 
 Start-up
 --------
@@ -35,39 +126,109 @@ Start-up
 #. Set ``ENABLE``. Grants and MAC blocks are then taken.
 
 Load the table while ``ENABLE`` is 0, or accept that a codeword started during
-the load uses the table as it stood at its start.
+the load uses the table as it stood at its start. The MAC may load the local
+time at any point, as :doc:`interface` describes for loads while grants are
+queued.
 
-Test
-----
+Test mode
+---------
 
-Tie ``test_mode`` to 0 in mission mode. In scan, ``test_mode`` is 1 and
-``scan_en`` selects shift (1) or capture (0). Hold ``test_clk`` low for 64 ns
-after each edge of ``scan_en``, because each clock controller first
-synchronizes ``scan_en`` on its functional clock and switches its mux only while
-its trunk gates are closed. All three functional clocks must run during
-capture. Each capture gives exactly two functional pulses in every domain.
+Tie ``test_mode`` to 0 in mission mode. For scan test, the procedure is:
 
-Floorplan and power
--------------------
+#. With the three functional clocks running and ``test_clk`` low, set
+   ``scan_en`` to 1 and then ``test_mode`` to 1. ``test_mode`` stays 1 for the
+   whole test.
+#. Keep ``test_clk`` low for at least 64 ns (16 ``hclk`` cycles). Each clock
+   controller sees ``test_mode`` and a synchronized ``scan_en`` on its own
+   functional clock and moves its mux to ``test_clk`` while its gates are
+   closed.
+#. Shift with ``test_clk`` at up to 100 MHz. The functional clocks may run or
+   stop.
+#. Stop ``test_clk`` low, set ``scan_en`` to 0, and keep ``test_clk`` low for at
+   least 64 ns with the three functional clocks running. Each controller moves
+   its mux back, waits eight functional cycles, and passes exactly two
+   full-period functional pulses to every trunk of its domain.
+#. Set ``scan_en`` to 1 again, wait 64 ns, and shift out the response while the
+   next pattern shifts in.
 
-The block is a 3:2 rectangle of 214.1 um by 143.6 um with the long sides north
-and south. MAC and grant
-pins are on the west edge, lane pins on the east edge, and AHB, clock, reset,
-test and scan pins on the south edge. Signals use M1 to M7. The block's power
-grid ends in an M8 and M9 mesh of 1.6 um straps at a 10.8 um pitch, which you
-connect to the SoC's grid at its bumps. The static drop of 2.24% was found with
-the block fed at 20 points of each net on M9, on a 43.2 um pitch, with each
-SRAM drawing 3 mW; a sparser feed gives more drop.
+There are 16 chains, each within one clock domain, so none needs a lockup
+latch. The chains run from ``scan_in[i]`` to ``scan_out[i]``. The scan
+flip-flop of this library has an inverting output, so a chain inverts the bit
+at each flip-flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Flip-flops each
+   * - 0
+     - ``hclk``
+     - 147
+   * - 1 to 14
+     - ``core_clk``
+     - 805 or 806
+   * - 15
+     - ``pma_clk``
+     - 174
+
+The chain order is written beside the layout as ``utx.scan_chains``. The clock
+controllers' registers, the reset synchronizers and the two ``tx_en``
+flip-flops are not on the chains. ``test_mode`` bypasses the reset
+synchronizers, so hold the three reset pins high during scan test.
+
+Power
+-----
+
+The block's grid ends in an M8 and M9 mesh of 1.6 um straps at a 10.8 um
+pitch, which you connect to the SoC's bumps. Sign-off fed each supply at 20
+points on M9, on a 43.2 um pitch, where every fourth M9 strap of the net crosses
+every fourth M8 strap of the same net, with each SRAM drawing 3 mW. The worst
+static drop was then 2.24% (15.7 mV) per rail, against the 3% limit. A sparser
+feed gives more drop. The feed points are listed in the sign-off
+configuration's ``[power]`` table.
+
+Estimates
+---------
+
+The nine SRAMs have only a typical timing and power view. Every setup and hold
+figure of a path that starts or ends at an SRAM pin, the power figures and the
+static drop therefore rest on those views and are estimates. Timing derates
+the SRAMs' delays by 10% each way to cover the corners, and the static drop
+takes the 3 mW per SRAM that the requirements give.
 
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/flow/views``: the abstract LEF,
-the netlist, the SPEF, the GDS, a Liberty model for the slow and one for the
-fast corner, and the constraints of the three modes. Each Liberty model is
-written in a session with its own corner alone, from the constraints without
-the ports' driving cells, so the fast model carries the fast clock-to-output
-times. The constraints count the port budgets from the mean clock arrival at
-the block's registers, through the helper that the sign-off command installs
-(``/opt/signoff/sdc.tcl``). Read them with that helper, or replace its two
-calls by the reference pins that it picks.
+``make views`` writes the views into ``build/flow/views``, with a manifest that
+names the commit, the layout run and the sign-off run that they come from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``utx.gds``
+     - the merged layout
+   * - ``utx.lef``
+     - the abstract, with pins and obstructions
+   * - ``utx.v``
+     - the routed netlist, without fill, decap and tap cells
+   * - ``utx_SS.spef``, ``utx_TT.spef``, ``utx_FF.spef``
+     - the parasitics that sign-off timed at each corner
+   * - ``utx_slow.lib``, ``utx_fast.lib``
+     - timing models of the slow and the fast corner, each written in a session
+       with its own corner alone and without the ports' driving cells
+   * - ``sdc/utx_func.sdc``, ``sdc/utx_shift.sdc``, ``sdc/utx_capture.sdc``
+     - one self-contained constraints file for each mode, with the port budgets
+       as numbers and a reason beside every exception
+   * - ``clock_audit_*.tsv``
+     - the clock audit of each mode
+   * - ``occ/``
+     - the controllers' netlist simulation results
+   * - ``MANIFEST.txt``
+     - origin and checksum of each file
+
+Each constraints file was read in a fresh session with the netlist and each
+corner's parasitics, and gave the sign-off run's worst setup and hold slack in
+its mode at each corner within 2 ps (``make handoff-sdc-check``).
