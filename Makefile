@@ -18,7 +18,7 @@ THREADS ?= 8
 -include tests/power/power.mk
 -include tests/unit/unit.mk
 
-.PHONY: check model-test signoff-function signoff-mutants signoff-coverage signoff signoff-run signoff-views \
+.PHONY: check model-test signoff-function signoff-mutants signoff-coverage signoff signoff-run signoff-release signoff-views \
     own-checks own-selftests
 
 # Run the reference model's tests, which also regenerate the cases
@@ -41,18 +41,22 @@ signoff-coverage:
 # coverage and mutants, the flow to placement with its checks, and equivalence
 check: model-test signoff-function signoff-coverage signoff-mutants ci-flow equivalence
 
-# Build every stage from a clean checkout to GDS, run the project's own checks and the whole
-# sign-off at the release bars, then write the hand-off views from that run and time them; run
-# it as make -k signoff, so that one failure does not hide the others
-SIGNOFF_FLAGS ?= --release --record
-SIGNOFF_OUT   := $(BUILD)/signoff/utx
+# Build every stage from a clean checkout to GDS, run the project's own checks, record the
+# whole sign-off run's figures, and judge the same layout again at the release bars; then write
+# the hand-off views from the recorded run and time them. Run it as make -k signoff, so that one
+# failure does not hide the others. The sign-off command compares a release with the record,
+# and takes no record from a release run, so the record comes from a run of its own first.
+SIGNOFF_OUT := $(BUILD)/signoff/utx
 
-signoff: picture own-checks signoff-run signoff-views
+signoff: picture own-checks signoff-run signoff-release signoff-views
 
 signoff-run: $(FINAL_RESULT).gds
-	signoff run signoff/utx.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_OUT)
+	signoff run signoff/utx.toml --record -j $(THREADS) --out $(SIGNOFF_OUT)
 
-# The views take their parasitics from the whole run, so they follow it in this order and do
+signoff-release: $(FINAL_RESULT).gds
+	signoff run signoff/utx.toml --release -j $(THREADS) --out $(BUILD)/signoff/utx-release
+
+# The views take their parasitics from the recorded run, so they follow it in this order and do
 # not depend on its verdict
 signoff-views:
 	$(MAKE) --no-print-directory views handoff-sdc-check VIEWS_SIGNOFF=$(SIGNOFF_OUT) VIEWS_SIGNOFF_RUN=0

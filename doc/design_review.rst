@@ -245,8 +245,12 @@ rules and what chip integration needs.
        is queued.
      - high
      - The specification and the interface now state what such a load does.
-     - bench run ``grant_errors`` (time loads with grants queued on both
-       channels)
+       Two faults found around it were fixed in the RTL: a start passed before
+       its channel woke was lost, and a load back of 6 cycles or more as an
+       envelope was chosen stopped the channel's queue.
+     - bench runs ``grant_errors`` (loads with grants queued on both channels,
+       loads at a grant's take) and ``wake`` (loads back around an envelope's
+       choice)
    * - L4
      - The README's table gave timing, power and drop figures that rest on the
        SRAMs' typical-only views without marking them as estimates.

@@ -238,7 +238,7 @@ accepted in the same cycle is checked against the time before the load, and
 later grants against the new time. The MAC may load the time in any cycle,
 also while grants are queued, as it does for every MPCPDU it receives. Queued
 grants keep their starts. The specification (Bursts, "Starting a burst") gives
-when their bursts then begin, and the cases in which a start is lost.
+when their bursts then begin, and the one case in which a start is lost.
 
 
 Grant port
@@ -513,6 +513,10 @@ Where requests meet
      - every start keeps its value; a start that the load passes begins its
        burst at once, a start that it moves away begins later, and a burst
        that has begun goes on
+   * - a time load back while a grant's envelope is being chosen
+     - an envelope chosen from the lead window of the last four cycles is
+       finished, and its first blocks may come before the window of the new
+       time; the grant's next envelope waits for the window by the new time
    * - a control write while a send is in flight
      - the latest values are sent when that send completes
    * - a burst start on a channel whose framer is still discarding
