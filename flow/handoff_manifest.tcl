@@ -20,8 +20,10 @@ if {![file exists $report]} {
     error "manifest: no sign-off report $report"
 }
 set channel [open $report]
-set verdict [dict get [json::json2dict [read $channel]] verdict]
+set summary [json::json2dict [read $channel]]
 close $channel
+set verdict [dict get $summary verdict]
+set scope [expr {[llength [dict get $summary not_run]] == 0 ? "whole run" : "some checks"}]
 set signed [clock format [file mtime $report] -format {%Y-%m-%d %H:%M UTC} -gmt 1]
 
 set lines [list \
@@ -29,7 +31,7 @@ set lines [list \
     "" \
     "Commit    $commit ($tree)" \
     "Layout    $flow_build" \
-    "Sign-off  $signoff, timing checks, verdict $verdict, report of $signed" \
+    "Sign-off  $signoff, $scope, verdict $verdict, report of $signed" \
     "" \
     "Stage stamps of the layout (sha256)"]
 foreach stage {synth floorplan place cts route final} {
