@@ -13,3 +13,6 @@ place-3,detailed placement,33.7,0.0,26.7,0.0988,not routed,16163,58631,place_fin
 route-1,GDS,75.6,0.0,12.5,,109,16447,57073,first_full_pass.rst
 route-2,GDS,47.3,0.0,12.3,,0,16459,56941,first_full_pass.rst
 route-3,GDS,87.7,0.0,12.1,,0,16514,57699,first_full_pass.rst
+route-4,GDS,34.0,0.0,12.4,,,,,closure.rst
+route-5,GDS,53.6,0.0,10.8,,0,16460,57431,closure.rst
+release-1,GDS,53.6,0.0,10.8,,0,16460,57431,closure.rst
