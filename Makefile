@@ -18,7 +18,7 @@ THREADS ?= 8
 -include tests/power/power.mk
 -include tests/unit/unit.mk
 
-.PHONY: check model-test signoff-function signoff-mutants signoff-coverage signoff signoff-run signoff-release signoff-views \
+.PHONY: check model-test signoff-function signoff-mutants signoff-coverage signoff signoff-run signoff-release signoff-views signoff-views-selftest \
     own-checks own-selftests
 
 # Run the reference model's tests, which also regenerate the cases
@@ -61,6 +61,10 @@ signoff-release: $(FINAL_RESULT).gds
 signoff-views:
 	$(MAKE) --no-print-directory views handoff-sdc-check VIEWS_SIGNOFF=$(SIGNOFF_OUT) VIEWS_SIGNOFF_RUN=0
 
+# Show that the views' timing check fails on bad views, against the recorded run
+signoff-views-selftest:
+	$(MAKE) --no-print-directory handoff-sdc-check-selftest VIEWS_SIGNOFF=$(SIGNOFF_OUT) VIEWS_SIGNOFF_RUN=0
+
 # The project's own checks of the targets that sign-off does not measure
 own-checks: cell-mix clock-insertion clock-audit occ-netlist-sim scan-flush idle-power reset-xcheck \
     unit-grant-lockstep
@@ -68,4 +72,4 @@ own-checks: cell-mix clock-insertion clock-audit occ-netlist-sim scan-flush idle
 # Show that each of them fails on a bad input
 own-selftests: cell-mix-selftest clock-insertion-selftest clock-audit-selftest occ-netlist-sim-selftest \
     scan-flush-selftest idle-power-selftest reset-xcheck-selftest unit-grant-lockstep-selftest \
-    handoff-sdc-check-selftest
+    signoff-views-selftest
