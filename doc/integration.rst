@@ -5,8 +5,8 @@ Integration notes
 50G MAC and two SerDes TX lanes, and it is programmed over AHB-Lite. The ports,
 registers, formats and port timing budgets are in :doc:`interface`. These notes
 give what you need to place, connect, clock, reset and test the block. The
-figures come from the layout and sign-off run that the views' manifest names
-(`Hand-off views`_).
+figures come from release 1.0, the layout and sign-off run that the views'
+manifest names (`Hand-off views`_).
 
 Outline and pins
 ----------------
@@ -59,19 +59,19 @@ Clocks
    * - ``core_clk``
      - SoC PLL
      - 1.171875 GHz
-     - 279.4 ps at worst, 70.6 ps of skew
+     - 263.2 ps at worst, 57.1 ps of skew
    * - ``pma_clk``
      - SerDes TX PLL's word clock, asynchronous
      - 805.664 MHz
-     - 144.0 ps at worst, 25.3 ps of skew
+     - 145.2 ps at worst, 25.1 ps of skew
    * - ``hclk``
      - fabric, asynchronous
      - 250 MHz
-     - 159.2 ps at worst, 26.8 ps of skew
+     - 145.9 ps at worst, 24.4 ps of skew
    * - ``test_clk``
      - tester, shift only
      - 100 MHz
-     - 274.7 ps to the core registers, 177.8 ps to the lane registers, 146.1 ps
+     - 256.6 ps to the core registers, 179.5 ps to the lane registers, 134.5 ps
        to the register file
 
 Each delay runs from the pin, through the domain's clock controller and trunk
@@ -184,7 +184,7 @@ The block's grid ends in an M8 and M9 mesh of 1.6 um straps at a 10.8 um
 pitch, which you connect to the SoC's bumps. Sign-off fed each supply at 20
 points on M9, on a 43.2 um pitch, where every fourth M9 strap of the net crosses
 every fourth M8 strap of the same net, with each SRAM drawing 3 mW. The worst
-static drop was then 2.24% (15.7 mV) per rail, against the 3% limit. A sparser
+static drop was then 2.25% (15.8 mV) per rail, against the 3% limit. A sparser
 feed gives more drop. The feed points are listed in the sign-off
 configuration's ``[power]`` table.
 
@@ -222,13 +222,16 @@ names the commit, the layout run and the sign-off run that they come from.
    * - ``sdc/utx_func.sdc``, ``sdc/utx_shift.sdc``, ``sdc/utx_capture.sdc``
      - one self-contained constraints file for each mode, with the port budgets
        as numbers and a reason beside every exception
-   * - ``clock_audit_*.tsv``
+   * - ``reports/clock_audit.log``
      - the clock audit of each mode
-   * - ``occ/``
-     - the controllers' netlist simulation results
+   * - ``reports/occ_netlist.log``
+     - the controllers' netlist simulation with the routed delays
    * - ``MANIFEST.txt``
      - origin and checksum of each file
 
 Each constraints file was read in a fresh session with the netlist and each
 corner's parasitics, and gave the sign-off run's worst setup and hold slack in
-its mode at each corner within 2 ps (``make handoff-sdc-check``).
+its mode at each corner within 2 ps (``make handoff-sdc-check``; 0.042 ps at
+most in release 1.0). The port budgets name a register of the block as their
+reference pin, so read the constraints in the block's own scope. The three
+SPEF files are the same, because the kit has one set of extraction rules.

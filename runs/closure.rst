@@ -21,7 +21,8 @@ followed, and the clean-checkout release run.
    * - route-4
      - 7dfd6dc
      - layout of the first RTL change (burst start), 8 threads; superseded by
-       route-5 before its sign-off run ended
+       route-5 before its sign-off run ended, so its slack in
+       ``runs/runs.csv`` is the router's own figure after routing
    * - signoff-4
      - 7dfd6dc, on route-4
      - stopped after 11 checks, because the second RTL change was made in the
@@ -33,7 +34,7 @@ followed, and the clean-checkout release run.
      - 0641257, on route-5
      - whole sign-off run at the normal bars
    * - release-1
-     - RELEASE_COMMIT
+     - b442881
      - ``make -k signoff`` from a clean clone with an empty ``HOME``: every
        stage, the own checks, the whole run at the release bars with
        ``--record``, the views and their timing check
@@ -205,4 +206,77 @@ RTL and layout, which is still met, and the release run rewrote the record.
 Release run
 -----------
 
-RELEASE_SECTION
+release-1 ran ``make -k signoff`` in a clean clone of commit b442881 with an
+empty ``HOME``. A first attempt, from commit ac502df in the same kind of
+clone, rebuilt every stage and passed every own check, and then stopped at the
+sign-off step with ``SIGNOFF ERROR: CI and releases compare figures with the
+record; write it in a run of your own``, because it asked for the record and
+the release bars in one run. Commit b442881 splits that step in two: a whole
+run that writes the record, then a whole run at the release bars. In the same
+clone the second ``make -k signoff`` found every stage up to date by its
+stamps, ran the own checks again, and then both sign-off runs and the views.
+Its final DEF is byte for byte that of route-5.
+
+.. code-block:: text
+
+   signoff run signoff/utx.toml --record -j 8 --out build/signoff/utx
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN utx (not signed off): 26 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   signoff run signoff/utx.toml --release -j 8 --out build/signoff/utx-release
+   FAIL  mutants      1 of 2 items passed, 1773 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent)
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL utx (not signed off): 27 passed; failed: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The lock check has nothing to compare in a clone outside the project's own
+workspace, so it reads N/A there. In the workspace it passes
+(``signoff lock``). The release run's only failure is the mutant draw.
+
+.. list-table:: Own checks of release-1
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``cell-mix``
+     - placed 54.10%, final 55.36%, SLVT 3.25% of the final layout
+   * - ``clock-insertion``
+     - 18 clocks pass; worst insertion 263.2 ps (``core_clk_occ``), worst skew
+       57.8 ps (``test_clk_core``)
+   * - ``clock-audit``
+     - pass in ``func``, ``shift`` and ``capture``
+   * - ``occ-netlist-sim``
+     - 774 checks on 30 probes, 5 captures, pass
+   * - ``scan-flush``
+     - 16 chains of 147, 805 or 806, and 174 flip-flops, no mismatch
+   * - ``idle-power``
+     - 12.06% at SS 100 C, 10.31% at TT, limit 15%
+   * - ``reset-xcheck``
+     - no control output unknown after reset
+   * - ``unit-grant-lockstep``
+     - 16 seeds, no difference
+   * - ``handoff-sdc-check``
+     - 18 of 18 worst slacks (3 modes, 3 corners, setup and hold) within 2 ps
+       of the recorded run; the largest difference, 0.042 ps, is TT and FF
+       setup in ``func`` and ``capture``
+
+``make own-selftests`` then ran in the same clone (10.6 minutes), and every
+check failed on its bad input as it must: cell mix, clock insertion on a design
+without trees, clock audit on a broken copy, the controller simulation on four
+broken controllers, the scan flush on a chain that skips a flip-flop, idle
+power on four bad inputs, the reset check on a broken copy, and the lock-step
+bench on a wake without its busy term. The hand-off selftest stopped there,
+because it compared with a sign-off folder that ``make signoff`` does not
+write, so the check failed without a report instead of on the missing clock.
+Commit 10e74d1 gives it the recorded run, and in the same clone it then failed
+as it must without ``core_clk`` (setup 264.7 ps against 53.6 ps), without a
+SPEF and without one net's parasitics.
+
+A clean clone of commit b442881 also ran ``.ci/run`` with an empty ``HOME``
+and passed in 21 minutes: the function group passed, coverage passed, the
+mutants were open on the pending row, the flow to placement passed its checks
+and the early sign-off run, and the placed netlist was proved equivalent to
+the RTL.
+
+Not run or not judged: sign-off's DRC deck covered 66 of the die's 330
+windows; LVS traced the metal to the cells' pins without devices; the SRAMs'
+timing and power are typical-only estimates; no TT Liberty model is written.

@@ -1,0 +1,91 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 of ``utx`` is the routed block of commit b442881, built from
+a clean checkout by ``make -k signoff`` in run release-1 (``runs/closure.rst``).
+It is not signed off: the sign-off run at the release bars fails on the mutant
+draw alone, which stands in ``signoff/pending``. Every other check of the
+sign-off command, and every check of the project's own, passes.
+
+The block takes the 50G MAC's 64B/66B stream and per-wavelength grants, cuts
+the stream into envelopes for two channels, encodes them with one shared
+quasi-cyclic LDPC encoder into 17,280-bit codewords, and frames them into
+bursts for two SerDes TX lanes at 25.78125 Gb/s. It is programmed over
+AHB-Lite, and each of its three clock domains has its own clock controller for
+scan shift and at-speed capture. :doc:`specification` describes it, and
+:doc:`interface` gives what is seen at its ports and registers.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.0
+   * - setup at SS, every mode
+     - 0 ps
+     - +53.6 ps (estimate)
+   * - hold at FF, every mode
+     - 0 ps
+     - +10.8 ps (estimate)
+   * - clock insertion delay and skew at SS with the derate
+     - 350 ps, 80 ps
+     - 263.2 ps, 57.8 ps at worst
+   * - static drop per rail
+     - 3%
+     - 2.25% (estimate)
+   * - idle standard-cell power, share of full load
+     - at most 15%
+     - 12.1% at SS, 10.3% at TT
+   * - grant start to the first sync-pattern bit
+     - at most 16 ns
+     - 10.2 ns at most over the runs
+   * - encoder cycles per codeword
+     - at most 320
+     - 279 at most over the runs
+   * - utilization, placed and scan-stitched
+     - 54%
+     - 54.1%
+   * - SLVT share of instances
+     - at most 25%
+     - 3.3%
+
+Figures marked as estimates rest on the SRAMs' typical-only timing and power
+views. The README's table gives every figure with its run.
+
+Changes since the first full pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A burst start waits until the grant has woken its channel. A forward time
+  load just after a grant was taken on an idle channel could otherwise lose the
+  burst and shift every later burst of the channel by one grant.
+* The splitter keeps a channel awake from the choice of an envelope to its
+  end. A time load of 6 or more cycles back as the envelope was chosen could
+  otherwise lose its first transfers.
+* The hand-off views hold one self-contained constraints file per mode, the
+  SPEF of each corner, the clock audit and the controller simulation, with a
+  manifest.
+* The testbench has a ``capture`` run that the netlists pass too, and
+  directed cases for time loads while grants are queued and for four more
+  mutants.
+
+Open items
+~~~~~~~~~~
+
+* The mutant draw catches 23 of 30 over all modules, against a bar of 26. The
+  seven survivors are either unseen at the ports by reading of the RTL, power
+  only, or a 16-bit counter's saturation, so this draw allows at most 25
+  (``tb/README.rst``).
+* A time load that passes three queued starts of one channel loses the third
+  start (specification, "Starting a burst").
+* Timing, power and static drop through the SRAMs rest on typical-only views.
+* Sign-off's DRC deck ran on 66 of the die's 330 windows, and LVS traced the
+  metal to the cells' pins without extracting devices, since the kit has no
+  LVS deck.
+* Gate-level runs and the power activity use no cell delays. The controllers'
+  netlist simulation with delays is the project's own check.
