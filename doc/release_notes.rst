@@ -8,7 +8,8 @@ Release 1.0 of ``utx`` is the routed block of commit b442881, built from
 a clean checkout by ``make -k signoff`` in run release-1 (``runs/closure.rst``).
 It is not signed off: the sign-off run at the release bars fails on the mutant
 draw alone, which stands in ``signoff/pending``. Every other check of the
-sign-off command, and every check of the project's own, passes.
+sign-off command passes or has nothing to judge, and every check of the
+project's own passes.
 
 The block takes the 50G MAC's 64B/66B stream and per-wavelength grants, cuts
 the stream into envelopes for two channels, encodes them with one shared

@@ -228,6 +228,11 @@ Its final DEF is byte for byte that of route-5.
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF FAIL utx (not signed off): 27 passed; failed: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
+The views' manifest of release-1 names commit b442881 with a dirty tree of
+three paths, which are the two pictures and ``runs/signoff.csv`` that ``make
+signoff`` itself writes, and calls the recorded run a timing run, a label that
+commit 95be754 corrected to "whole run".
+
 The lock check has nothing to compare in a clone outside the project's own
 workspace, so it reads N/A there. In the workspace it passes
 (``signoff lock``). The release run's only failure is the mutant draw.
