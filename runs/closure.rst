@@ -276,8 +276,8 @@ Commit 10e74d1 gives it the recorded run, and in the same clone it then failed
 as it must without ``core_clk`` (setup 264.7 ps against 53.6 ps), without a
 SPEF and without one net's parasitics.
 
-A clean clone of commit b442881 also ran ``.ci/run`` with an empty ``HOME``
-and passed in 21 minutes: the function group passed, coverage passed, the
+Clean clones of commits b442881 and 65100ac also ran ``.ci/run`` with an
+empty ``HOME`` and passed, in 21 and 24 minutes: the function group passed, coverage passed, the
 mutants were open on the pending row, the flow to placement passed its checks
 and the early sign-off run, and the placed netlist was proved equivalent to
 the RTL.
