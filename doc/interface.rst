@@ -522,6 +522,11 @@ Where requests meet
    * - a burst start on a channel whose framer is still discarding
      - the framer starts the new burst on time and goes on discarding; the new
        burst's first codeword is late if the discarded ones have not all passed
+   * - a burst start while a burst runs and one start is pending, or while cut
+       starts wait
+     - the start is cut: nothing reaches the lane for it, and after the burst
+       ahead of it has ended it counts once in ``LATE`` and its data is
+       discarded; the bursts before and after it carry their own grants' data
 
 Errors seen on the lane
 -----------------------
@@ -542,6 +547,12 @@ Errors seen on the lane
    * - ``pma_rst_n`` during a burst
      - ``tx_en`` falls at once; the burst is dropped
      - ``ABORT0``, ``ABORT1``
+   * - ``pma_rst_n`` while a late burst's end-of-burst delimiter waits
+     - ``tx_en`` falls at once; only that burst's data is dropped
+     - ``LATE`` and ``ABORT`` once each
+   * - a start that the framer can neither begin nor hold
+     - no burst for that grant
+     - ``LATE0``, ``LATE1``
    * - ``core_rst_n`` during a burst
      - ``tx_en`` falls within 4 ``pma_clk`` cycles; the burst is dropped
      - none (cleared)

@@ -601,13 +601,25 @@ the cycle in which the grant is queued.
 If the framer is still sending the channel's previous burst when a start is
 passed, it begins the new burst right after that burst's end-of-burst
 delimiter, with the same latency from that point as from a start. The framer
-holds one such pending start. A third start passed while it is busy and one
-start is pending is lost, so its data goes out in the next grant's burst.
+holds one such pending start. A start that it can neither begin nor hold is
+cut: a start while one start is pending, and any start while earlier cut starts
+still wait. Cut starts wait in grant order behind the burst that runs or is
+pending. Once that burst has ended (sent its end-of-burst delimiter, or been
+aborted by a ``pma`` reset), the framer ends them, one a cycle, each as a late
+burst whose first codeword was late, except that nothing at all reaches the
+lane for it: no sync pattern and no delimiter. Each counts once in ``LATE``,
+its intake stops, and its codewords are discarded (`Late codewords`_). Only a
+forward time load past two or more queued starts of one channel cuts a start,
+and every later burst of the channel carries its own grant's data, whatever
+the number of starts that the load passed.
 
 The framer writes ``SP_WORDS`` sync-pattern words, the burst delimiter, the
 burst's codewords in order, and the end-of-burst delimiter. Every codeword
 except the last carries 220 blocks. The formats and the scrambler are given in
 :doc:`interface`.
+
+Late codewords
+~~~~~~~~~~~~~~
 
 A codeword is late if its parity is not complete when the framer has written
 the word before it. The framer then writes the end-of-burst delimiter at once,
@@ -618,9 +630,23 @@ splitter is still taking data for that grant, the grant scheduler stops the
 intake and the splitter sends an end marker, which closes the burst's last
 codeword. If the intake was already complete, no end marker is sent. A
 ``pma`` reset in the middle of a codeword frees its buffer and slot at once and
-counts the codeword as discarded. A grant's queue entry frees once its burst
-has ended and its intake is complete. The framer keeps count of up to seven
-cut bursts whose codewords have not all passed.
+counts the codeword as discarded.
+
+A burst is counted for discard once, whether lateness, a cut start or a
+``pma`` reset cut it. A late burst that a ``pma`` reset then aborts, while its
+end-of-burst delimiter waits for room in the FIFO, counts once in ``LATE`` and
+once in ``ABORT``, and only its own codewords are discarded. The framer
+discards only while no burst takes codewords ahead of the discarded ones, so a
+burst that begins while codewords of an earlier cut burst are still owed finds
+its first codeword late.
+
+A grant's queue entry frees once its burst has ended and its intake is
+complete, and while the framer owes no discards on that channel. A cut grant's
+entry therefore stays until its last codeword has been discarded. Every cut
+start and every cut burst still owing discards then holds an entry of its
+channel's queue, so the framer's two counts of them add up to at most the
+queue depth of four. Each count is 3 bits wide, which holds that bound, and an
+assertion in the framer checks it.
 
 A burst whose first codeword is late consists of the sync pattern and the two
 delimiters.
@@ -895,6 +921,16 @@ closure):
   its end. A time load of 6 or more cycles back, two or three cycles before
   ``mac_llid`` showed a grant's LLID, had closed the lead window and stopped
   the trunk while the envelope's first entries went into its queue.
+
+Release 1.1 changes the framer and the grant scheduler as a functional ECO on
+release 1.0's layout (run records, release 1.1). A forward time load
+past three queued starts of one channel had lost the third start, and a
+``pma`` reset while a late burst's end-of-burst delimiter waited had counted
+that burst's discard twice. In both cases later bursts of the channel carried
+the data of another grant. The framer now cuts starts that it cannot hold and
+ends them in grant order (`Starting a burst`_), counts each burst for discard
+once, and the grant scheduler holds a channel's entries while its framer owes
+discards (`Late codewords`_).
 
 
 Departures from the standard

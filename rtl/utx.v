@@ -118,6 +118,7 @@ module utx #(
     wire [1:0]   burst_start;
     wire [1:0]   burst_end;
     wire [1:0]   burst_abort;
+    wire [1:0]   discard_owed;
     wire [1:0]   tx_valid;
     wire [1:0]   tx_buffer;
     wire [11:0]  tx_columns;
@@ -381,6 +382,7 @@ module utx #(
         .burst_start    (burst_start),
         .burst_end      (burst_end),
         .burst_abort    (burst_abort),
+        .discard_owed   (discard_owed),
         .tx_valid       (tx_valid),
         .tx_buffer      (tx_buffer),
         .tx_columns     (tx_columns),
@@ -453,6 +455,7 @@ module utx #(
         .burst_start    (burst_start[0]),
         .burst_end      (burst_end[0]),
         .burst_abort    (burst_abort[0]),
+        .discard_owed   (discard_owed[0]),
         .tx_valid       (tx_valid[0]),
         .tx_buffer      (tx_buffer[0]),
         .tx_columns     (tx_columns[5:0]),
@@ -496,6 +499,7 @@ module utx #(
         .burst_start    (burst_start[1]),
         .burst_end      (burst_end[1]),
         .burst_abort    (burst_abort[1]),
+        .discard_owed   (discard_owed[1]),
         .tx_valid       (tx_valid[1]),
         .tx_buffer      (tx_buffer[1]),
         .tx_columns     (tx_columns[11:6]),

@@ -42,6 +42,7 @@ module utx_framer #(
     output reg          emit_last,
 
     output wire         active,
+    output wire         discard_owed,
     output reg          ev_late,
     output reg          ev_abort,
     output reg          ev_codeword
@@ -65,6 +66,7 @@ module utx_framer #(
     reg  [7:0]   sync_left;
     reg          first_pending;
     reg          start_pending;
+    reg  [2:0]   cut_count;
     reg          burst_cut;
     reg          last_taken;
     reg  [2:0]   discard_count;
@@ -84,6 +86,10 @@ module utx_framer #(
     reg  [63:0]  hold_word;
 
     wire         abort;
+    wire         start_now;
+    wire         start_hold;
+    wire         start_cut;
+    wire         cut_retire;
     wire         take;
     wire         late;
     wire         discard;
@@ -101,16 +107,28 @@ module utx_framer #(
     // Abort a running burst while the pma reset is seen
     assign abort = state != S_IDLE && pma_rst_in_core;
 
+    // Begin a start at once, hold it as the one pending start, or cut it
+    // A start that finds cut starts waiting is cut too, so that starts are always
+    // held and cut in grant order.
+    assign start_now = burst_start && state == S_IDLE && !start_pending && cut_count == 3'd0;
+    assign start_hold = burst_start && cut_count == 3'd0 && (state == S_IDLE ? start_pending : !start_pending);
+    assign start_cut = burst_start && !start_now && !start_hold;
+
+    // End one cut start a cycle, once every burst ahead of it has ended
+    assign cut_retire = state == S_IDLE && !start_pending && cut_count != 3'd0;
+
     // Wait two cycles after each tx_start for tx_valid to show the next codeword
     assign take = state == S_NEXT && !abort && tx_valid && !tx_start && !start_delayed && discard_count == 3'd0;
     assign late = state == S_NEXT && !abort && !take;
 
     // Discard codewords of cut bursts, one at a time, between codewords sent
+    // A burst counts once: a late burst that a pma reset then aborts adds nothing more.
     assign discard = discard_count != 3'd0 && tx_valid && !tx_start && !start_delayed && !parity_owed;
     assign discard_less = discard && tx_last;
     assign discard_more = late
-                       || (abort && !last_taken)
-                       || (state == S_IDLE && (burst_start || start_pending) && pma_rst_in_core);
+                       || (abort && !last_taken && !burst_cut)
+                       || (state == S_IDLE && (start_now || start_pending) && pma_rst_in_core)
+                       || cut_retire;
 
     assign word_done = state == S_WORDS && !fifo_almost_full && !pma_rst_in_core;
     assign unit_done = word_done && word == 2'd3;
@@ -213,9 +231,6 @@ module utx_framer #(
             if (emit_valid)
                 first_pending <= 1'b0;
 
-            if (state != S_IDLE && burst_start)
-                start_pending <= 1'b1;
-
             if (discard) begin
                 tx_start <= 1'b1;
                 tx_info_done <= 1'b1;
@@ -237,7 +252,7 @@ module utx_framer #(
             end else begin
                 case (state)
                     S_IDLE: begin
-                        if (burst_start || start_pending) begin
+                        if (start_now || start_pending) begin
                             start_pending <= 1'b0;
                             if (pma_rst_in_core) begin
                                 burst_end <= 1'b1;
@@ -249,6 +264,10 @@ module utx_framer #(
                                 burst_cut <= 1'b0;
                                 last_taken <= 1'b0;
                             end
+                        end else if (cut_retire) begin
+                            burst_end <= 1'b1;
+                            burst_abort <= 1'b1;
+                            ev_late <= 1'b1;
                         end
                     end
 
@@ -328,6 +347,10 @@ module utx_framer #(
                     end
                 end
             end
+
+            // The pending slot frees as the held start begins, so a start in that cycle takes it
+            if (start_hold)
+                start_pending <= 1'b1;
         end
     end
 
@@ -399,6 +422,16 @@ module utx_framer #(
             tx_column_read <= tx_column_read + 6'd1;
     end
 
+    // Cut starts that wait behind the running or pending burst
+    always @(posedge clk) begin
+        if (!rst_n)
+            cut_count <= 3'd0;
+        else if (start_cut && !cut_retire)
+            cut_count <= cut_count + 3'd1;
+        else if (cut_retire && !start_cut)
+            cut_count <= cut_count - 3'd1;
+    end
+
     // Cut bursts whose last codeword is still to be discarded
     always @(posedge clk) begin
         if (!rst_n)
@@ -409,6 +442,15 @@ module utx_framer #(
             discard_count <= discard_count - 3'd1;
     end
 
+    // Every cut burst holds a queue entry of its channel, so the two counts
+    // together never pass the queue depth of four grants.
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assert ({1'b0, cut_count} + {1'b0, discard_count} <= 4'd4)
+                else $error("channel %0d holds %0d cut starts and %0d cut bursts, more than its queue", CHANNEL, cut_count, discard_count);
+        end
+    end
+
     always @(posedge clk) begin
         if (!rst_n)
             start_delayed <= 1'b0;
@@ -416,6 +458,7 @@ module utx_framer #(
             start_delayed <= tx_start;
     end
 
-    assign active = state != S_IDLE || start_pending || discard_count != 3'd0 || parity_owed;
+    assign active = state != S_IDLE || start_pending || cut_count != 3'd0 || discard_count != 3'd0 || parity_owed;
+    assign discard_owed = discard_count != 3'd0;
 
 endmodule

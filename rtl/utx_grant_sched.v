@@ -19,6 +19,7 @@ module utx_grant_sched (
     output reg  [1:0]  burst_start,
     input  wire [1:0]  burst_end,
     input  wire [1:0]  burst_abort,
+    input  wire [1:0]  discard_owed,
     output reg  [1:0]  grant_active,
 
     output reg  [1:0]  data_valid,
@@ -167,7 +168,9 @@ module utx_grant_sched (
             // grant_active, which wakes the channel trunk for the next edge, so
             // that the framer sees the pulse.
             wire start_fire = start_armed & grant_active[c] & (start_distance[31] | (start_distance == 32'd0));
-            wire retire = (head_ptr != write_ptr) & (end_ptr != head_ptr) & (data_ptr != head_ptr);
+            // Hold every entry while the framer still owes discards, so that a cut
+            // grant's entry stays until its last codeword has gone
+            wire retire = (head_ptr != write_ptr) & (end_ptr != head_ptr) & (data_ptr != head_ptr) & ~discard_owed[c];
             wire open_now = window_valid & data_valid[c] & ($signed(window_lead) <= $signed({16'd0, cfg_lead_window}));
 
             assign queue_has_room[c] = (write_ptr - head_ptr) != 3'd4;

@@ -29,6 +29,7 @@ module utx_ingress #(
     output wire [1:0]   burst_start,
     input  wire [1:0]   burst_end,
     input  wire [1:0]   burst_abort,
+    input  wire [1:0]   discard_owed,
 
     output wire [1:0]   tx_valid,
     output wire [1:0]   tx_buffer,
@@ -118,6 +119,7 @@ module utx_ingress #(
         .burst_start     (burst_start),
         .burst_end       (burst_end),
         .burst_abort     (burst_abort),
+        .discard_owed    (discard_owed),
         .grant_active    (grant_active),
         .data_valid      (data_valid),
         .data_start      (data_start),

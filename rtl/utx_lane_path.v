@@ -11,6 +11,7 @@ module utx_lane_path #(
     input  wire         burst_start,
     output wire         burst_end,
     output wire         burst_abort,
+    output wire         discard_owed,
 
     input  wire         tx_valid,
     input  wire         tx_buffer,
@@ -105,6 +106,7 @@ module utx_lane_path #(
         .emit_first(emit_first),
         .emit_last(emit_last),
         .active(framer_active),
+        .discard_owed(discard_owed),
         .ev_late(ev_late),
         .ev_abort(ev_abort),
         .ev_codeword(ev_codeword)
