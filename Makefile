@@ -9,6 +9,7 @@ THREADS ?= 8
 
 -include flow/flow.mk
 -include flow/views.mk
+-include flow/base.mk
 -include tb/bench.mk
 -include model/model.mk
 -include tools/sim.mk
