@@ -38,9 +38,9 @@ signoff-mutants:
 signoff-coverage:
 	signoff run signoff/utx.toml --only coverage -j $(THREADS) --out $(BUILD)/signoff/coverage
 
-# Run what every landing must pass: the model's tests, the testbench, its
+# Run what every landing must pass: the model's tests, the ECO's RTL patch, the testbench, its
 # coverage and mutants, the flow to placement with its checks, and equivalence
-check: model-test signoff-function signoff-coverage signoff-mutants ci-flow equivalence
+check: model-test eco-rtl signoff-function signoff-coverage signoff-mutants ci-flow equivalence
 
 # Build every stage from a clean checkout to GDS, run the project's own checks, record the
 # whole sign-off run's figures, and judge the same layout again at the release bars; then write
