@@ -18,6 +18,14 @@ SYNTH_PARAMETERS := $(if $(ENV_QUEUE_BLOCKS),ENV_QUEUE_BLOCKS=$(ENV_QUEUE_BLOCKS
 SYNTH_RESULT     := $(FLOW_BUILD)/synth/$(DESIGN_TOP).v
 FLOORPLAN_RESULT := $(FLOW_BUILD)/floorplan/$(DESIGN_TOP)
 PLACE_RESULT     := $(FLOW_BUILD)/place/$(DESIGN_TOP)
+
+# The ECO's build (flow/eco.mk) has its own netlist and routed database and no placement of its
+# own, so there the stages up to routing are left out and the placed design is the base's.
+BASE_BUILD       ?= build/base
+ECO_BUILD        ?= build/eco
+ifeq ($(FLOW_BUILD),$(ECO_BUILD))
+PLACE_RESULT     := $(BASE_BUILD)/place/$(DESIGN_TOP)
+endif
 CTS_RESULT       := $(FLOW_BUILD)/cts/$(DESIGN_TOP)
 ROUTE_RESULT     := $(FLOW_BUILD)/route/$(DESIGN_TOP)
 FINAL_RESULT     ?= $(FLOW_BUILD)/final/$(DESIGN_TOP)
@@ -44,13 +52,13 @@ $(STAMPS)/$(1).sum: FORCE | $(4)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stage $(1): inputs changed"; fi
 endef
 
+ifneq ($(FLOW_BUILD),$(ECO_BUILD))
 $(eval $(call content_stamp,synth,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,$(SYNTH_PARAMETERS) $(SLOW_LIBS) $(MACRO_LIBS)))
 $(eval $(call content_stamp,floorplan,$(SYNTH_RESULT) $(SDC_FILES) $(FLOW_CONFIG) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl,,$(SYNTH_RESULT)))
 $(eval $(call content_stamp,place,$(FLOORPLAN_RESULT).odb $(SDC_FILES) $(FLOW_CONFIG) flow/place.tcl flow/scan_stitch.tcl,,$(FLOORPLAN_RESULT).odb))
 
 $(eval $(call content_stamp,cts,$(PLACE_RESULT).odb $(SDC_FILES) $(SCENE_CONFIG) flow/cts.tcl,,$(PLACE_RESULT).odb))
 $(eval $(call content_stamp,route,$(CTS_RESULT).odb $(SDC_FILES) $(SCENE_CONFIG) flow/route.tcl,,$(CTS_RESULT).odb))
-$(eval $(call content_stamp,final,$(ROUTE_RESULT).odb $(SDC_FILES) $(FLOW_CONFIG) flow/final.tcl,,$(ROUTE_RESULT).odb))
 
 $(SYNTH_RESULT): $(STAMPS)/synth.sum
 	$(call run_synthesis,$(FLOW_BUILD)/synth,$(SYNTH_PARAMETERS))
@@ -68,6 +76,9 @@ $(CTS_RESULT).odb: $(STAMPS)/cts.sum
 
 $(ROUTE_RESULT).odb: $(STAMPS)/route.sum
 	$(call run_layout,flow/route.tcl,$(FLOW_BUILD)/logs/route.log,DATABASE=$(CTS_RESULT).odb RESULT=$(ROUTE_RESULT))
+endif
+
+$(eval $(call content_stamp,final,$(ROUTE_RESULT).odb $(SDC_FILES) $(FLOW_CONFIG) flow/final.tcl,,$(ROUTE_RESULT).odb))
 
 $(FINAL_RESULT).odb: $(STAMPS)/final.sum
 	$(call run_layout,flow/final.tcl,$(FLOW_BUILD)/logs/final.log,\
