@@ -23,8 +23,10 @@ PLACE_RESULT     := $(FLOW_BUILD)/place/$(DESIGN_TOP)
 # own, so there the stages up to routing are left out and the placed design is the base's.
 BASE_BUILD       ?= build/base
 ECO_BUILD        ?= build/eco
+SCAN_CHAIN_LIST  := $(PLACE_RESULT).scan_chains
 ifeq ($(FLOW_BUILD),$(ECO_BUILD))
 PLACE_RESULT     := $(BASE_BUILD)/place/$(DESIGN_TOP)
+SCAN_CHAIN_LIST  := $(ECO_BUILD)/patch/$(DESIGN_TOP).scan_chains
 endif
 CTS_RESULT       := $(FLOW_BUILD)/cts/$(DESIGN_TOP)
 ROUTE_RESULT     := $(FLOW_BUILD)/route/$(DESIGN_TOP)

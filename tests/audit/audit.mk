@@ -2,7 +2,7 @@
 
 include tools/audit.mk
 
-DATABASE  ?= build/flow/final/utx.odb
+DATABASE  ?= $(FINAL_RESULT).odb
 AUDIT_DIR ?= build/audit
 SELFTEST  := $(AUDIT_DIR)/selftest
 

@@ -6,8 +6,8 @@ include tools/occ.mk
 
 BUILD           ?= build
 OCC_BUILD       ?= $(BUILD)/occsim
-OCC_NETLIST     ?= $(BUILD)/flow/final/utx.v
-OCC_SDF         ?= $(BUILD)/flow/final/utx_slow.sdf
+OCC_NETLIST     ?= $(FINAL_RESULT).v
+OCC_SDF         ?= $(FINAL_RESULT)_slow.sdf
 OCC_SDF_DELAY   ?= max
 OCC_RUN         ?= $(OCC_BUILD)/run
 OCC_SELFTEST    ?= $(OCC_BUILD)/selftest

@@ -12,10 +12,11 @@ include tools/power.mk
 
 BUILD          ?= build
 FLOW_BUILD     ?= $(BUILD)/flow
+FINAL_RESULT   ?= $(FLOW_BUILD)/final/utx
 POWER_DIR      ?= $(BUILD)/power
-POWER_NETLIST  ?= $(FLOW_BUILD)/final/utx.v
-POWER_DATABASE ?= $(FLOW_BUILD)/final/utx.odb
-POWER_SPEF     ?= $(FLOW_BUILD)/final/utx.spef
+POWER_NETLIST  ?= $(FINAL_RESULT).v
+POWER_DATABASE ?= $(FINAL_RESULT).odb
+POWER_SPEF     ?= $(FINAL_RESULT).spef
 POWER_SDC      ?= constraints/utx_func.sdc
 POWER_LIMIT    ?= 15
 POWER_PERIOD   ?= $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')

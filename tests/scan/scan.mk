@@ -1,8 +1,8 @@
 # Scan flush of the netlist in Verilator
 
 BUILD            ?= build
-NETLIST          ?= build/flow/final/utx.v
-SCAN_CHAINS      ?= build/flow/place/utx.scan_chains
+NETLIST          ?= $(FINAL_RESULT).v
+SCAN_CHAINS      ?= $(SCAN_CHAIN_LIST)
 SCAN_DIR         ?= $(BUILD)/scan
 SCAN_SEED        ?= 1
 SCAN_BREAK_CHAIN ?= 7
