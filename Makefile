@@ -42,14 +42,16 @@ signoff-coverage:
 # coverage and mutants, the flow to placement with its checks, and equivalence
 check: model-test eco-rtl signoff-function signoff-coverage signoff-mutants ci-flow equivalence
 
-# Build every stage from a clean checkout to GDS, run the project's own checks, record the
-# whole sign-off run's figures, and judge the same layout again at the release bars; then write
-# the hand-off views from the recorded run and time them. Run it as make -k signoff, so that one
+# Build release 1.0's layout as the base from a clean checkout and check it against the release's
+# sums, patch it with release 1.1's ECO to GDS, run the project's own checks on the result, record
+# the whole sign-off run's figures, and judge the same layout again at the release bars; then
+# write the hand-off views from the recorded run and time them. Run it as make -k signoff, so that one
 # failure does not hide the others. The sign-off command compares a release with the record,
 # and takes no record from a release run, so the record comes from a run of its own first.
 SIGNOFF_OUT := $(BUILD)/signoff/utx
 
-signoff: picture own-checks signoff-run signoff-release signoff-views
+signoff: base-check eco-rtl
+	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) picture own-checks signoff-run signoff-release signoff-views
 
 signoff-run: $(FINAL_RESULT).gds
 	signoff run signoff/utx.toml --record -j $(THREADS) --out $(SIGNOFF_OUT)

@@ -3,9 +3,10 @@
 include = "signoff/utx.limits.toml"
 design = "design.json"
 
-# The flow's build folder; -D flow=FOLDER judges another build of the layout
+# Release 1.1 is the ECO's build on release 1.0's base; -D flow=FOLDER judges another build
 [vars]
-flow = "build/flow"
+flow = "build/eco"
+base = "build/base"
 
 [files]
 synth = "$flow/synth/utx.v"
