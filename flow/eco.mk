@@ -1,0 +1,91 @@
+# Functional ECO: the new RTL's changes patched into the routed base
+#
+# Each stage reruns when the content of its inputs changes, as the layout flow's stages do. The
+# base comes from BASE_BUILD, the new RTL's netlist from the flow's synthesis, and the result
+# goes to ECO_BUILD, where the final stage and the GDS then run on eco/route.
+
+BASE_BUILD    ?= build/base
+ECO_BUILD     ?= build/eco
+ECO_SYNTH     ?= $(SYNTH_RESULT)
+
+BASE_SYNTH    := $(BASE_BUILD)/synth/$(DESIGN_TOP).v
+BASE_FINAL    := $(BASE_BUILD)/final/$(DESIGN_TOP)
+ECO_COMPARE   := $(ECO_BUILD)/compare/patch.tcl
+ECO_PATCH     := $(ECO_BUILD)/patch/$(DESIGN_TOP)
+ECO_ROUTE     := $(ECO_BUILD)/route/$(DESIGN_TOP)
+ECO_FINAL     := $(ECO_BUILD)/final/$(DESIGN_TOP)
+ECO_STAMPS    := $(ECO_BUILD)/stamps
+ECO_SELFTEST  := $(ECO_BUILD)/selftest
+ECO_LIB_ARGS  := $(patsubst %,--lib %,$(SLOW_LIBS)) $(patsubst %,--macro-lib %,$(MACRO_LIBS))
+
+.PHONY: eco-compare eco-patch eco-route eco-final eco-gds eco-compare-selftest
+
+eco-compare: $(ECO_COMPARE)
+eco-patch: $(ECO_PATCH).odb
+eco-route: $(ECO_ROUTE).odb
+eco-final: $(ECO_FINAL).odb
+eco-gds: $(ECO_FINAL).gds
+
+# Stamp $(ECO_STAMPS)/$(1).sum over the files $(2), once $(3) is built
+define eco_stamp
+$(ECO_STAMPS)/$(1).sum: FORCE | $(3)
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stage $(1): inputs changed"; fi
+endef
+
+$(eval $(call eco_stamp,eco-compare,$(BASE_SYNTH) $(BASE_BUILD)/synth/registers.tsv $(ECO_SYNTH) \
+  $(dir $(ECO_SYNTH))registers.tsv flow/eco_compare.py,$(ECO_SYNTH)))
+$(eval $(call eco_stamp,eco-patch,$(BASE_FINAL).odb $(ECO_COMPARE) $(SDC_FILES) $(FLOW_CONFIG) flow/eco_patch.tcl,\
+  $(ECO_COMPARE)))
+$(eval $(call eco_stamp,eco-route,$(ECO_PATCH).odb $(SDC_FILES) $(SCENE_CONFIG) flow/eco_route.tcl,$(ECO_PATCH).odb))
+$(eval $(call eco_stamp,eco-final,$(ECO_ROUTE).odb $(SDC_FILES) $(FLOW_CONFIG) flow/final.tcl,$(ECO_ROUTE).odb))
+
+# Compare the netlists and write the patch; the new netlist goes beside it for sign-off
+$(ECO_COMPARE): $(ECO_STAMPS)/eco-compare.sum
+	mkdir -p $(@D) $(ECO_BUILD)/synth
+	python3 flow/eco_compare.py --base $(BASE_SYNTH) --base-registers $(BASE_BUILD)/synth/registers.tsv \
+	  --new $(ECO_SYNTH) --new-registers $(dir $(ECO_SYNTH))registers.tsv $(ECO_LIB_ARGS) \
+	  --patch $@ --report $(@D)/report.txt > $(@D)/compare.log 2>&1 || { tail -20 $(@D)/compare.log; exit 1; }
+	cp $(ECO_SYNTH) $(dir $(ECO_SYNTH))registers.tsv $(ECO_BUILD)/synth/
+	grep -E '^(registers|other|patch|problems)' $(@D)/report.txt
+
+$(ECO_PATCH).odb: $(ECO_STAMPS)/eco-patch.sum
+	$(call run_layout,flow/eco_patch.tcl,$(ECO_BUILD)/logs/eco_patch.log,\
+	  DATABASE=$(BASE_FINAL).odb PATCH=$(ECO_COMPARE) SDC_FUNC=$(SDC_FUNC) RESULT=$(ECO_PATCH))
+	grep -E '^eco patch: size|^scan: chain' $(ECO_BUILD)/logs/eco_patch.log
+
+$(ECO_ROUTE).odb: $(ECO_STAMPS)/eco-route.sum
+	$(call run_layout,flow/eco_route.tcl,$(ECO_BUILD)/logs/eco_route.log,\
+	  DATABASE=$(ECO_PATCH).odb PATCH_RESULT=$(ECO_PATCH) RESULT=$(ECO_ROUTE))
+	grep -E '^(timing: detailed_route|eco route|checks)' $(ECO_BUILD)/logs/eco_route.log
+
+$(ECO_FINAL).odb: $(ECO_STAMPS)/eco-final.sum
+	$(call run_layout,flow/final.tcl,$(ECO_BUILD)/logs/final.log,\
+	  DATABASE=$(ECO_ROUTE).odb SDC_FILE=constraints/utx_func.sdc RESULT=$(ECO_FINAL))
+
+$(ECO_FINAL).gds: $(ECO_FINAL).odb flow/gds_merge.py
+	$(PYTHON_EXE) flow/gds_merge.py -o $@ $(ECO_FINAL).def > $(ECO_BUILD)/logs/gds.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/logs/gds.log; exit 1; }
+	tail -2 $(ECO_BUILD)/logs/gds.log
+
+# Show that the comparison finds nothing between the base and itself, nor in other drive
+# strengths and thresholds of the same cells, and that it fails on a changed gate and on a
+# netlist line that it cannot read
+eco-compare-selftest:
+	mkdir -p $(ECO_SELFTEST)
+	python3 flow/eco_compare.py --base $(BASE_SYNTH) --base-registers $(BASE_BUILD)/synth/registers.tsv \
+	  --new $(BASE_SYNTH) --new-registers $(BASE_BUILD)/synth/registers.tsv $(ECO_LIB_ARGS) --expect-same \
+	  --patch $(ECO_SELFTEST)/same.tcl --report $(ECO_SELFTEST)/same.txt > $(ECO_SELFTEST)/same.log 2>&1 \
+	  || { tail -5 $(ECO_SELFTEST)/same.log; echo "eco compare found changes between the base and itself"; exit 1; }
+	@for case in flavour function unparsed; do \
+	  sed -f tests/cases/eco_$$case.sed $(BASE_SYNTH) > $(ECO_SELFTEST)/$$case.v; \
+	  python3 flow/eco_compare.py --base $(BASE_SYNTH) --base-registers $(BASE_BUILD)/synth/registers.tsv \
+	    --new $(ECO_SELFTEST)/$$case.v --new-registers $(BASE_BUILD)/synth/registers.tsv $(ECO_LIB_ARGS) \
+	    --expect-same --patch $(ECO_SELFTEST)/$$case.tcl --report $(ECO_SELFTEST)/$$case.txt \
+	    > $(ECO_SELFTEST)/$$case.log 2>&1; \
+	  echo "eco compare selftest $$case: exit $$? ($$(grep -E '^eco compare: (ERROR|[0-9])' $(ECO_SELFTEST)/$$case.log))"; \
+	done
+	grep -q '0 changed sinks' $(ECO_SELFTEST)/flavour.log
+	grep -q 'sinks differ where none may' $(ECO_SELFTEST)/function.log
+	grep -q 'unparsed netlist line' $(ECO_SELFTEST)/unparsed.log
