@@ -7,6 +7,8 @@
 BASE_BUILD    ?= build/base
 ECO_BUILD     ?= build/eco
 ECO_SYNTH     ?= $(SYNTH_RESULT)
+# Prefix of the patch's cell and net names: give a later ECO of the same layout another one
+ECO_PREFIX    ?= eco_
 
 BASE_SYNTH    := $(BASE_BUILD)/synth/$(DESIGN_TOP).v
 BASE_FINAL    := $(BASE_BUILD)/final/$(DESIGN_TOP)
@@ -26,16 +28,16 @@ eco-route: $(ECO_ROUTE).odb
 eco-final: $(ECO_FINAL).odb
 eco-gds: $(ECO_FINAL).gds
 
-# Stamp $(ECO_STAMPS)/$(1).sum over the files $(2), once $(3) is built
+# Stamp $(ECO_STAMPS)/$(1).sum over the files $(2) and the words $(4), once $(3) is built
 define eco_stamp
 $(ECO_STAMPS)/$(1).sum: FORCE | $(3)
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
+	@{ sha256sum $(2); echo '$(4)'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stage $(1): inputs changed"; fi
 endef
 
 $(eval $(call eco_stamp,eco-compare,$(BASE_SYNTH) $(BASE_BUILD)/synth/registers.tsv $(ECO_SYNTH) \
-  $(dir $(ECO_SYNTH))registers.tsv flow/eco_compare.py,$(ECO_SYNTH)))
+  $(dir $(ECO_SYNTH))registers.tsv flow/eco_compare.py,$(ECO_SYNTH),$(ECO_PREFIX)))
 $(eval $(call eco_stamp,eco-patch,$(BASE_FINAL).odb $(ECO_COMPARE) $(SDC_FILES) $(FLOW_CONFIG) flow/eco_patch.tcl,\
   $(ECO_COMPARE)))
 $(eval $(call eco_stamp,eco-route,$(ECO_PATCH).odb $(SDC_FILES) $(SCENE_CONFIG) flow/eco_route.tcl,$(ECO_PATCH).odb))
@@ -46,7 +48,7 @@ $(ECO_COMPARE): $(ECO_STAMPS)/eco-compare.sum
 	mkdir -p $(@D) $(ECO_BUILD)/synth
 	python3 flow/eco_compare.py --base $(BASE_SYNTH) --base-registers $(BASE_BUILD)/synth/registers.tsv \
 	  --new $(ECO_SYNTH) --new-registers $(dir $(ECO_SYNTH))registers.tsv $(ECO_LIB_ARGS) \
-	  --patch $@ --report $(@D)/report.txt > $(@D)/compare.log 2>&1 || { tail -20 $(@D)/compare.log; exit 1; }
+	  --prefix $(ECO_PREFIX) --patch $@ --report $(@D)/report.txt > $(@D)/compare.log 2>&1 || { tail -20 $(@D)/compare.log; exit 1; }
 	cp $(ECO_SYNTH) $(dir $(ECO_SYNTH))registers.tsv $(ECO_BUILD)/synth/
 	grep -E '^(registers|other|patch|problems)' $(@D)/report.txt
 

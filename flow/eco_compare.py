@@ -754,14 +754,6 @@ def compare(base, new):
     return only_new, only_base, changed, lost, changed_types, verdicts
 
 
-def net_name(net):
-    return "eco_" + re.sub(r"[^A-Za-z0-9_]", "_", net)
-
-
-def cell_name(name):
-    return "eco_" + re.sub(r"[^A-Za-z0-9_]", "_", name)
-
-
 def clock_references(base, new, register):
     """Base registers of the nearest enclosing module that share the new register's clock."""
     name = new.registers[register]
@@ -784,9 +776,13 @@ def clock_references(base, new, register):
         module = module_of(module) if "." in module else ""
 
 
-def write_patch(base, new, result, patch_path, report_path, started):
+def write_patch(base, new, result, prefix, patch_path, report_path, started):
     only_new, only_base, changed, lost, changed_types, verdicts = result
     new_points = new.endpoints()
+
+    def patch_name(name):
+        return prefix + re.sub(r"[^A-Za-z0-9_]", "_", name)
+
     problems = []
     if lost:
         problems.append(f"sinks of the base that the new netlist lacks: {lost[:8]}")
@@ -840,13 +836,13 @@ def write_patch(base, new, result, patch_path, report_path, started):
             base_pin, base_polarity = base.record[base.registers[register]][1:]
             if (pin, polarity) != (base_pin, base_polarity):
                 problems.append(f"register {register} is read at {pin} ({polarity}), the base has {base_pin}")
-            inputs.append((net_name(net), "register", register, base.registers[register], pin))
+            inputs.append((patch_name(net), "register", register, base.registers[register], pin))
         elif kind == "port":
-            inputs.append((net_name(net), "port", source[1], "", ""))
+            inputs.append((patch_name(net), "port", source[1], "", ""))
         elif kind in ("macro", "clock_gate"):
             if source[1] not in base.netlist.instances:
                 raise CompareError(f"the patch reads {source[1]}, which the base lacks")
-            inputs.append((net_name(net), kind, source[1], source[1], source[2]))
+            inputs.append((patch_name(net), kind, source[1], source[1], source[2]))
         else:
             raise CompareError(f"net {net} enters the patch from {source}, which the patch cannot attach")
 
@@ -854,7 +850,7 @@ def write_patch(base, new, result, patch_path, report_path, started):
     outputs = []
     for key, role, why in changed:
         kind, owner, pin = key
-        net = net_name(new_points[key][0])
+        net = patch_name(new_points[key][0])
         if kind == "register":
             outputs.append((net, "register", owner, base.registers[owner], pin))
         elif kind == "port":
@@ -868,8 +864,8 @@ def write_patch(base, new, result, patch_path, report_path, started):
         pins = []
         for pin, net in sorted(instance["bits"].items()):
             if net in read:
-                pins.extend([pin, net_name(net)])
-        cells.append((cell_name(name), instance["master"], pins))
+                pins.extend([pin, patch_name(net)])
+        cells.append((patch_name(name), instance["master"], pins))
 
     # New registers: cell, pins and the base registers whose clock they share
     registers = []
@@ -879,14 +875,14 @@ def write_patch(base, new, result, patch_path, report_path, started):
         pins = []
         for pin, net in sorted(instance["bits"].items()):
             if pin not in instance["cell"].clocks and net in read:
-                pins.extend([pin, net_name(net)])
+                pins.extend([pin, patch_name(net)])
         references = clock_references(base, new, register)
         if not references:
             raise CompareError(f"new register {register}: no register of the base shares its clock")
         registers.append((name, register, instance["master"], pins, references))
 
     removed = [(register, base.registers[register]) for register in only_base]
-    nets = sorted(net_name(net) for net in created)
+    nets = sorted(patch_name(net) for net in created)
 
     # Write the data file, then the report
     with open(patch_path, "w") as handle:
@@ -950,6 +946,8 @@ def main():
     parser.add_argument("--macro-lib", action="append", default=[], help="macro library (Liberty)")
     parser.add_argument("--patch", required=True, help="Tcl data file to write")
     parser.add_argument("--report", required=True, help="report to write")
+    parser.add_argument("--prefix", default="eco_",
+                        help="prefix of the patch's cell and net names; a later patch of the same layout needs another")
     parser.add_argument("--expect-same", action="store_true", help="fail if any sink differs")
     args = parser.parse_args()
     started = time.time()
@@ -968,7 +966,8 @@ def main():
         print(f"eco compare: netlists read in {time.time() - started:.1f} s")
         result = compare(base, new)
         os.makedirs(os.path.dirname(os.path.abspath(args.patch)), exist_ok=True)
-        problems, count = write_patch(base, new, result, args.patch, args.report, started)
+        problems, count = write_patch(base, new, result, args.prefix, args.patch, args.report,
+                                      started)
     except (CompareError, OSError) as error:
         sys.exit(f"eco compare: ERROR: {error}")
     if problems:
