@@ -20,7 +20,7 @@ ECO_STAMPS    := $(ECO_BUILD)/stamps
 ECO_SELFTEST  := $(ECO_BUILD)/selftest
 ECO_LIB_ARGS  := $(patsubst %,--lib %,$(SLOW_LIBS)) $(patsubst %,--macro-lib %,$(MACRO_LIBS))
 
-.PHONY: eco-compare eco-patch eco-route eco-final eco-gds eco-compare-selftest
+.PHONY: eco-compare eco-patch eco-route eco-final eco-gds eco-signoff-config eco-compare-selftest
 
 eco-compare: $(ECO_COMPARE)
 eco-patch: $(ECO_PATCH).odb
@@ -70,6 +70,19 @@ $(ECO_FINAL).gds: $(ECO_FINAL).odb flow/gds_merge.py
 	$(PYTHON_EXE) flow/gds_merge.py -o $@ $(ECO_FINAL).def > $(ECO_BUILD)/logs/gds.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/logs/gds.log; exit 1; }
 	tail -2 $(ECO_BUILD)/logs/gds.log
+
+# A copy of the sign-off configuration that judges the patched layout against the base with a
+# [frozen] table, whose exceptions are the removed gates and registers that the route stage
+# lists (fill is not judged by placement); run sign-off on it with -D flow=$(ECO_BUILD)
+eco-signoff-config: $(ECO_ROUTE).odb
+	mkdir -p $(ECO_BUILD)/signoff
+	{ sed -e 's/^design = .*/&\nname = "utx-eco"/' signoff/utx.toml; \
+	  printf '\n[frozen]\nstart = "%s"\n' $(BASE_FINAL).def; \
+	  printf 'keep = ["ports", "pins", "pin_order", "outline", "placement"]\nexcept = [\n'; \
+	  awk -F'\t' '$$3 !~ /^fill/ { gsub(/\\/, "", $$1); printf "    \"%s\",\n", $$1 }' $(ECO_ROUTE).removed; \
+	  printf ']\nreason = "cells of the base that the functional patch removed, each with its reason in %s"\n' \
+	    $(ECO_ROUTE).removed; } > $(ECO_BUILD)/signoff/utx_eco.toml
+	$(SIGNOFF) validate $(ECO_BUILD)/signoff/utx_eco.toml
 
 # Show that the comparison finds nothing between the base and itself, nor in other drive
 # strengths and thresholds of the same cells, and that it fails on a changed gate and on a
