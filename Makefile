@@ -10,6 +10,7 @@ THREADS ?= 8
 -include flow/flow.mk
 -include flow/views.mk
 -include flow/base.mk
+-include flow/eco.mk
 -include tb/bench.mk
 -include model/model.mk
 -include tools/sim.mk

@@ -259,6 +259,79 @@ rules and what chip integration needs.
        sign-off did not check.
      - the README's table
 
+Release 1.1 review
+------------------
+
+The release 1.1 change (cut starts in the framer, made as a functional ECO on
+release 1.0's layout) was reviewed before any work on it, from the
+requirements, the plan, the specification and release 1.0's RTL and flow, by
+reading. Each finding below was checked against the RTL, and the plan was
+changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Channel 0 sends burst A with B and C queued, and one forward load
+       passes B and C. B is held and C is cut. If the cut adds to the discard
+       count at once, A's next codeword is taken as late, A ends early, and A's
+       and B's codewords are discarded. An end pulse sent at once lands on A's
+       queue entry.
+     - high
+     - Cut starts are counted apart from the discards and ended one a cycle,
+       in grant order, once every burst ahead of them has ended.
+     - bench run ``grant_errors``, cases ``two_ch0`` and ``two_ch1`` (a load
+       past two queued starts behind a running burst on each channel),
+       ``three``, ``five`` and ``discarding``
+   * - E2
+     - A late burst waits in its end-of-burst delimiter for room in the FIFO,
+       and ``pma_rst_n`` then aborts it. Its last codeword was never taken, so
+       the abort counts a second discard, and the next grant's codewords are
+       discarded or later bursts take another grant's codewords. Present in
+       release 1.0.
+     - high
+     - A burst is counted for discard once, whether lateness, a cut start or
+       a ``pma`` reset cut it.
+     - bench run ``pma_reset``, case ``late_end`` (fails on release 1.0)
+   * - E3
+     - A grant's queue entry frees when its burst has ended and its intake is
+       complete, before its codewords are discarded. Repeated forward loads
+       then cut burst after burst while the discards wait for the encoder, and
+       the 3-bit count wraps after seven.
+     - high
+     - A channel's entries are held while its framer owes discards, which
+       bounds both counts together by the queue depth of four. An assertion in
+       the framer checks the bound.
+     - bench run ``grant_errors``, case ``backlog``, with the framer's
+       assertion
+   * - E4
+     - Replacing fan-in cones removes base cells, which the frozen placement
+       check fails unless each is listed. New registers added by hand as plain
+       flip-flops pass equivalence, which holds ``scan_en`` at 0, and ship
+       untestable.
+     - medium
+     - The ECO lists every removed cell under the frozen check's exceptions,
+       and adds new registers as scan flip-flops stitched into a chain of
+       their own domain.
+     - the whole sign-off run of the ECO layout (frozen, equiv, rtl) and
+       ``make scan-flush`` with the new chain lengths
+   * - E5
+     - A shallow clone or a source export lacks the release commit, so the
+       ECO cannot build its base, and a tool change that alters the rebuilt
+       base goes unnoticed.
+     - medium
+     - The base is rebuilt from files in the checkout (``eco/release-1.0``),
+       and its final DEF and abstract are checked against release 1.0's sums
+       before the patch.
+     - ``make base-check``, seen to stop on a base built from release 1.1's
+       RTL files (run records, release 1.1)
+
 The controller netlist simulations and the insertion and skew script run on
 the routed design. Their results, with those of every other test named here,
 are in the run records.

@@ -1,8 +1,8 @@
 # Functional ECO: the new RTL's changes patched into the routed base
 #
 # Each stage reruns when the content of its inputs changes, as the layout flow's stages do. The
-# base comes from BASE_BUILD, the new RTL's netlist from the flow's synthesis, and the result
-# goes to ECO_BUILD, where the final stage and the GDS then run on eco/route.
+# base comes from BASE_BUILD, the new RTL's netlist from ECO_SYNTH, and the result goes to
+# ECO_BUILD, where the flow's final stage and the GDS then run on eco/route (FLOW_BUILD=ECO_BUILD).
 
 BASE_BUILD    ?= build/base
 ECO_BUILD     ?= build/eco
@@ -15,18 +15,15 @@ BASE_FINAL    := $(BASE_BUILD)/final/$(DESIGN_TOP)
 ECO_COMPARE   := $(ECO_BUILD)/compare/patch.tcl
 ECO_PATCH     := $(ECO_BUILD)/patch/$(DESIGN_TOP)
 ECO_ROUTE     := $(ECO_BUILD)/route/$(DESIGN_TOP)
-ECO_FINAL     := $(ECO_BUILD)/final/$(DESIGN_TOP)
 ECO_STAMPS    := $(ECO_BUILD)/stamps
 ECO_SELFTEST  := $(ECO_BUILD)/selftest
 ECO_LIB_ARGS  := $(patsubst %,--lib %,$(SLOW_LIBS)) $(patsubst %,--macro-lib %,$(MACRO_LIBS))
 
-.PHONY: eco-compare eco-patch eco-route eco-final eco-gds eco-signoff-config eco-compare-selftest
+.PHONY: eco-compare eco-patch eco-route eco-frozen-list eco-compare-selftest
 
 eco-compare: $(ECO_COMPARE)
 eco-patch: $(ECO_PATCH).odb
 eco-route: $(ECO_ROUTE).odb
-eco-final: $(ECO_FINAL).odb
-eco-gds: $(ECO_FINAL).gds
 
 # Stamp $(ECO_STAMPS)/$(1).sum over the files $(2) and the words $(4), once $(3) is built
 define eco_stamp
@@ -41,7 +38,6 @@ $(eval $(call eco_stamp,eco-compare,$(BASE_SYNTH) $(BASE_BUILD)/synth/registers.
 $(eval $(call eco_stamp,eco-patch,$(BASE_FINAL).odb $(ECO_COMPARE) $(SDC_FILES) $(FLOW_CONFIG) flow/eco_patch.tcl,\
   $(ECO_COMPARE)))
 $(eval $(call eco_stamp,eco-route,$(ECO_PATCH).odb $(SDC_FILES) $(SCENE_CONFIG) flow/eco_route.tcl,$(ECO_PATCH).odb))
-$(eval $(call eco_stamp,eco-final,$(ECO_ROUTE).odb $(SDC_FILES) $(FLOW_CONFIG) flow/final.tcl,$(ECO_ROUTE).odb))
 
 # Compare the netlists and write the patch; the new netlist goes beside it for sign-off
 $(ECO_COMPARE): $(ECO_STAMPS)/eco-compare.sum
@@ -62,27 +58,11 @@ $(ECO_ROUTE).odb: $(ECO_STAMPS)/eco-route.sum
 	  DATABASE=$(ECO_PATCH).odb PATCH_RESULT=$(ECO_PATCH) RESULT=$(ECO_ROUTE))
 	grep -E '^(timing: detailed_route|eco route|checks)' $(ECO_BUILD)/logs/eco_route.log
 
-$(ECO_FINAL).odb: $(ECO_STAMPS)/eco-final.sum
-	$(call run_layout,flow/final.tcl,$(ECO_BUILD)/logs/final.log,\
-	  DATABASE=$(ECO_ROUTE).odb SDC_FILE=constraints/utx_func.sdc RESULT=$(ECO_FINAL))
-
-$(ECO_FINAL).gds: $(ECO_FINAL).odb flow/gds_merge.py
-	$(PYTHON_EXE) flow/gds_merge.py -o $@ $(ECO_FINAL).def > $(ECO_BUILD)/logs/gds.log 2>&1 \
-	  || { tail -20 $(ECO_BUILD)/logs/gds.log; exit 1; }
-	tail -2 $(ECO_BUILD)/logs/gds.log
-
-# A copy of the sign-off configuration that judges the patched layout against the base with a
-# [frozen] table, whose exceptions are the removed gates and registers that the route stage
-# lists (fill is not judged by placement); run sign-off on it with -D flow=$(ECO_BUILD)
-eco-signoff-config: $(ECO_ROUTE).odb
-	mkdir -p $(ECO_BUILD)/signoff
-	{ sed -e 's/^design = .*/&\nname = "utx-eco"/' signoff/utx.toml; \
-	  printf '\n[frozen]\nstart = "%s"\n' $(BASE_FINAL).def; \
-	  printf 'keep = ["ports", "pins", "pin_order", "outline", "placement"]\nexcept = [\n'; \
-	  awk -F'\t' '$$3 !~ /^fill/ { gsub(/\\/, "", $$1); printf "    \"%s\",\n", $$1 }' $(ECO_ROUTE).removed; \
-	  printf ']\nreason = "cells of the base that the functional patch removed, each with its reason in %s"\n' \
-	    $(ECO_ROUTE).removed; } > $(ECO_BUILD)/signoff/utx_eco.toml
-	$(SIGNOFF) validate $(ECO_BUILD)/signoff/utx_eco.toml
+# List the removed cells under the frozen check's exceptions in the sign-off configuration
+# Fill is left out, since the frozen placement does not judge it. Sign-off fails a removed cell
+# that the list lacks, and a listed name that matches no change.
+eco-frozen-list: $(ECO_ROUTE).odb
+	python3 flow/eco_frozen.py --removed $(ECO_ROUTE).removed --config signoff/utx.toml
 
 # Show that the comparison finds nothing between the base and itself, nor in other drive
 # strengths and thresholds of the same cells, and that it fails on a changed gate and on a
