@@ -41,6 +41,7 @@ module grant_lockstep_tb;
 
     logic [1:0]  burst_end = '0;
     logic [1:0]  burst_abort = '0;
+    logic [1:0]  discard_owed = '0;
     logic [1:0]  data_done = '0;
 
     wire         clk_aon;
@@ -115,6 +116,7 @@ module grant_lockstep_tb;
         .burst_start    (gated.burst_start),
         .burst_end      (burst_end),
         .burst_abort    (burst_abort),
+        .discard_owed   (discard_owed),
         .grant_active   (gated.grant_active),
         .data_valid     (gated.data_valid),
         .data_start     (gated.data_start),
@@ -147,6 +149,7 @@ module grant_lockstep_tb;
         .burst_start    (reference.burst_start),
         .burst_end      (burst_end),
         .burst_abort    (burst_abort),
+        .discard_owed   (discard_owed),
         .grant_active   (reference.grant_active),
         .data_valid     (reference.data_valid),
         .data_start     (reference.data_start),
@@ -420,7 +423,9 @@ module grant_lockstep_tb;
     endtask
 
     // Answer burst starts and data grants as the framers and the splitter would
+    // An aborted burst leaves discards owed for a while, which hold the queue's entries.
     int burst_left [2] = '{0, 0};
+    int owed_left [2] = '{0, 0};
 
     task automatic respond();
         for (int c = 0; c < 2; c++) begin
@@ -435,10 +440,13 @@ module grant_lockstep_tb;
                     burst_end[c] = 1'b1;
                     burst_abort[c] = ($urandom % 4) == 0;
                     if (burst_abort[c]) aborts++;
+                    if (burst_abort[c]) owed_left[c] = $urandom % 80;
                 end
             end else if ($urandom % 500 == 0) begin
                 burst_end[c] = 1'b1;
             end
+            if (owed_left[c] > 0) owed_left[c]--;
+            discard_owed[c] = owed_left[c] > 0;
             if (reference.data_valid[c] && $urandom % 30 == 0)
                 data_done[c] = 1'b1;
             else if ($urandom % 400 == 0)

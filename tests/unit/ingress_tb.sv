@@ -91,6 +91,7 @@ module ingress_tb;
         .burst_start     (burst_start),
         .burst_end       (burst_end),
         .burst_abort     (burst_abort),
+        .discard_owed    (2'b00),
         .tx_valid        (tx_valid),
         .tx_buffer       (tx_buffer),
         .tx_columns      (tx_columns),
