@@ -165,14 +165,19 @@ at each flip-flop.
    * - 0
      - ``hclk``
      - 147
-   * - 1 to 14
+   * - 1 to 8, 10 to 14
      - ``core_clk``
      - 805 or 806
+   * - 9
+     - ``core_clk``
+     - 812
    * - 15
      - ``pma_clk``
      - 174
 
-The chain order is written beside the layout as ``utx.scan_chains``. The clock
+Release 1.1's six new flip-flops (the framers' cut-start counts) are stitched
+into chain 9. The chain order is written beside the layout as
+``utx.scan_chains``. The clock
 controllers' registers, the reset synchronizers and the two ``tx_en``
 flip-flops are not on the chains. ``test_mode`` bypasses the reset
 synchronizers, so hold the three reset pins high during scan test.

@@ -608,10 +608,13 @@ pending. Once that burst has ended (sent its end-of-burst delimiter, or been
 aborted by a ``pma`` reset), the framer ends them, one a cycle, each as a late
 burst whose first codeword was late, except that nothing at all reaches the
 lane for it: no sync pattern and no delimiter. Each counts once in ``LATE``,
-its intake stops, and its codewords are discarded (`Late codewords`_). Only a
-forward time load past two or more queued starts of one channel cuts a start,
-and every later burst of the channel carries its own grant's data, whatever
-the number of starts that the load passed.
+its intake stops, and its codewords are discarded (`Late codewords`_). Cut
+starts wait for the end of the burst ahead, not only for its last codeword,
+because each end reaches the grant queue in grant order. Only forward time
+loads cut a start, one load or several that pass more queued starts of one
+channel than the framer can run and hold. Every later burst of the channel
+carries its own grant's data, whatever the number of starts that the loads
+passed.
 
 The framer writes ``SP_WORDS`` sync-pattern words, the burst delimiter, the
 burst's codewords in order, and the end-of-burst delimiter. Every codeword
@@ -641,12 +644,18 @@ burst that begins while codewords of an earlier cut burst are still owed finds
 its first codeword late.
 
 A grant's queue entry frees once its burst has ended and its intake is
-complete, and while the framer owes no discards on that channel. A cut grant's
-entry therefore stays until its last codeword has been discarded. Every cut
+complete, and only while the framer owes no discards on that channel for any
+cut burst whose codewords have not all passed. A cut grant's entry therefore
+stays until its last codeword has been discarded. Cut starts that still wait
+hold only their own entries, which cannot free before their ends. Every cut
 start and every cut burst still owing discards then holds an entry of its
 channel's queue, so the framer's two counts of them add up to at most the
 queue depth of four. Each count is 3 bits wide, which holds that bound, and an
 assertion in the framer checks it.
+
+``ABORT`` counts the bursts that the framer has not finished when it sees a
+``pma`` reset. A burst whose end-of-burst delimiter the framer has already
+written is not counted, although the reset cuts its tail at the lane.
 
 A burst whose first codeword is late consists of the sync pattern and the two
 delimiters.
