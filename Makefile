@@ -73,7 +73,7 @@ signoff-views-selftest:
 own-checks: cell-mix clock-insertion clock-audit occ-netlist-sim scan-flush idle-power reset-xcheck \
     unit-grant-lockstep
 
-# Show that each of them fails on a bad input
+# Show that each of them fails on a bad input, and that the ECO's comparison finds what it must
 own-selftests: cell-mix-selftest clock-insertion-selftest clock-audit-selftest occ-netlist-sim-selftest \
     scan-flush-selftest idle-power-selftest reset-xcheck-selftest unit-grant-lockstep-selftest \
-    signoff-views-selftest
+    signoff-views-selftest eco-compare-selftest

@@ -34,12 +34,13 @@ set lines [list \
     "Sign-off  $signoff, $scope, verdict $verdict, report of $signed" \
     "" \
     "Stage stamps of the layout (sha256)"]
-foreach stage {synth floorplan place cts route final} {
-    set stamp [file join $flow_build stamps $stage.sum]
-    if {![file exists $stamp]} {
-        error "manifest: no stamp $stamp"
-    }
-    lappend lines "[sha256 $stamp]  $stage"
+# List every stage that the layout's build stamped, the ECO's stages included
+set stamps [lsort [glob -nocomplain -directory [file join $flow_build stamps] *.sum]]
+if {[file join $flow_build stamps final.sum] ni $stamps} {
+    error "manifest: no stamp of the final stage in $flow_build"
+}
+foreach stamp $stamps {
+    lappend lines "[sha256 $stamp]  [file rootname [file tail $stamp]]"
 }
 lappend lines "" "Files (sha256, as sha256sum -c reads them in this folder)"
 foreach file $files {
