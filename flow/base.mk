@@ -23,13 +23,19 @@ $(BASE_LEF): $(BASE_FINAL).odb flow/base_abstract.tcl
 	  DATABASE=$(BASE_FINAL).odb LEF=$@)
 
 # Compare the base with release 1.0
-base-check: base
-	$(MAKE) --no-print-directory $(BASE_LEF)
+# The ECO's patch stage waits for this check, so it never patches a base that differs.
+BASE_CHECKED := $(BASE_BUILD)/abstract/release-1.0.checked
+
+$(BASE_CHECKED): $(BASE_FINAL).def $(BASE_LEF) $(BASE_SUMS)
 	@cd $(BASE_BUILD) && if sha256sum --check --strict $(CURDIR)/$(BASE_SUMS); then \
 	  echo "base check: the base matches release 1.0"; \
 	else \
 	  echo "BASE CHECK FAIL: the base in $(BASE_BUILD) differs from release 1.0"; exit 1; \
 	fi
+	cp $(BASE_SUMS) $@
+
+base-check: base
+	$(MAKE) --no-print-directory $(BASE_CHECKED)
 
 # Release 1.1's RTL change as a patch on release 1.0's files
 # make eco-rtl-patch writes the patch from the two versions; make eco-rtl applies it to a copy of

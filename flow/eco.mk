@@ -36,7 +36,7 @@ endef
 $(eval $(call eco_stamp,eco-compare,$(BASE_SYNTH) $(BASE_BUILD)/synth/registers.tsv $(ECO_SYNTH) \
   $(dir $(ECO_SYNTH))registers.tsv flow/eco_compare.py,$(ECO_SYNTH),$(ECO_PREFIX)))
 $(eval $(call eco_stamp,eco-patch,$(BASE_FINAL).odb $(ECO_COMPARE) $(SDC_FILES) $(FLOW_CONFIG) flow/eco_patch.tcl,\
-  $(ECO_COMPARE)))
+  $(ECO_COMPARE) $(BASE_CHECKED)))
 $(eval $(call eco_stamp,eco-route,$(ECO_PATCH).odb $(SDC_FILES) $(SCENE_CONFIG) flow/eco_route.tcl,$(ECO_PATCH).odb))
 
 # Compare the netlists and write the patch; the new netlist goes beside it for sign-off
