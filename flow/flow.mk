@@ -100,12 +100,12 @@ picture: $(PICTURE) $(CONGESTION_MAP)
 $(PICTURE): $(FINAL_RESULT).odb flow/picture.tcl
 	$(call run_openroad,flow/picture.tcl,$(FLOW_BUILD)/logs/picture.log,\
 	  DEF=$(FINAL_RESULT).def IMAGE=$(FLOW_BUILD)/picture.png)
-	convert $(FLOW_BUILD)/picture.png -colors 32 PNG8:$@
+	convert $(FLOW_BUILD)/picture.png -strip -colors 32 PNG8:$@
 
 $(CONGESTION_MAP): $(FINAL_RESULT).odb flow/picture.tcl
 	$(call run_openroad,flow/picture.tcl,$(FLOW_BUILD)/logs/congestion.log,\
 	  DEF=$(FINAL_RESULT).def IMAGE=$(FLOW_BUILD)/congestion.png HEATMAP=1)
-	convert $(FLOW_BUILD)/congestion.png -colors 32 PNG8:$@
+	convert $(FLOW_BUILD)/congestion.png -strip -colors 32 PNG8:$@
 
 check-floorplan: $(PLACE_RESULT).odb
 	$(call run_openroad,tests/check_floorplan.tcl,$(FLOW_BUILD)/logs/check_floorplan.log,\
