@@ -1,10 +1,6 @@
 # Base of the release 1.1 ECO
-#
-# The base is release 1.0's layout, rebuilt by the flow from this checkout: the RTL files that
-# release 1.1 changes are taken from their release 1.0 copies in eco/release-1.0, all others from
-# the design's own list. Before the ECO patches it, its final DEF and abstract must match the sums
-# recorded from release 1.0, so a base that differs from what integration received stops here.
 
+# Take the files that release 1.1 changes from their release 1.0 copies, the rest from rtl/
 BASE_BUILD   ?= build/base
 BASE_RELEASE ?= eco/release-1.0
 BASE_SUMS    := eco/release-1.0.sha256

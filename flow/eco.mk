@@ -1,9 +1,6 @@
-# Functional ECO: the new RTL's changes patched into the routed base
-#
-# Each stage reruns when the content of its inputs changes, as the layout flow's stages do. The
-# base comes from BASE_BUILD, the new RTL's netlist from ECO_SYNTH, and the result goes to
-# ECO_BUILD, where the flow's final stage and the GDS then run on eco/route (FLOW_BUILD=ECO_BUILD).
+# Functional ECO stages
 
+# The flow's final stage and GDS then run on the ECO's build (FLOW_BUILD=ECO_BUILD)
 BASE_BUILD    ?= build/base
 ECO_BUILD     ?= build/eco
 ECO_SYNTH     ?= $(SYNTH_RESULT)
