@@ -5,8 +5,9 @@ Integration notes
 50G MAC and two SerDes TX lanes, and it is programmed over AHB-Lite. The ports,
 registers, formats and port timing budgets are in :doc:`interface`. These notes
 give what you need to place, connect, clock, reset and test the block. The
-figures come from release 1.0, the layout and sign-off run that the views'
-manifest names (`Hand-off views`_).
+figures come from release 1.1, the layout and sign-off run that the views'
+manifest names (`Hand-off views`_). Release 1.1 is a functional ECO on release
+1.0's layout, so its outline, pins and abstract are release 1.0's.
 
 Outline and pins
 ----------------
@@ -59,7 +60,7 @@ Clocks
    * - ``core_clk``
      - SoC PLL
      - 1.171875 GHz
-     - 263.2 ps at worst, 57.1 ps of skew
+     - 264.9 ps at worst, 57.9 ps of skew
    * - ``pma_clk``
      - SerDes TX PLL's word clock, asynchronous
      - 805.664 MHz
@@ -71,7 +72,7 @@ Clocks
    * - ``test_clk``
      - tester, shift only
      - 100 MHz
-     - 256.6 ps to the core registers, 179.5 ps to the lane registers, 134.5 ps
+     - 258.3 ps to the core registers, 179.6 ps to the lane registers, 134.5 ps
        to the register file
 
 Each delay runs from the pin, through the domain's clock controller and trunk
@@ -205,8 +206,10 @@ takes the 3 mW per SRAM that the requirements give.
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/flow/views``, with a manifest that
-names the commit, the layout run and the sign-off run that they come from.
+``make views FLOW_BUILD=build/eco`` writes the views into ``build/eco/views``,
+with a manifest that names the commit, the layout's stage stamps and the
+sign-off run that they come from. ``make -k signoff`` writes them so. The
+abstract ``utx.lef`` is byte for byte release 1.0's.
 
 .. list-table::
    :header-rows: 1
@@ -236,7 +239,7 @@ names the commit, the layout run and the sign-off run that they come from.
 
 Each constraints file was read in a fresh session with the netlist and each
 corner's parasitics, and gave the sign-off run's worst setup and hold slack in
-its mode at each corner within 2 ps (``make handoff-sdc-check``; 0.042 ps at
-most in release 1.0). The port budgets name a register of the block as their
+its mode at each corner within 2 ps (``make handoff-sdc-check``; 0.202 ps at
+most in release 1.1). The port budgets name a register of the block as their
 reference pin, so read the constraints in the block's own scope. The three
 SPEF files are the same, because the kit has one set of extraction rules.

@@ -138,6 +138,11 @@ What it leaves out
 * Time: the lead window, the due-time order of envelopes, deadlines, the
   capacity formula and every lane-side timing. Late data is allowed at any
   moment that the next codeword has no parity.
+* Starts passed by a time load. A burst starts only when its framer is free,
+  so the framer's pending start and the cut starts of release 1.1 are not
+  reached. The bench's cases of passed starts cover them (``tb/README.rst``).
+  The model's rule that an entry frees only after its last codeword has been
+  sent or discarded is the one that release 1.1's grant queue keeps.
 * Block layout: one block fills one column, so a block never straddles two
   columns and the zero fill of a last column is not modelled. Only the second
   block of a MAC transfer can be idle.

@@ -1,6 +1,99 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 of ``utx`` is the routed block of commit cb166a6, built from a
+clean checkout by ``make -k signoff`` in run release-11
+(``runs/release_1_1.rst``). It is a functional ECO on release 1.0's layout, so
+you receive a new netlist, new timing views and a new GDS, and the same
+abstract, pins and outline. It is not signed off: the sign-off run at the
+release bars fails on the mutant draw alone, which stands in
+``signoff/pending``. Every other check of the sign-off command passes or has
+nothing to judge, and every check of the project's own passes.
+
+Changes since 1.0
+~~~~~~~~~~~~~~~~~
+
+* No burst carries another grant's data after a forward time load, however
+  many queued starts of one channel the loads pass. The framer holds one
+  pending start as before, and cuts any further start: a cut grant sends
+  nothing on the lane, counts once in ``LATE`` and has its data discarded,
+  and later bursts carry their own grants' data without a reset. Release 1.0
+  lost the third such start, and every later burst of the channel then
+  carried the grant before it.
+* A late burst that a ``pma`` reset aborts while its end-of-burst delimiter
+  waits for room in the FIFO is discarded once. Release 1.0 counted it twice,
+  so that the next grant's codewords were discarded or later bursts took
+  another grant's codewords.
+* A channel's grant queue holds its entries while its framer owes discards,
+  so a grant may be taken later after such a case than in release 1.0.
+  :doc:`specification` ("Starting a burst", "Late codewords") and
+  :doc:`interface` give the new behaviour and the counts.
+* The netlist has six more flip-flops (the framers' cut-start counts) in scan
+  chain 9, which now holds 812 flip-flops. All other chains are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.0
+     - Release 1.1
+   * - setup at SS, every mode
+     - 0 ps
+     - +53.6 ps (estimate)
+     - +53.6 ps (estimate)
+   * - hold at FF, every mode
+     - 0 ps
+     - +10.8 ps (estimate)
+     - +10.8 ps (estimate)
+   * - clock insertion delay and skew at SS with the derate
+     - 350 ps, 80 ps
+     - 263.2 ps, 57.8 ps at worst
+     - 264.9 ps, 58.5 ps at worst
+   * - static drop per rail
+     - 3%
+     - 2.25% (estimate)
+     - 2.25% (estimate)
+   * - idle standard-cell power, share of full load
+     - at most 15%
+     - 12.1% at SS, 10.3% at TT
+     - 12.1% at SS, 10.3% at TT
+   * - grant start to the first sync-pattern bit
+     - at most 16 ns
+     - 10.2 ns at most over the runs
+     - 10.2 ns at most over the runs
+   * - encoder cycles per codeword
+     - at most 320
+     - 279 at most over the runs
+     - 279 at most over the runs
+   * - cells placed in the final layout (``placed_cells``)
+     - about 50,000 (100,000 locked)
+     - 57,431
+     - 57,846
+   * - SLVT share of instances
+     - at most 25%
+     - 3.3%
+     - 3.4%
+
+Open items
+~~~~~~~~~~
+
+* The mutant draw catches 23 of 30 over all modules, against a bar of 26, with
+  the same survivors as release 1.0 (``tb/README.rst``). No mutant of the draw
+  lies in the lines that release 1.1 changed.
+* The ECO's comparison left 2,921 register cones unpatched on the evidence of
+  8,192 random patterns. Sign-off's equivalence check proved the whole patched
+  netlist equal to the new RTL's.
+* Timing, power and static drop through the SRAMs rest on typical-only views.
+* Sign-off's DRC deck ran on 66 of the die's 330 windows, and LVS traced the
+  metal to the cells' pins without extracting devices, since the kit has no
+  LVS deck.
+* Gate-level runs and the power activity use no cell delays. The controllers'
+  netlist simulation with delays is the project's own check.
+
 Release 1.0
 -----------
 
@@ -83,7 +176,7 @@ Open items
   only, or a 16-bit counter's saturation, so this draw allows at most 25
   (``tb/README.rst``).
 * A time load that passes three queued starts of one channel loses the third
-  start (specification, "Starting a burst").
+  start. Release 1.1 fixes this.
 * Timing, power and static drop through the SRAMs rest on typical-only views.
 * Sign-off's DRC deck ran on 66 of the die's 330 windows, and LVS traced the
   metal to the cells' pins without extracting devices, since the kit has no

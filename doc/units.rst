@@ -83,8 +83,14 @@ staging RAMs).
    * - ``burst_abort``
      - in
      - 2
-     - pulse with ``burst_end`` when the burst was cut (late or ``pma`` reset);
-       the splitter's intake for that grant stops and an end marker follows
+     - pulse with ``burst_end`` when the burst was cut (late, a cut start, or
+       ``pma`` reset); the splitter's intake for that grant stops and an end
+       marker follows
+   * - ``discard_owed``
+     - in
+     - 2
+     - the channel's framer still owes discards of a cut burst; its queue's
+       entries are held
    * - ``tx_valid``, ``tx_buffer``, ``tx_columns``, ``tx_last``
      - out
      - 2, 2, 12, 2
@@ -258,8 +264,8 @@ gearbox, underrun event crossing).
      - in
      - 8
      - control field
-   * - ``burst_start``, ``burst_end``, ``burst_abort``
-     - in, out, out
+   * - ``burst_start``, ``burst_end``, ``burst_abort``, ``discard_owed``
+     - in, out, out, out
      - 1 each
      - as in ``utx_ingress``
    * - ``tx_*``, ``fr_rd*``

@@ -16,3 +16,7 @@ route-3,GDS,87.7,0.0,12.1,,0,16514,57699,first_full_pass.rst
 route-4,GDS,34.0,0.0,12.4,,,,,closure.rst
 route-5,GDS,53.6,0.0,10.8,,0,16460,57431,closure.rst
 release-1,GDS,53.6,0.0,10.8,,0,16460,57431,closure.rst
+base-1,final,47.2,,10.9,,,,,release_1_1.rst
+rebuild-11,final,21.4,,12.6,,,,,release_1_1.rst
+eco-1,GDS,53.6,0.0,10.8,,0,16498,57846,release_1_1.rst
+release-11,GDS,53.6,0.0,10.8,,0,16498,57846,release_1_1.rst
