@@ -133,3 +133,51 @@ idle-power-selftest: $(POWER_DIR)/idle/activity.vcd $(POWER_DIR)/workload/activi
 	  echo "selftest: the check ran without its database"; exit 1; fi; \
 	grep '^idle power: cannot run' $$log || { tail -5 $$log; echo "selftest: no cannot-run message"; exit 1; }
 	@echo "idle power selftest: every bad input failed, as it must"
+
+# Power by group, at full load and in idle
+# The full-load run is the whole workload dump, from time zero to its end, as sign-off's power
+# figure takes it; the idle run is the idle power check's window. Sign-off adds a fixed power for
+# each SRAM from the limits ([power.macro_mw]) to the power from activity; the summary adds it too
+# and compares the total with sign-off's power_mw in POWER_SIGNOFF_REPORT.
+POWER_SIGNOFF_REPORT ?= $(BUILD)/signoff/utx/report.json
+POWER_BREAKDOWN      := $(POWER_DIR)/breakdown
+breakdown_inputs = DATABASE=$(POWER_DATABASE) SPEF=$(POWER_SPEF) SDC_FUNC=$(POWER_SDC) SCOPE=utx_tb/dut
+
+.PHONY: power-breakdown power-breakdown-selftest
+
+power-breakdown: THREADS = $(POWER_THREADS)
+power-breakdown: $(POWER_DIR)/idle/activity.vcd $(POWER_DIR)/workload/activity.vcd
+	@test -f $(POWER_SIGNOFF_REPORT) || { echo "power breakdown: no sign-off report $(POWER_SIGNOFF_REPORT) to compare with"; exit 1; }
+	mkdir -p $(POWER_BREAKDOWN)
+	$(call run_layout,flow/power_breakdown.tcl,$(POWER_BREAKDOWN)/workload.log,\
+	  $(breakdown_inputs) RUN=workload VCD=$(POWER_DIR)/workload/activity.vcd WINDOW=dump REPORT=$(POWER_BREAKDOWN))
+	$(call run_layout,flow/power_breakdown.tcl,$(POWER_BREAKDOWN)/idle.log,\
+	  $(breakdown_inputs) RUN=idle VCD=$(POWER_DIR)/idle/activity.vcd WINDOW="$$(cat $(POWER_DIR)/idle/window)" REPORT=$(POWER_BREAKDOWN))
+	@grep -h -E '^(power breakdown|POWER BREAKDOWN)' $(POWER_BREAKDOWN)/workload.log $(POWER_BREAKDOWN)/idle.log
+	python3 tests/power/breakdown_summary.py --breakdown $(POWER_BREAKDOWN) --limits signoff/utx.limits.toml \
+	  --def $(POWER_DATABASE:.odb=.def) --signoff $(POWER_SIGNOFF_REPORT) | tee $(POWER_BREAKDOWN)/summary.txt
+
+# The script must not run on a missing database, nor on a window outside its dump
+power-breakdown-selftest: THREADS = $(POWER_THREADS)
+power-breakdown-selftest: $(POWER_DIR)/idle/activity.vcd
+	mkdir -p $(POWER_DIR)/selftest
+	@for case in missing window; do \
+	  log=$(POWER_DIR)/selftest/breakdown-$$case.log; \
+	  database=$(POWER_DATABASE); window="$$(cat $(POWER_DIR)/idle/window)"; \
+	  if [ $$case = missing ]; then database=$(POWER_DIR)/selftest/missing.odb; else window="1e9 2e9"; fi; \
+	  echo "selftest: power breakdown on a bad input ($$case)"; \
+	  if $(breakdown_inputs) DATABASE=$$database RUN=idle VCD=$(POWER_DIR)/idle/activity.vcd WINDOW="$$window" \
+	      REPORT=$(POWER_DIR)/selftest/breakdown $(LAYOUT_RUN) flow/power_breakdown.tcl > $$log 2>&1; then \
+	    echo "selftest: the breakdown ran on a bad input"; exit 1; fi; \
+	  grep '^power breakdown: cannot run' $$log || { tail -5 $$log; echo "selftest: no cannot-run message"; exit 1; }; \
+	done
+	@echo "selftest: power breakdown summary on a table with a cut line"
+	@mkdir -p $(POWER_DIR)/selftest/cut
+	@test -f $(POWER_BREAKDOWN)/workload.tsv || { echo "selftest: run make power-breakdown first"; exit 1; }
+	@cp $(POWER_BREAKDOWN)/idle.tsv $(POWER_DIR)/selftest/cut/idle.tsv
+	@sed '5s/\t[^\t]*$$//' $(POWER_BREAKDOWN)/workload.tsv > $(POWER_DIR)/selftest/cut/workload.tsv
+	@if python3 tests/power/breakdown_summary.py --breakdown $(POWER_DIR)/selftest/cut --limits signoff/utx.limits.toml \
+	    --def $(POWER_DATABASE:.odb=.def) --signoff $(POWER_SIGNOFF_REPORT) > $(POWER_DIR)/selftest/cut/summary.txt; then \
+	  echo "selftest: the summary read a cut table"; exit 1; fi
+	@cat $(POWER_DIR)/selftest/cut/summary.txt
+	@echo "power breakdown selftest: every bad input failed, as it must"

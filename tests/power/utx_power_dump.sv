@@ -3,10 +3,10 @@
 module utx_power_dump;
     string dump_file;
 
-    // Start the dump when the bench enables the design, ahead of the window of either run
+    // Dump the whole run from time zero, as the workload's power figure counts it; the idle
+    // run's window lies inside it
     initial begin
         if ($value$plusargs("power_dump=%s", dump_file)) begin
-            wait (utx_tb.enable_model);
             $display("%t   activity dump to %0s", $realtime, dump_file);
             $dumpfile(dump_file);
             $dumpvars(1, utx_tb.dut);
