@@ -4,7 +4,7 @@ POPPY ?= poppy
 RESET_DIR := $(BUILD)/reset
 RESET_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RESET_MODELS := $(wildcard sim/models/fake*.v)
-KIT_CELLS := $(wildcard sim/models/*_ASAP7_75t_R.v)
+KIT_CELLS := $(wildcard sim/models/*_ASAP7_75t_*.v)
 
 .PHONY: reset-xcheck reset-xcheck-selftest
 
