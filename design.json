@@ -4,6 +4,7 @@
     "rtl/utx_sync2.v",
     "rtl/utx_reset_sync.v",
     "rtl/utx_clock_gate.v",
+    "rtl/utx_macro_clock_gate.v",
     "rtl/utx_clock_mux.v",
     "rtl/utx_event_sync.v",
     "rtl/utx_ahb_regs.v",

@@ -10,12 +10,28 @@ module utx_acc_ram (
     input  wire [63:0] wdata
 );
 
+    // Each port's clock reaches the macro only in the cycles that the port is enabled
+    wire read_clk;
+    wire write_clk;
+
+    utx_macro_clock_gate u_macro_gate_read (
+        .clk    (clk),
+        .enable (ren),
+        .gclk   (read_clk)
+    );
+
+    utx_macro_clock_gate u_macro_gate_write (
+        .clk    (clk),
+        .enable (wen),
+        .gclk   (write_clk)
+    );
+
     fakeregfile_64x64 u_macro (
-        .rclk      (clk),
+        .rclk      (read_clk),
         .ren_in    (ren),
         .raddr_in  (raddr),
         .rdata_out (rdata),
-        .wclk      (clk),
+        .wclk      (write_clk),
         .wen_in    (wen),
         .waddr_in  (waddr),
         .wdata_in  (wdata),

@@ -9,8 +9,17 @@ module utx_stage_ram (
     output wire [255:0] read_data
 );
 
+    // The macro's clock reaches it only in the cycles that it is enabled
+    wire macro_clk;
+
+    utx_macro_clock_gate u_macro_gate (
+        .clk    (clk),
+        .enable (enable),
+        .gclk   (macro_clk)
+    );
+
     fakeram7_64x256 u_macro (
-        .clk     (clk),
+        .clk     (macro_clk),
         .ce_in   (enable),
         .we_in   (write),
         .addr_in (column),
