@@ -9,8 +9,7 @@ THREADS ?= 8
 
 -include flow/flow.mk
 -include flow/views.mk
--include flow/base.mk
--include flow/eco.mk
+-include flow/release11.mk
 -include tb/bench.mk
 -include model/model.mk
 -include tools/sim.mk
@@ -39,20 +38,21 @@ signoff-mutants:
 signoff-coverage:
 	signoff run signoff/utx.toml --only coverage -j $(THREADS) --out $(BUILD)/signoff/coverage
 
-# Run what every landing must pass: the model's tests, the ECO's RTL patch, the testbench, its
-# coverage and mutants, the flow to placement with its checks, and equivalence
-check: model-test eco-rtl signoff-function signoff-coverage signoff-mutants ci-flow equivalence
+# Run what every landing must pass: the model's tests, the testbench, its coverage and mutants,
+# the flow to placement with its checks, and equivalence
+check: model-test signoff-function signoff-coverage signoff-mutants ci-flow equivalence
 
-# Build release 1.0's layout as the base from a clean checkout and check it against the release's
-# sums, patch it with release 1.1's ECO to GDS, run the project's own checks on the result, record
-# the whole sign-off run's figures, and judge the same layout again at the release bars; then
-# write the hand-off views from the recorded run and time them. Run it as make -k signoff, so that one
-# failure does not hide the others. The sign-off command compares a release with the record,
-# and takes no record from a release run, so the record comes from a run of its own first.
+# Build release 1.1 from its own release's files, since sign-off keeps release 1.2's ports, pins,
+# pin order and outline against its final DEF; then build release 1.2 to GDS, run the project's
+# own checks on it, record the whole sign-off run's figures, and judge the same layout again at
+# the release bars; then write the hand-off views from the recorded run and time them, and break
+# the recorded run's power down by group. Run it as make -k signoff, so that one failure does
+# not hide the others. The sign-off command compares a release with the record, and takes no
+# record from a release run, so the record comes from a run of its own first.
 SIGNOFF_OUT := $(BUILD)/signoff/utx
 
-signoff: base-check eco-rtl
-	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) picture own-checks signoff-run signoff-release signoff-views
+signoff: release-1.1 pin-table-check
+	$(MAKE) --no-print-directory picture own-checks signoff-run signoff-release signoff-views power-breakdown
 
 signoff-run: $(FINAL_RESULT).gds
 	signoff run signoff/utx.toml --record -j $(THREADS) --out $(SIGNOFF_OUT)
@@ -73,7 +73,7 @@ signoff-views-selftest:
 own-checks: cell-mix clock-insertion clock-audit occ-netlist-sim scan-flush idle-power reset-xcheck \
     unit-grant-lockstep
 
-# Show that each of them fails on a bad input, and that the ECO's comparison finds what it must
+# Show that each of them fails on a bad input, and that the floorplan stops on a moved pin
 own-selftests: cell-mix-selftest clock-insertion-selftest clock-audit-selftest occ-netlist-sim-selftest \
     scan-flush-selftest idle-power-selftest reset-xcheck-selftest unit-grant-lockstep-selftest \
-    signoff-views-selftest eco-compare-selftest
+    signoff-views-selftest power-breakdown-selftest pin-table-selftest

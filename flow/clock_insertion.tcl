@@ -58,6 +58,51 @@ foreach mode $timing_modes {
 }
 close $table
 
+# Count the hold buffers in front of the SRAMs' inputs: the chain of cells that hold repair
+# added (named hold*) between each input and the logic that drives it
+set block [ord::get_db_block]
+set hold_buffers 0
+set sram_inputs 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] in {clk rclk wclk}} {
+            continue
+        }
+        incr sram_inputs
+        set net [$iterm getNet]
+        set seen {}
+        while {1} {
+            set driver ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                }
+            }
+            if {$driver eq "" || ![string match hold* [$driver getName]] || [dict exists $seen [$driver getName]]} {
+                break
+            }
+            dict set seen [$driver getName] 1
+            incr hold_buffers
+            set net ""
+            foreach input [$driver getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    set net [$input getNet]
+                }
+            }
+            if {$net eq ""} {
+                break
+            }
+        }
+    }
+}
+if {$sram_inputs == 0} {
+    error "clock insertion: no SRAM inputs found"
+}
+puts "clock insertion: $hold_buffers hold buffers in front of $sram_inputs SRAM inputs"
+
 if {$rows == 0} {
     error "clock insertion: no clock reaches a register"
 }

@@ -75,6 +75,19 @@ foreach inst [instances_matching "u_occ_*.g_trunk*u_gate.u_cell"] {
     $inst setPlacementStatus FIRM
 }
 
+# Take the SRAM clock gates off the trunks while the trees are built
+# Each gate drives one SRAM clock pin. Were its clock pin a sink of the tree, the SRAM pin would
+# come one gate delay after the registers around it. The gates are joined to the built tree
+# below, each at the point whose arrival puts its SRAM pin level with its trunk's registers.
+set macro_gates [instances_matching "*u_macro_gate*.u_cell"]
+set macro_gate_nets {}
+foreach gate $macro_gates {
+    set iterm [$gate findITerm CLK]
+    dict set macro_gate_nets [$gate getName] [$iterm getNet]
+    $iterm disconnect
+}
+puts "clock tree: [llength $macro_gates] SRAM clock gates taken off their trunks for the build"
+
 # Build the trees
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr half {*}$tree_options
 
@@ -139,21 +152,208 @@ foreach domain {core pma h} {
 set_dont_touch [get_nets test_clk]
 puts "clock tree: test_clk line rebuilt, [llength $test_line] cells taken out, [llength $test_ends] mux inputs"
 
-# Report the leaf that clocks each SRAM
-# The tree builder gives each SRAM clock pin a leaf buffer of its own in the register tree of
-# its trunk, balanced with the registers, so the SRAMs stay on their trunks during the build.
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
-            set net [$iterm getNet]
-            puts "clock tree: [$inst getName]/[[$iterm getMTerm] getName] on [$net getName],\
-                  [llength [$net getITerms]] pins"
+# Feed each SRAM clock gate from the head of its trunk
+# The tree is balanced at the SRAM pins, not at the gates: each gate takes its clock from the
+# net at the head of its trunk, ahead of the tree's first buffer, over a line of its own. The
+# line is a clock buffer beside the trunk's head and, where the SRAM pin would still come too
+# early, a second one beside the gate. Each choice of buffers is tried with the wires estimated
+# from placement, and the gate keeps the one that brings its SRAM pin nearest the mean arrival
+# of the registers of its trunk at the slow corner in func mode. The line adds one pin to the
+# trunk's head net, so the registers' tree keeps its timing.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+foreach mode $timing_modes {
+    read_sdc -mode $mode [file join $constraints_dir utx_$mode.sdc]
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+set_mode func
+proc tree_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV|CKINV|CKBUF)} $master]} {
+            lappend sinks {*}[tree_sinks [clock_output $inst]]
+        } elseif {[regexp {^(DFF|SDF)} $master]} {
+            lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
         }
     }
+    return $sinks
 }
+proc rise_arrival {pin} {
+    set value [get_property $pin arrival_max_rise]
+    if {![string is double -strict $value]} {
+        error "clock tree: no arrival at [get_full_name $pin]"
+    }
+    return $value
+}
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "clock tree: net [$net getName] has no driver"
+}
+# Build a line of buffers from a net to the clock pins of a group of gates: masters and their
+# locations
+proc build_line {gates index head masters locations} {
+    set source $head
+    set cells {}
+    set nets {}
+    foreach master $masters location $locations {
+        set number [llength $cells]
+        set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] sram_clock_buf_${index}_$number]
+        $inst setLocation {*}$location
+        $inst setPlacementStatus PLACED
+        set net [odb::dbNet_create $::block sram_clock_${index}_$number]
+        $net setSigType CLOCK
+        [$inst findITerm A] connect $source
+        [$inst findITerm Y] connect $net
+        lappend cells $inst
+        lappend nets $net
+        set source $net
+    }
+    foreach gate $gates {
+        [$gate findITerm CLK] connect $source
+    }
+    return [list $cells $nets]
+}
+proc remove_line {gates line} {
+    foreach gate $gates {
+        [$gate findITerm CLK] disconnect
+    }
+    lassign $line cells nets
+    foreach inst $cells {
+        odb::dbInst_destroy $inst
+    }
+    foreach net $nets {
+        odb::dbNet_destroy $net
+    }
+}
+proc mean_arrival {head} {
+    set arrivals [lmap pin [tree_sinks $head] { rise_arrival $pin }]
+    if {[llength $arrivals] == 0} {
+        error "clock tree: no registers behind [$head getName]"
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+}
+proc gate_macro_pin {gate} {
+    foreach iterm [[clock_output $gate] getITerms] {
+        if {[$iterm isInputSignal]} {
+            return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    error "clock tree: [$gate getName] drives no SRAM pin"
+}
+# The error of a group: its SRAM pin furthest from the target
+proc group_error {gates target} {
+    set worst 0.0
+    foreach gate $gates {
+        set error_ps [expr {[rise_arrival [gate_macro_pin $gate]] - $target}]
+        if {abs($error_ps) > abs($worst)} {
+            set worst $error_ps
+        }
+    }
+    return $worst
+}
+
+# Group the gates of each trunk that stand within 10 um of each other, such as an accumulator's
+# read and write gates, so that each group takes one line
+set sram_line_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set sram_head_buffer BUFx8_ASAP7_75t_SL
+set groups {}
+foreach gate $macro_gates {
+    set head [dict get $macro_gate_nets [$gate getName]]
+    lassign [$gate getLocation] x y
+    set joined 0
+    foreach key [dict keys $groups] {
+        lassign [dict get $groups $key] group_head group_gates
+        lassign [[lindex $group_gates 0] getLocation] gx gy
+        if {$group_head eq $head && abs($x - $gx) + abs($y - $gy) <= 10 * $dbu} {
+            dict set groups $key [list $group_head [concat $group_gates [list $gate]]]
+            set joined 1
+            break
+        }
+    }
+    if {!$joined} {
+        dict set groups [dict size $groups] [list $head [list $gate]]
+    }
+}
+
+# One buffer beside each trunk's head takes every line of that trunk, so that the trunk gate
+# sees a single added pin of 0.85 fF: nine line buffers of their own there slowed a trunk's
+# registers by 45 ps, and one BUFx4 driving the nine gates' wires left them 50 ps late
+set line_heads {}
+foreach key [dict keys $groups] {
+    set head [lindex [dict get $groups $key] 0]
+    if {![dict exists $line_heads [$head getName]]} {
+        set number [dict size $line_heads]
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $sram_head_buffer] sram_clock_head_buf_$number]
+        $inst setLocation {*}[[net_driver $head] getLocation]
+        $inst setPlacementStatus PLACED
+        set net [odb::dbNet_create $block sram_clock_head_$number]
+        $net setSigType CLOCK
+        [$inst findITerm A] connect $head
+        [$inst findITerm Y] connect $net
+        dict set line_heads [$head getName] $net
+    }
+}
+
+# Two passes: the second measures the registers again with every line in place, and chooses
+# each group's line again while the others stand
+set sram_lines {}
+foreach pass {1 2} {
+    set targets {}
+    foreach key [dict keys $groups] {
+        lassign [dict get $groups $key] head gates
+        set names [join [lmap gate $gates { $gate getName }] { and }]
+        if {![dict exists $targets [$head getName]]} {
+            dict set targets [$head getName] [mean_arrival $head]
+        }
+        set target [dict get $targets [$head getName]]
+        if {$pass == 2} {
+            set error_ps [group_error $gates $target]
+            if {abs($error_ps) <= 5.0} {
+                puts [format "clock tree: pass 2, %s stay, SRAM pins within %+.1f ps of the mean of %.1f ps" $names $error_ps $target]
+                continue
+            }
+            remove_line $gates [dict get $sram_lines $key]
+        }
+        set line_head [dict get $line_heads [$head getName]]
+        lassign [[net_driver $head] getLocation] head_x head_y
+        lassign [[lindex $gates 0] getLocation] gate_x gate_y
+        set mid [list [expr {($head_x + $gate_x) / 2}] [expr {($head_y + $gate_y) / 2}]]
+        set choices [list {} {}]
+        foreach buffer $sram_line_buffers {
+            lappend choices [list $buffer] [list [list $head_x $head_y]]
+            lappend choices [list $buffer BUFx4_ASAP7_75t_SL] [list [list $head_x $head_y] [list $gate_x $gate_y]]
+            lappend choices [list $buffer BUFx6f_ASAP7_75t_SL] [list [list $head_x $head_y] [list $gate_x $gate_y]]
+            lappend choices [list $buffer BUFx6f_ASAP7_75t_SL] [list [list $head_x $head_y] $mid]
+        }
+        set best ""
+        foreach {masters locations} $choices {
+            set line [build_line $gates $key $line_head $masters $locations]
+            estimate_parasitics -placement
+            set error_ps [group_error $gates $target]
+            remove_line $gates $line
+            if {$best eq "" || abs($error_ps) < abs([lindex $best 0])} {
+                set best [list $error_ps $masters $locations]
+            }
+        }
+        lassign $best error_ps masters locations
+        dict set sram_lines $key [build_line $gates $key $line_head $masters $locations]
+        puts [format "clock tree: pass %d, %s fed from %s over %s, SRAM pins within %+.1f ps of their trunk's registers' mean of %.1f ps" \
+                  $pass $names [$head getName] [join [concat $sram_head_buffer $masters] { and }] $error_ps $target]
+    }
+    estimate_parasitics -placement
+}
+global_connect
+estimate_parasitics -placement
 
 # Keep the trunks from the ports to the gates on wide, spaced wires
 create_ndr -name clock_trunk {*}$clock_trunk_rule
@@ -169,7 +369,6 @@ foreach domain {core pma h} {
 }
 
 # Time the built trees, with port budgets against the registers' mean arrival
-set ::clock_tree_built 1
 estimate_parasitics -placement
 foreach mode $timing_modes {
     read_sdc -mode $mode [file join $constraints_dir utx_$mode.sdc]

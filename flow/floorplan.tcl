@@ -123,32 +123,91 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Pins by interface
-proc port_names {patterns} {
-    set names {}
-    foreach pattern $patterns {
-        foreach port [get_ports -quiet $pattern] {
-            lappend names [get_name $port]
-        }
-    }
-    return $names
+# Pins from the pin table
+# Every signal pin takes the layer and box of release 1.1's final layout, so that the abstract
+# stays that release's. The stage stops on a port that the table lacks or holds twice, on a port
+# order that differs, and on placed pins whose rows do not give the table's recorded sum.
+proc pin_table_stop {message} {
+    puts "PIN TABLE STOP: $message"
+    exit 1
 }
-set core_length_x [expr {$core_x1 + $core_margin}]
-set core_length_y [expr {$core_y1 + $core_margin}]
-set_io_pin_constraint -region left:* -pin_names [port_names {mac_* grant_*}]
-set_io_pin_constraint -region right:[expr {0.55 * $core_length_y}]-* -pin_names [port_names {lane0_*}]
-set_io_pin_constraint -region right:0-[expr {0.45 * $core_length_y}] -pin_names [port_names {lane1_*}]
-set_io_pin_constraint -region right:[expr {0.45 * $core_length_y}]-[expr {0.55 * $core_length_y}] \
-    -pin_names [port_names {pma_clk pma_rst_n}]
-set_io_pin_constraint -region bottom:0-[expr {0.4 * $core_length_x}] \
-    -pin_names [port_names {hclk hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready hrdata* hreadyout hresp}]
-# Put the core and test clocks under the core controller, which the clock tree stage places at
-# the centre of the core domain's sinks, near the middle of the core
-set_io_pin_constraint -region bottom:[expr {0.44 * $core_length_x}]-[expr {0.48 * $core_length_x}] \
-    -pin_names [port_names {core_clk test_clk}]
-set_io_pin_constraint -region bottom:[expr {0.48 * $core_length_x}]-* \
-    -pin_names [port_names {core_rst_n test_mode scan_en scan_in* scan_out*}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+if {![info exists ::env(PIN_TABLE)] || ![file readable $::env(PIN_TABLE)]} {
+    pin_table_stop "no pin table (PIN_TABLE)"
+}
+set channel [open $::env(PIN_TABLE)]
+set table_rows {}
+set table_sum ""
+set table_units ""
+foreach line [split [read $channel] \n] {
+    if {[regexp {^# pins_sha256 ([0-9a-f]{64})$} $line -> table_sum]} {
+        continue
+    }
+    if {[regexp {^# units (\d+)$} $line -> table_units]} {
+        continue
+    }
+    if {$line eq "" || [string match "#*" $line] || [string match "index\t*" $line]} {
+        continue
+    }
+    set fields [split $line \t]
+    if {[llength $fields] != 7 || ![string is integer -strict [lindex $fields 0]]} {
+        pin_table_stop "unread line '$line'"
+    }
+    lappend table_rows $fields
+}
+close $channel
+if {$table_sum eq "" || $table_units ne $dbu || [llength $table_rows] == 0} {
+    pin_table_stop "the table has no sum, no rows, or units other than $dbu"
+}
+set signal_bterms {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+        lappend signal_bterms $bterm
+    }
+}
+if {[llength $signal_bterms] != [llength $table_rows]} {
+    pin_table_stop "[llength $signal_bterms] signal ports in the netlist, [llength $table_rows] in the table"
+}
+set tech [ord::get_db_tech]
+foreach bterm $signal_bterms row $table_rows {
+    lassign $row index name layer_name xl yl xh yh
+    if {[$bterm getName] ne $name} {
+        pin_table_stop "port $index is [$bterm getName] in the netlist and $name in the table"
+    }
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} {
+        pin_table_stop "pin $name: no layer $layer_name"
+    }
+    foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer $xl $yl $xh $yh
+    $bpin setPlacementStatus PLACED
+}
+
+# Read the placed pins back as the table's rows, and compare their sum
+set placed_rows {}
+set index 0
+foreach bterm $signal_bterms {
+    set bpins [$bterm getBPins]
+    if {[llength $bpins] != 1 || [llength [[lindex $bpins 0] getBoxes]] != 1} {
+        pin_table_stop "port [$bterm getName] has not one pin of one box"
+    }
+    set box [lindex [[lindex $bpins 0] getBoxes] 0]
+    lappend placed_rows [join [list $index [$bterm getName] [[$box getTechLayer] getName] \
+                                   [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \t]
+    incr index
+}
+set rows_file [file join [file dirname $::env(RESULT)] pins.tsv]
+file mkdir [file dirname $rows_file]
+set channel [open $rows_file w]
+puts -nonewline $channel [join [concat $placed_rows {{}}] \n]
+close $channel
+set placed_sum [lindex [exec sha256sum $rows_file] 0]
+if {$placed_sum ne $table_sum} {
+    pin_table_stop "the placed pins' sum $placed_sum differs from the table's $table_sum"
+}
+puts "floorplan: [llength $placed_rows] pins placed from $::env(PIN_TABLE), sum $placed_sum"
 
 # Scan flip-flops
 source [file join [file dirname [info script]] scan_swap.tcl]

@@ -19,24 +19,17 @@ SYNTH_RESULT     := $(FLOW_BUILD)/synth/$(DESIGN_TOP).v
 FLOORPLAN_RESULT := $(FLOW_BUILD)/floorplan/$(DESIGN_TOP)
 PLACE_RESULT     := $(FLOW_BUILD)/place/$(DESIGN_TOP)
 
-# The ECO's build (flow/eco.mk) has its own netlist and routed database and no placement of its
-# own, so there the stages up to routing are left out and the placed design is the base's.
-BASE_BUILD       ?= build/base
-ECO_BUILD        ?= build/eco
 SCAN_CHAIN_LIST  := $(PLACE_RESULT).scan_chains
-ifeq ($(FLOW_BUILD),$(ECO_BUILD))
-PLACE_RESULT     := $(BASE_BUILD)/place/$(DESIGN_TOP)
-SCAN_CHAIN_LIST  := $(ECO_BUILD)/patch/$(DESIGN_TOP).scan_chains
-endif
 CTS_RESULT       := $(FLOW_BUILD)/cts/$(DESIGN_TOP)
 ROUTE_RESULT     := $(FLOW_BUILD)/route/$(DESIGN_TOP)
 FINAL_RESULT     ?= $(FLOW_BUILD)/final/$(DESIGN_TOP)
 SCENE_CONFIG     := $(FLOW_CONFIG) flow/read_scenes.tcl
 STAMPS           := $(FLOW_BUILD)/stamps
+PIN_TABLE        ?= flow/utx_pins.tsv
 PICTURE          := doc/images/utx_layout.png
 CONGESTION_MAP   := doc/images/utx_congestion.png
 
-.PHONY: synth floorplan place cts route final gds picture check-floorplan check-floorplan-bad equivalence early ci-flow flow-reports FORCE
+.PHONY: clock-insertion-cts pin-table-check pin-table-selftest synth floorplan place cts route final gds picture check-floorplan check-floorplan-bad equivalence early ci-flow flow-reports FORCE
 
 synth: $(SYNTH_RESULT)
 floorplan: $(FLOORPLAN_RESULT).odb
@@ -54,9 +47,8 @@ $(STAMPS)/$(1).sum: FORCE | $(4)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stage $(1): inputs changed"; fi
 endef
 
-ifneq ($(FLOW_BUILD),$(ECO_BUILD))
 $(eval $(call content_stamp,synth,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,$(SYNTH_PARAMETERS) $(SLOW_LIBS) $(MACRO_LIBS)))
-$(eval $(call content_stamp,floorplan,$(SYNTH_RESULT) $(SDC_FILES) $(FLOW_CONFIG) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl,,$(SYNTH_RESULT)))
+$(eval $(call content_stamp,floorplan,$(SYNTH_RESULT) $(SDC_FILES) $(FLOW_CONFIG) $(PIN_TABLE) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl,,$(SYNTH_RESULT)))
 $(eval $(call content_stamp,place,$(FLOORPLAN_RESULT).odb $(SDC_FILES) $(FLOW_CONFIG) flow/place.tcl flow/scan_stitch.tcl,,$(FLOORPLAN_RESULT).odb))
 
 $(eval $(call content_stamp,cts,$(PLACE_RESULT).odb $(SDC_FILES) $(SCENE_CONFIG) flow/cts.tcl,,$(PLACE_RESULT).odb))
@@ -67,7 +59,8 @@ $(SYNTH_RESULT): $(STAMPS)/synth.sum
 
 $(FLOORPLAN_RESULT).odb: $(STAMPS)/floorplan.sum
 	$(call run_layout,flow/floorplan.tcl,$(FLOW_BUILD)/logs/floorplan.log,\
-	  DESIGN_TOP=$(DESIGN_TOP) NETLIST=$(SYNTH_RESULT) SDC_FUNC=$(SDC_FUNC) RESULT=$(FLOORPLAN_RESULT))
+	  DESIGN_TOP=$(DESIGN_TOP) NETLIST=$(SYNTH_RESULT) SDC_FUNC=$(SDC_FUNC) PIN_TABLE=$(PIN_TABLE) RESULT=$(FLOORPLAN_RESULT))
+	grep '^floorplan: .* pins placed' $(FLOW_BUILD)/logs/floorplan.log
 
 $(PLACE_RESULT).odb: $(STAMPS)/place.sum
 	$(call run_layout,flow/place.tcl,$(FLOW_BUILD)/logs/place.log,\
@@ -78,7 +71,6 @@ $(CTS_RESULT).odb: $(STAMPS)/cts.sum
 
 $(ROUTE_RESULT).odb: $(STAMPS)/route.sum
 	$(call run_layout,flow/route.tcl,$(FLOW_BUILD)/logs/route.log,DATABASE=$(CTS_RESULT).odb RESULT=$(ROUTE_RESULT))
-endif
 
 $(eval $(call content_stamp,final,$(ROUTE_RESULT).odb $(SDC_FILES) $(FLOW_CONFIG) flow/final.tcl,,$(ROUTE_RESULT).odb))
 
@@ -106,6 +98,25 @@ $(CONGESTION_MAP): $(FINAL_RESULT).odb flow/picture.tcl
 	$(call run_openroad,flow/picture.tcl,$(FLOW_BUILD)/logs/congestion.log,\
 	  DEF=$(FINAL_RESULT).def IMAGE=$(FLOW_BUILD)/congestion.png HEATMAP=1)
 	convert $(FLOW_BUILD)/congestion.png -strip -colors 32 PNG8:$@
+
+# The pin table must hold release 1.1's pins, and the floorplan must stop on a table with one pin
+# moved: the first pin of the table 0.144 um along its edge, its sum left as it was
+pin-table-check: $(RELEASE11_CHECKED)
+	python3 flow/pin_table.py --def $(RELEASE11_FINAL).def --source "release 1.1's final DEF" --compare $(PIN_TABLE)
+
+pin-table-selftest: $(SYNTH_RESULT) $(RELEASE11_CHECKED)
+	mkdir -p $(FLOW_BUILD)/pin-selftest
+	awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == "0" { if ($$3 == "M5") { $$4 += 144; $$6 += 144 } else { $$5 += 144; $$7 += 144 } } { print }' \
+	  $(PIN_TABLE) > $(FLOW_BUILD)/pin-selftest/moved.tsv
+	! cmp -s $(PIN_TABLE) $(FLOW_BUILD)/pin-selftest/moved.tsv
+	@if DESIGN_TOP=$(DESIGN_TOP) NETLIST=$(SYNTH_RESULT) SDC_FUNC=$(SDC_FUNC) PIN_TABLE=$(FLOW_BUILD)/pin-selftest/moved.tsv \
+	    RESULT=$(FLOW_BUILD)/pin-selftest/utx $(LAYOUT_RUN) flow/floorplan.tcl > $(FLOW_BUILD)/pin-selftest/floorplan.log 2>&1; then \
+	  echo "pin table selftest: the floorplan ran on a table with a moved pin"; exit 1; fi
+	grep '^PIN TABLE STOP' $(FLOW_BUILD)/pin-selftest/floorplan.log
+	@if python3 flow/pin_table.py --def $(RELEASE11_FINAL).def --source "release 1.1's final DEF" \
+	    --compare $(FLOW_BUILD)/pin-selftest/moved.tsv; then \
+	  echo "pin table selftest: the comparison passed a table with a moved pin"; exit 1; fi
+	@echo "pin table selftest: the floorplan and the comparison stopped on the moved pin, as they must"
 
 check-floorplan: $(PLACE_RESULT).odb
 	$(call run_openroad,tests/check_floorplan.tcl,$(FLOW_BUILD)/logs/check_floorplan.log,\
@@ -141,6 +152,17 @@ clock-insertion: $(FINAL_RESULT).odb
 	$(call run_layout,flow/clock_insertion.tcl,$(FLOW_BUILD)/logs/clock_insertion.log,\
 	  DATABASE=$(FINAL_RESULT).odb SPEF=$(FINAL_RESULT).spef REPORT=$(FLOW_BUILD)/reports/clock_insertion.tsv)
 	grep -E '^clock insertion|^CLOCK INSERTION' $(FLOW_BUILD)/logs/clock_insertion.log
+
+# The same right after the clock tree stage, with wires estimated from placement, for this build
+# and for release 1.1's base, whose tree release 1.1 kept
+clock-insertion-cts: $(CTS_RESULT).odb $(RELEASE11_CHECKED)
+	mkdir -p $(FLOW_BUILD)/reports
+	$(call run_layout,flow/clock_insertion.tcl,$(FLOW_BUILD)/logs/clock_insertion_cts.log,\
+	  DATABASE=$(CTS_RESULT).odb SPEF= REPORT=$(FLOW_BUILD)/reports/clock_insertion_cts.tsv)
+	$(call run_layout,flow/clock_insertion.tcl,$(FLOW_BUILD)/logs/clock_insertion_cts_1.1.log,\
+	  DATABASE=$(RELEASE11_SOURCE)/build/base/cts/$(DESIGN_TOP).odb SPEF= REPORT=$(FLOW_BUILD)/reports/clock_insertion_cts_1.1.tsv)
+	@for log in clock_insertion_cts clock_insertion_cts_1.1; do echo "== $$log"; \
+	  grep -E '^clock insertion: (func|.*hold buffers)|^CLOCK INSERTION' $(FLOW_BUILD)/logs/$$log.log; done
 
 # The script must fail on a design without clock trees
 clock-insertion-selftest: $(PLACE_RESULT).odb

@@ -3,10 +3,11 @@
 include = "signoff/utx.limits.toml"
 design = "design.json"
 
-# Release 1.1 is the ECO's build on release 1.0's base; -D flow=FOLDER judges another build
+# Release 1.2 is the flow's full build; release 1.1's layout, built by make release-1.1 from
+# its own release's files, is the reference of the frozen check; -D flow=FOLDER judges another build
 [vars]
-flow = "build/eco"
-base = "build/base"
+flow = "build/flow"
+base = "build/release-1.1/source/build/eco"
 
 [files]
 synth = "$flow/synth/utx.v"
@@ -200,146 +201,9 @@ value = "die_width_um / die_height_um"
 min = 1.48
 max = 1.52
 
-# Release 1.1 is a functional ECO: the ports, the pin shapes and their order, the outline and
-# every cell of release 1.0's layout stay as they were, but for the gates of the changed
-# registers' old next-state logic, which the patch leaves without a load and removes
+# Release 1.2 keeps release 1.1's ports, pin shapes, pin order and outline; its cells are
+# placed afresh
 [frozen]
 start = "$base/final/utx.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "the old next-state logic of the registers that release 1.1 changes, removed once the new logic replaced it"
-# Removed cells, written by make eco-frozen-list from the ECO's list of removed cells
-except = [
-    "_087415_",  # AO32x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087417_",  # AO32x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087419_",  # AO32x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087393_",  # AO32x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087395_",  # AO32x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087397_",  # AO32x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "rebuffer4522",  # BUFx2_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_088688_",  # AO21x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_088706_",  # AO21x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "rebuffer2744",  # BUFx3_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087551_",  # AO32x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087558_",  # AO32x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087563_",  # AO32x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "rebuffer4733",  # INVx2_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "rebuffer2790",  # BUFx2_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_088641_",  # OA211x2_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_088437_",  # AND2x2_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_088431_",  # AND3x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087477_",  # AO32x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087483_",  # AO32x1_ASAP7_75t_SL, gate whose outputs reach no load after the patch
-    "_088308_",  # AND2x2_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_088690_",  # AO21x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_088707_",  # AO32x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "rebuffer5394",  # INVx1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087574_",  # AO32x1_ASAP7_75t_SL, gate whose outputs reach no load after the patch
-    "_087577_",  # AO32x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087584_",  # AO32x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "rebuffer2680",  # BUFx2_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_088477_",  # AO32x1_ASAP7_75t_L, gate whose outputs reach no load after the patch
-    "_088443_",  # AO32x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_088433_",  # AND3x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087506_",  # AO32x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087536_",  # AO32x1_ASAP7_75t_L, gate whose outputs reach no load after the patch
-    "_087392_",  # INVx1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087394_",  # AO32x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087396_",  # AO332x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087414_",  # INVx1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087416_",  # AO32x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087418_",  # AO332x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087475_",  # INVx1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087479_",  # AO21x1_ASAP7_75t_SL, gate whose outputs reach no load after the patch
-    "_087482_",  # OA331x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087505_",  # OA331x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087533_",  # OR2x2_ASAP7_75t_L, gate whose outputs reach no load after the patch
-    "_087535_",  # OA331x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087549_",  # INVx1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087557_",  # AO332x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087562_",  # AO21x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087573_",  # INVx1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087576_",  # FAx1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087583_",  # AO21x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087600_",  # AO32x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087644_",  # AND2x2_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_088302_",  # AND2x2_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_088307_",  # OR5x2_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_088429_",  # AO21x2_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_088430_",  # NOR2x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_088442_",  # AND3x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_088639_",  # INVx1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_088640_",  # INVx1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_088687_",  # INVx1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_088689_",  # INVx1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "rebuffer4732",  # INVx1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "rebuffer5393",  # INVx2_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_055708_",  # AO32x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_083361_",  # INVx1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087391_",  # AO32x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087413_",  # AND2x2_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087474_",  # AO331x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087480_",  # OR2x2_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087481_",  # AO21x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087504_",  # INVx1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087534_",  # OR2x2_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087548_",  # OA331x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087556_",  # INVx1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087561_",  # OA332x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087571_",  # AO221x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087582_",  # OA332x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087599_",  # INVx1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087649_",  # OA211x2_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_088301_",  # OR4x2_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_088303_",  # AO32x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_088304_",  # XOR2x2_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_088306_",  # INVx1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_088428_",  # AO21x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087379_",  # AO221x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087390_",  # NAND2x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087412_",  # AO331x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087473_",  # OR2x2_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087503_",  # OR2x2_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087547_",  # INVx2_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087554_",  # INVx1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087560_",  # AO21x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087570_",  # INVx1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087579_",  # AO221x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087581_",  # INVx1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087598_",  # INVx1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087650_",  # OA211x2_ASAP7_75t_L, gate whose outputs reach no load after the patch
-    "_088298_",  # NAND2x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_088299_",  # AO32x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_088300_",  # XNOR2x2_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_088305_",  # AND5x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087378_",  # AO221x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087387_",  # OA211x2_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087401_",  # AO33x2_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087411_",  # AO32x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087546_",  # OA21x2_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087553_",  # AND2x2_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087555_",  # OR2x2_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087559_",  # INVx1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087569_",  # OR2x2_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087578_",  # INVx1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087580_",  # AND2x2_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_088297_",  # AND5x1_ASAP7_75t_L, gate whose outputs reach no load after the patch
-    "rebuffer4675",  # BUFx3_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087377_",  # AO32x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087386_",  # AO32x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087399_",  # AO32x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087403_",  # AO32x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087404_",  # AO32x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087410_",  # INVx1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087472_",  # AND5x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087545_",  # AO332x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087550_",  # INVx1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087552_",  # INVx1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087566_",  # NOR2x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087568_",  # OA332x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087572_",  # INVx1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087575_",  # INVx1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087471_",  # AND4x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087495_",  # NAND2x1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-    "_087567_",  # INVx1_ASAP7_75t_R, gate whose outputs reach no load after the patch
-]
-# End of the removed cells
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.2 is laid out afresh from its new RTL, with every pin placed from release 1.1's pin table, so that integration keeps release 1.1's abstract"
