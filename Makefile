@@ -43,8 +43,8 @@ signoff-coverage:
 check: model-test signoff-function signoff-coverage signoff-mutants ci-flow equivalence
 
 # Build release 1.1 from its own release's files, since sign-off keeps release 1.2's ports, pins,
-# pin order and outline against its final DEF; then build release 1.2 to GDS, run the project's
-# own checks on it, record the whole sign-off run's figures, and judge the same layout again at
+# pin order and outline against its final DEF; then build release 1.2 to GDS, measure its clock
+# tree stage against release 1.1's, run the project's own checks on it, record the whole sign-off run's figures, and judge the same layout again at
 # the release bars; then write the hand-off views from the recorded run and time them, and break
 # the recorded run's power down by group. Run it as make -k signoff, so that one failure does
 # not hide the others. The sign-off command compares a release with the record, and takes no
@@ -52,7 +52,7 @@ check: model-test signoff-function signoff-coverage signoff-mutants ci-flow equi
 SIGNOFF_OUT := $(BUILD)/signoff/utx
 
 signoff: release-1.1 pin-table-check
-	$(MAKE) --no-print-directory picture own-checks signoff-run signoff-release signoff-views power-breakdown
+	$(MAKE) --no-print-directory clock-insertion-cts picture own-checks signoff-run signoff-release signoff-views power-breakdown
 
 signoff-run: $(FINAL_RESULT).gds
 	signoff run signoff/utx.toml --record -j $(THREADS) --out $(SIGNOFF_OUT)

@@ -330,7 +330,71 @@ changed.
        and its final DEF and abstract are checked against release 1.0's sums
        before the patch.
      - ``make base-check``, seen to stop on a base built from release 1.1's
-       RTL files (run records, release 1.1)
+       RTL files (run records, release 1.1). From release 1.2 on, that check
+       runs inside release 1.1's own files, which ``make release-1.1`` unpacks
+       from the release commit (P3).
+
+Release 1.2 review
+------------------
+
+The release 1.2 change (a clock gate at each SRAM clock pin, and a full
+rebuild that keeps release 1.1's pins) was reviewed before any work on it,
+from the requirements, the plan, the specification and release 1.1's RTL, flow,
+constraints and run records, by reading. Each finding below was checked
+against the flow scripts, the Liberty files and the run records, and the plan
+was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The tree builder takes a gate's clock pin as a sink and balances it with
+       the registers, so the SRAM pin comes one gate delay (about 124 ps in
+       RVT, 80 ps in SLVT at the second strength) after the registers around
+       it: past the skew limit, near the insertion limit, and with more hold
+       repair at the SRAM inputs at FF.
+     - high
+     - The gate is the SLVT ``ICGx5`` (about 45 ps into the SRAM pin). The
+       gates are taken off the trunks while the tree is built, and each is
+       then fed from its trunk's head over a line of buffers chosen so that
+       its SRAM pin meets its trunk's registers' mean arrival.
+     - ``make clock-insertion`` with the SRAM clock pins among the sinks of
+       each domain, and its count of hold buffers at the SRAM inputs, after
+       the clock tree stage and after routing, against release 1.1's (run
+       records, release 1.2)
+   * - P2
+     - The floorplan places the pins afresh, so a full rebuild moves them and
+       the abstract changes (1,424 lines of pin shapes in rebuild-11).
+     - high
+     - The floorplan places every signal pin from ``flow/utx_pins.tsv``, which
+       ``flow/pin_table.py`` writes from release 1.1's final DEF, and stops
+       on a port or pin that differs from the table or its recorded sum.
+     - sign-off's frozen check of ports, pins, pin order and outline against
+       release 1.1's final DEF; the views' LEF sum against release 1.1's;
+       ``make pin-table-check`` and ``make pin-table-selftest`` (a table with
+       one pin moved stops the floorplan)
+   * - P3
+     - Release 1.1 takes release 1.0's five files from ``eco/`` and the rest
+       from ``rtl/``, so changing ``rtl/`` and ``flow/`` breaks its build.
+     - medium
+     - ``make release-1.1`` unpacks release 1.1's commit into a build folder of
+       its own and builds it with its own make files.
+     - one run of ``make release-1.1``, whose final DEF equals release-11's
+       sum (run records, release 1.2)
+   * - P4
+     - A register-level gate with its test enable tied low blocks shift.
+     - medium
+     - No register-level gate was added in release 1.2; the SRAM gates have
+       no scan flip-flop behind them. A later gate in front of scan
+       flip-flops takes ``scan_en`` on its test enable.
+     - the scan flush of every chain and the controllers' netlist simulation
+       in capture, on release 1.2's netlist (run records, release 1.2)
 
 The controller netlist simulations and the insertion and skew script run on
 the routed design. Their results, with those of every other test named here,

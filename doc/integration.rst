@@ -5,9 +5,11 @@ Integration notes
 50G MAC and two SerDes TX lanes, and it is programmed over AHB-Lite. The ports,
 registers, formats and port timing budgets are in :doc:`interface`. These notes
 give what you need to place, connect, clock, reset and test the block. The
-figures come from release 1.1, the layout and sign-off run that the views'
-manifest names (`Hand-off views`_). Release 1.1 is a functional ECO on release
-1.0's layout, so its outline, pins and abstract are release 1.0's.
+figures come from release 1.2, the layout and sign-off run that the views'
+manifest names (`Hand-off views`_). Release 1.2 is laid out afresh with every
+pin placed from release 1.1's pin table, so its outline, pins and abstract are
+release 1.1's, which are release 1.0's. Integration receives a new netlist,
+timing views, parasitics and GDS, and the same abstract.
 
 Outline and pins
 ----------------
@@ -166,18 +168,14 @@ at each flip-flop.
    * - 0
      - ``hclk``
      - 147
-   * - 1 to 8, 10 to 14
+   * - 1 to 14
      - ``core_clk``
      - 805 or 806
-   * - 9
-     - ``core_clk``
-     - 812
    * - 15
      - ``pma_clk``
      - 174
 
-Release 1.1's six new flip-flops (the framers' cut-start counts) are stitched
-into chain 9. The chain order is written beside the layout as
+The chains are stitched afresh in each full layout. The chain order is written beside the layout as
 ``utx.scan_chains``. The clock
 controllers' registers, the reset synchronizers and the two ``tx_en``
 flip-flops are not on the chains. ``test_mode`` bypasses the reset
@@ -206,10 +204,10 @@ takes the 3 mW per SRAM that the requirements give.
 Hand-off views
 --------------
 
-``make views FLOW_BUILD=build/eco`` writes the views into ``build/eco/views``,
-with a manifest that names the commit, the layout's stage stamps and the
-sign-off run that they come from. ``make -k signoff`` writes them so. The
-abstract ``utx.lef`` is byte for byte release 1.0's.
+``make views`` writes the views into ``build/flow/views``, with a manifest
+that names the commit, the layout's stage stamps and the sign-off run that
+they come from. ``make -k signoff`` writes them so. The abstract ``utx.lef``
+is byte for byte release 1.1's (and release 1.0's).
 
 .. list-table::
    :header-rows: 1

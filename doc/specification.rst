@@ -135,6 +135,30 @@ least 16 functional cycles of the slowest domain (64 ns of ``hclk``) after each
 edge of ``scan_en``. The controller's own registers and its synchronizers are
 not on the scan chains.
 
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each SRAM clock pin has its own clock gate inside the SRAM's wrapper: the
+staging and table macros' clock on their chip enable, each accumulator's read
+clock on its read enable and its write clock on its write enable. The gate is
+the kit's integrated clock gate in its SLVT flavour and fifth drive strength
+(``ICGx5``), behind the wrapper ``utx_macro_clock_gate``. It latches the enable
+while the clock is low, so it passes exactly the edges at which the macro
+samples an asserted enable. Every read and write therefore happens in the same
+cycle as without the gate, and the macro's outputs hold as before between
+accesses. The macros are on no scan chain, so the gate's test enable is tied
+low, and in ``shift`` and ``capture`` the gates follow the same enables as in
+``func``. The macro clock pins stay on their trunks' clocks in every mode.
+
+The gate sits behind its trunk's gate, so a closed trunk closes it too. Its
+clock comes from the head of its trunk, ahead of the trunk's tree: one buffer
+beside the trunk gate takes the SRAM lines of that trunk, and each SRAM (an
+accumulator's two gates together) has a line of one or two buffers to its gate.
+The clock tree stage builds the registers' tree first and then chooses each
+line's buffers so that the SRAM pin arrives at the mean arrival of its trunk's
+registers, at the slow corner. The tree is thus balanced at the SRAM pins, not
+at the gates' clock pins, and the gate's delay lies inside the SRAM's branch.
+
 Clock path budget
 ~~~~~~~~~~~~~~~~~
 
@@ -149,13 +173,15 @@ Clock path budget
      - 25 ps
    * - trunk clock gate
      - 35 ps
-   * - trunk and leaf tree
+   * - trunk and leaf tree, or an SRAM's branch: head buffer, line buffers,
+       wire and the SRAM clock gate (about 45 ps into the 25 fF pin)
      - 210 ps
    * - total
      - 320 ps
 
 With the 5% late derate the total is 336 ps, against the 350 ps limit on
-insertion delay. Skew within each domain must stay under 80 ps. Both limits
+insertion delay. The SRAM branch has the same budget as the registers' tree,
+since the SRAM pin is balanced with the registers. Skew within each domain must stay under 80 ps. Both limits
 apply to every clock in every mode in which it reaches registers. Clock
 buffers are LVT or SLVT and use M5 and above. ``test_clk`` has its own line from
 its pin to each of the three muxes.
@@ -940,6 +966,14 @@ the data of another grant. The framer now cuts starts that it cannot hold and
 ends them in grant order (`Starting a burst`_), counts each burst for discard
 once, and the grant scheduler holds a channel's entries while its framer owes
 discards (`Late codewords`_).
+
+Release 1.2 gates each SRAM clock pin on its enable (`SRAM clock gates`_) and
+is laid out afresh with release 1.1's pins. The reason is the power breakdown
+of release 1.1 (run records, release 1.2): of the 41.4 mW that its full-load
+workload draws from activity at TT, 23.2 mW went into SRAM clock pins that saw
+every edge of their awake trunk, while the staging enables are high in about
+8% of the traffic window and the table's and accumulators' in about 48%.
+Nothing that the ports or registers show changes, in any mode.
 
 
 Departures from the standard

@@ -40,6 +40,11 @@ Wrappers shared by every group:
    * - ``utx_clock_mux``
      - ``clk_func``, ``clk_test``, ``select_test``, ``clk``
      - the controller's mux
+   * - ``utx_macro_clock_gate``
+     - ``clk``, ``enable``, ``gclk``
+     - one SRAM clock pin's gate, the SLVT ``ICGx5``, test enable tied low;
+       the SRAM wrappers (``utx_stage_ram``, ``utx_table_ram``,
+       ``utx_acc_ram``) hold one for each clock pin, on that pin's enable
 
 Ingress group
 -------------
