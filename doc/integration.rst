@@ -170,7 +170,7 @@ at each flip-flop.
      - 147
    * - 1 to 14
      - ``core_clk``
-     - 805 or 806
+     - 806 or 807
    * - 15
      - ``pma_clk``
      - 174
@@ -237,7 +237,7 @@ is byte for byte release 1.1's (and release 1.0's).
 
 Each constraints file was read in a fresh session with the netlist and each
 corner's parasitics, and gave the sign-off run's worst setup and hold slack in
-its mode at each corner within 2 ps (``make handoff-sdc-check``; 0.202 ps at
-most in release 1.1). The port budgets name a register of the block as their
+its mode at each corner within 2 ps (``make handoff-sdc-check``; 0.236 ps at
+most in release 1.2). The port budgets name a register of the block as their
 reference pin, so read the constraints in the block's own scope. The three
 SPEF files are the same, because the kit has one set of extraction rules.

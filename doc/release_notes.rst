@@ -1,6 +1,103 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 of ``utx`` is the routed block of commit 95581d4, built from a
+clean checkout by ``make -k signoff`` in run release-12
+(``runs/release_1_2.rst``). It is a power release: each SRAM clock pin has its
+own clock gate, and the block is laid out afresh with release 1.1's pins. You
+receive a new netlist, new timing views, new parasitics and a new GDS, and the
+same abstract, pins and outline (the LEF is byte for byte release 1.1's). It
+is not signed off: the sign-off run at the release bars fails on the mutant
+draw alone, which stands in ``signoff/pending``. Every other check of the
+sign-off command passes or has nothing to judge, and every check of the
+project's own passes.
+
+Changes since 1.1
+~~~~~~~~~~~~~~~~~
+
+* Each SRAM clock pin is gated on its enable: the staging and table macros'
+  clock on their chip enable, each accumulator's read and write clocks on its
+  read and write enables. Every read and write happens in the same cycle as
+  before, the SRAM outputs hold as before, and nothing changes at the ports or
+  in the registers, in any mode. :doc:`interface` is unchanged.
+* Full-load power falls from 68.3 mW to 53.3 mW (estimate): the SRAM clock
+  pins take 8.2 mW instead of 23.2 mW. Standard-cell power is 16.8 mW as
+  before, and the idle share 11.8% at SS.
+* Each SRAM gate is fed from the head of its trunk, so that the SRAM pins meet
+  the registers around them; insertion delay and skew stay as in release 1.1.
+* The scan chains are stitched afresh: chains 1 to 14 hold 806 or 807
+  flip-flops each (805, 806 or 812 in release 1.1). Chain 0 (``hclk``) holds 147 and chain 15 (``pma_clk``)
+  174, as before. Read the chain order from ``utx.scan_chains``.
+* ``make release-1.1`` still builds release 1.1 from its own commit and checks
+  it against its sum.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.1
+     - Release 1.2
+   * - power at full load
+     - at most 58.0 mW for release 1.2
+     - 68.3 mW (estimate)
+     - 53.3 mW (estimate)
+   * - setup at SS, every mode
+     - 0 ps
+     - +53.6 ps (estimate)
+     - +41.1 ps (estimate)
+   * - hold at FF, every mode
+     - 0 ps
+     - +10.8 ps (estimate)
+     - +12.4 ps (estimate)
+   * - clock insertion delay and skew at SS with the derate
+     - 350 ps, 80 ps
+     - 264.9 ps, 58.5 ps at worst
+     - 268.7 ps, 63.1 ps at worst
+   * - static drop per rail
+     - 3%
+     - 2.25% (estimate)
+     - 1.64% (estimate)
+   * - idle standard-cell power, share of full load
+     - at most 15%
+     - 12.1% at SS, 10.3% at TT
+     - 11.8% at SS, 10.1% at TT
+   * - grant start to the first sync-pattern bit
+     - at most 16 ns
+     - 10.2 ns at most over the runs
+     - 10.2 ns at most over the runs
+   * - encoder cycles per codeword
+     - at most 320
+     - 279 at most over the runs
+     - 279 at most over the runs
+   * - cells placed in the final layout (``placed_cells``)
+     - about 50,000 (100,000 locked)
+     - 57,846
+     - 59,194
+   * - SLVT share of instances
+     - at most 25%
+     - 3.4%
+     - 3.2%
+
+Open items
+~~~~~~~~~~
+
+* The mutant draw catches 23 of 30 over all modules, against a bar of 26, with
+  the same survivors as release 1.1, renumbered (``tb/README.rst``). No
+  survivor lies in the lines that release 1.2 changed. The testbench was
+  locked for this release and was not changed.
+* Power and the SRAM timing rest on the SRAMs' typical-only views, and the
+  3 mW that sign-off adds for each SRAM does not follow its activity.
+* Registers take 9.7 mW at full load; no register-level clock gate was added.
+* Sign-off's DRC deck ran on 66 of the die's 330 windows, and LVS traced the
+  metal to the cells' pins without extracting devices, since the kit has no
+  LVS deck.
+* Gate-level runs and the power activity use no cell delays. The controllers'
+  netlist simulation with delays is the project's own check.
+
 Release 1.1
 -----------
 

@@ -889,6 +889,17 @@ Idle power is limited to 15% of full-load standard-cell power. The gated
 trunks, the wake control and a Vt mix with RVT off the critical paths serve
 this limit. SLVT stays at or below 25% of instances.
 
+Full-load power is the workload run's average over the whole run at TT, from
+activity on the extracted layout, plus the 3 mW that each SRAM draws whatever
+its activity (27.0 mW). Release 1.2's target is at most 58.0 mW, 15% below
+release 1.1's 68.3 mW, with standard-cell power not above release 1.1's.
+Release 1.2 gives 53.3 mW at sign-off. The project's power breakdown, whose
+total lies within 0.2% of that figure, puts 26.4 mW on activity: 8.2 mW in
+the SRAM clock pins (23.2 mW in release 1.1), 9.7 mW in registers, 5.2 mW in
+the clock networks, 1.9 mW in combinational logic, 1.4 mW in the SRAMs' other
+pins and leakage, and 0.05 mW of standard-cell leakage (run records, release
+1.2).
+
 
 Sizes and margins
 -----------------

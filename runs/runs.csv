@@ -20,3 +20,7 @@ base-1,final,47.2,,10.9,,,,,release_1_1.rst
 rebuild-11,final,21.4,,12.6,,,,,release_1_1.rst
 eco-1,GDS,53.6,0.0,10.8,,0,16498,57846,release_1_1.rst
 release-11,GDS,53.6,0.0,10.8,,0,16498,57846,release_1_1.rst
+rel11-build,final,,,,,,16498,57846,release_1_2.rst
+flow-12,final,27.8,,12.6,,,,,release_1_2.rst
+signoff-12,GDS,41.1,0.0,12.4,,0,16619,59194,release_1_2.rst
+release-12,GDS,41.1,0.0,12.4,,0,16619,59194,release_1_2.rst
