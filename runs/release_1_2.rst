@@ -46,6 +46,11 @@ and the sign-off runs.
    * - release-12
      - 95581d4
      - ``make -k signoff`` from a clean clone with an empty ``HOME``
+   * - selftests-12
+     - 5ee3b37, on flow-12
+     - ``make -k own-selftests`` in the working tree, 8 threads, 12 minutes:
+       every own check, the hand-off check, the power breakdown and the pin
+       table failed on each of their bad inputs, as they must
 
 The power breakdown
 -------------------
