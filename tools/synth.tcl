@@ -47,6 +47,11 @@ link_design $top
 # Keep the clock controllers' cells as written
 set_dont_touch [get_cells -hierarchical *u_occ_*]
 
+# Keep both ties of each metal revision bit and the net from the one that drives it, since a
+# metal-only revision moves that net to the other tie
+set_dont_touch [get_cells -hierarchical *g_metal_revision*.u_tie]
+set_dont_touch [get_nets -hierarchical *g_metal_revision*.u_tie.value]
+
 read_sdc -read_dir /opt/signoff $sdc_file
 
 synthesize -stages $out_dir/stages
