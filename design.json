@@ -7,6 +7,7 @@
     "rtl/utx_macro_clock_gate.v",
     "rtl/utx_clock_mux.v",
     "rtl/utx_event_sync.v",
+    "rtl/utx_revision_tie.v",
     "rtl/utx_ahb_regs.v",
     "rtl/utx_core_regs.v",
     "rtl/utx_acc_ram.v",

@@ -355,9 +355,9 @@ registers are ignored.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5554_5801
+     - 0x5554_5810
      - hclk
-     - block identity
+     - block identity (bits 31:8 0x555458), layer revision (bits 7:4) and metal revision (bits 3:0)
    * - 0x004
      - ``CONTROL``
      - RW

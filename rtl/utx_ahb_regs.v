@@ -35,7 +35,10 @@ module utx_ahb_regs (
     input  wire [31:0] win_rdata
 );
 
-    localparam [31:0] ID_VALUE = 32'h5554_5801;
+    // Identity: bits 7:4 are the layer revision, bits 3:0 the metal revision
+    localparam [23:0] ID_BASE        = 24'h5554_58;
+    localparam [3:0]  LAYER_REVISION = 4'd1;
+    localparam [3:0]  METAL_REVISION = 4'd0;
 
     localparam [1:0] NONSEQ = 2'b10;
     localparam [1:0] SEQ    = 2'b11;
@@ -61,6 +64,7 @@ module utx_ahb_regs (
     wire [7:0]  sp_next;
     wire        send_busy;
     reg  [31:0] read_value;
+    wire [3:0]  metal_revision;
 
     reg  [1:0]  state;
     reg         issued;
@@ -83,6 +87,18 @@ module utx_ahb_regs (
         .d  ({win_ack, ctl_ack}),
         .q  ({win_ack_sync, ctl_ack_sync})
     );
+
+    // Tie the metal revision bits
+    genvar revision_bit;
+    generate
+        for (revision_bit = 0; revision_bit < 4; revision_bit = revision_bit + 1) begin : g_metal_revision
+            utx_revision_tie #(
+                .VALUE(METAL_REVISION[revision_bit])
+            ) u_tie (
+                .value(metal_revision[revision_bit])
+            );
+        end
+    endgenerate
 
     // Decode the address phase
     assign take          = hsel && hready && ((htrans == NONSEQ) || (htrans == SEQ));
@@ -111,7 +127,7 @@ module utx_ahb_regs (
         read_value = 32'd0;
         if (local_space) begin
             case (haddr[4:2])
-                3'd0: read_value = ID_VALUE;
+                3'd0: read_value = {ID_BASE, LAYER_REVISION, metal_revision};
                 3'd1: read_value = {31'd0, enable_next};
                 3'd2: read_value = {16'd0, lead_next};
                 3'd3: read_value = {24'd0, sp_next};
