@@ -161,6 +161,14 @@ foreach mode $modes {
             finding $mode wrong_clock $name "sees [join $seen {, }], expected $expected ($domain)"
         }
         lappend table [list $name $domain $expected [join $seen ,]]
+        if {$domain eq "spare" && $seen eq [list $expected]} {
+            dict incr counts spare
+        }
+    }
+    if {[dict exists $counts spare]} {
+        puts "  spare flip-flops: [dict get $counts spare] on [dict get $domain_clocks spare $mode], each with its data input tied,\
+              so they capture nothing"
+        dict unset counts spare
     }
 
     # List the clock pins that the timer finds unclocked or held constant

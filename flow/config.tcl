@@ -62,7 +62,39 @@ set mesh_m9 {-width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0}
 
 # Scan
 set scan_chains 16
-set scan_skip {*u_occ_* *_rst_*sync* *stage1*}
+set scan_skip {*u_occ_* *_rst_*sync* *stage1* spare_*}
+
+# Spare cells
+# Each group holds the mix below in small RVT drives, tied low by its own tie cell. The groups
+# stand on a staggered grid over the rows, channels between macros included, so that every
+# cell lies within $spare_reach of a complete group. The specification derives the mix.
+set spare_pattern spare_*
+set spare_cells {
+    tie   TIELOx1_ASAP7_75t_R
+    dff   DFFHQNx1_ASAP7_75t_R
+    inv0  INVx1_ASAP7_75t_R
+    inv1  INVx1_ASAP7_75t_R
+    inv2  INVx1_ASAP7_75t_R
+    buf   BUFx2_ASAP7_75t_R
+    nand2 NAND2x1_ASAP7_75t_R
+    nor2  NOR2x1_ASAP7_75t_R
+    xor2  XOR2x2_ASAP7_75t_R
+    xnor2 XNOR2x2_ASAP7_75t_R
+    aoi22 AOI22x1_ASAP7_75t_R
+    oai22 OAI22x1_ASAP7_75t_R
+    ao22  AO22x1_ASAP7_75t_R
+}
+set spare_pitch 22.0
+set spare_shift 5.0
+set spare_reach 20.0
+set spare_margin 1.0
+set spare_sample 1.0
+set spare_pin_strip 6.0
+set spare_clock core_clk_occ
+
+# Metal revision ties, kept side by side near the register block
+set revision_pattern {u_ahb_regs.g_metal_revision*.u_tie.u_*}
+set revision_net_pattern {u_ahb_regs.g_metal_revision*.u_tie.value}
 
 # Placement and repair
 set place_density 0.62

@@ -91,6 +91,16 @@ puts "clock tree: [llength $macro_gates] SRAM clock gates taken off their trunks
 # Build the trees
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr half {*}$tree_options
 
+# Keep the spare flip-flops as the tree left them, on their leaves
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {[string match $spare_pattern [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr spare_flops [string match DFF* [[$inst getMaster] getName]]
+    }
+}
+puts "clock tree: $spare_flops spare flip-flops on the leaves, every spare cell dont_touch"
+
 # Rebuild test_clk's line to the three muxes: a buffer for each mux beside the port, each
 # driving its own wire, which later repair leaves as it is
 # The tree builder balances test_clk's branches against each other, which delays the line to

@@ -212,6 +212,21 @@ puts "floorplan: [llength $placed_rows] pins placed from $::env(PIN_TABLE), sum 
 # Scan flip-flops
 source [file join [file dirname [info script]] scan_swap.tcl]
 
+# Spare cell groups, after the swap so that it leaves them plain
+source [file join [file dirname [info script]] spares.tcl]
+
+# Keep the metal revision ties and the nets to the read logic as synthesis wrote them
+foreach inst [$block getInsts] {
+    if {[string match $revision_pattern [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+foreach net [$block getNets] {
+    if {[string match $revision_net_pattern [$net getName]]} {
+        $net setDoNotTouch 1
+    }
+}
+
 # Power grid
 source [file join [file dirname [info script]] pdn.tcl]
 

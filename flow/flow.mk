@@ -29,7 +29,7 @@ PIN_TABLE        ?= flow/utx_pins.tsv
 PICTURE          := doc/images/utx_layout.png
 CONGESTION_MAP   := doc/images/utx_congestion.png
 
-.PHONY: clock-insertion-cts pin-table-check pin-table-selftest synth floorplan place cts route final gds picture check-floorplan check-floorplan-bad equivalence early ci-flow flow-reports FORCE
+.PHONY: clock-insertion-cts pin-table-check pin-table-selftest synth floorplan place cts route final gds picture check-floorplan check-floorplan-bad check-floorplan-final equivalence equivalence-selftest early ci-flow flow-reports FORCE
 
 synth: $(SYNTH_RESULT)
 floorplan: $(FLOORPLAN_RESULT).odb
@@ -48,7 +48,7 @@ $(STAMPS)/$(1).sum: FORCE | $(4)
 endef
 
 $(eval $(call content_stamp,synth,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,$(SYNTH_PARAMETERS) $(SLOW_LIBS) $(MACRO_LIBS)))
-$(eval $(call content_stamp,floorplan,$(SYNTH_RESULT) $(SDC_FILES) $(FLOW_CONFIG) $(PIN_TABLE) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl,,$(SYNTH_RESULT)))
+$(eval $(call content_stamp,floorplan,$(SYNTH_RESULT) $(SDC_FILES) $(FLOW_CONFIG) $(PIN_TABLE) flow/floorplan.tcl flow/scan_swap.tcl flow/spares.tcl flow/pdn.tcl,,$(SYNTH_RESULT)))
 $(eval $(call content_stamp,place,$(FLOORPLAN_RESULT).odb $(SDC_FILES) $(FLOW_CONFIG) flow/place.tcl flow/scan_stitch.tcl,,$(FLOORPLAN_RESULT).odb))
 
 $(eval $(call content_stamp,cts,$(PLACE_RESULT).odb $(SDC_FILES) $(SCENE_CONFIG) flow/cts.tcl,,$(PLACE_RESULT).odb))
@@ -99,12 +99,12 @@ $(CONGESTION_MAP): $(FINAL_RESULT).odb flow/picture.tcl
 	  DEF=$(FINAL_RESULT).def IMAGE=$(FLOW_BUILD)/congestion.png HEATMAP=1)
 	convert $(FLOW_BUILD)/congestion.png -strip -colors 32 PNG8:$@
 
-# The pin table must hold release 1.1's pins, and the floorplan must stop on a table with one pin
+# The pin table must hold release 1.2's pins, and the floorplan must stop on a table with one pin
 # moved: the first pin of the table 0.144 um along its edge, its sum left as it was
-pin-table-check: $(RELEASE11_CHECKED)
-	python3 flow/pin_table.py --def $(RELEASE11_FINAL).def --source "release 1.1's final DEF" --compare $(PIN_TABLE)
+pin-table-check: $(RELEASE12_CHECKED)
+	python3 flow/pin_table.py --def $(RELEASE12_FINAL).def --source "release 1.2's final DEF" --compare $(PIN_TABLE)
 
-pin-table-selftest: $(SYNTH_RESULT) $(RELEASE11_CHECKED)
+pin-table-selftest: $(SYNTH_RESULT) $(RELEASE12_CHECKED)
 	mkdir -p $(FLOW_BUILD)/pin-selftest
 	awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == "0" { if ($$3 == "M5") { $$4 += 144; $$6 += 144 } else { $$5 += 144; $$7 += 144 } } { print }' \
 	  $(PIN_TABLE) > $(FLOW_BUILD)/pin-selftest/moved.tsv
@@ -113,7 +113,7 @@ pin-table-selftest: $(SYNTH_RESULT) $(RELEASE11_CHECKED)
 	    RESULT=$(FLOW_BUILD)/pin-selftest/utx $(LAYOUT_RUN) flow/floorplan.tcl > $(FLOW_BUILD)/pin-selftest/floorplan.log 2>&1; then \
 	  echo "pin table selftest: the floorplan ran on a table with a moved pin"; exit 1; fi
 	grep '^PIN TABLE STOP' $(FLOW_BUILD)/pin-selftest/floorplan.log
-	@if python3 flow/pin_table.py --def $(RELEASE11_FINAL).def --source "release 1.1's final DEF" \
+	@if python3 flow/pin_table.py --def $(RELEASE12_FINAL).def --source "release 1.2's final DEF" \
 	    --compare $(FLOW_BUILD)/pin-selftest/moved.tsv; then \
 	  echo "pin table selftest: the comparison passed a table with a moved pin"; exit 1; fi
 	@echo "pin table selftest: the floorplan and the comparison stopped on the moved pin, as they must"
@@ -123,7 +123,8 @@ check-floorplan: $(PLACE_RESULT).odb
 	  DEF=$(PLACE_RESULT).def SDC_FUNC=$(SDC_FUNC))
 	@cat $(FLOW_BUILD)/logs/check_floorplan.log
 
-# The check must fail on a floorplan with a turned macro and a pin on the wrong edge
+# The check must fail on a floorplan with a turned macro, a pin on the wrong edge and an
+# incomplete spare group
 check-floorplan-bad: $(PLACE_RESULT).odb
 	mkdir -p $(FLOW_BUILD)/bad
 	sed -f tests/cases/floorplan_bad.sed $(PLACE_RESULT).def > $(FLOW_BUILD)/bad/utx.def
@@ -131,9 +132,28 @@ check-floorplan-bad: $(PLACE_RESULT).odb
 	    > $(FLOW_BUILD)/logs/check_floorplan_bad.log 2>&1; then \
 	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
 	grep -E '^FAIL|cannot run' $(FLOW_BUILD)/logs/check_floorplan_bad.log
+	grep -E '^FAIL  spare groups: .* 1 incomplete' $(FLOW_BUILD)/logs/check_floorplan_bad.log
+	grep -E '^FAIL  spare reach: ' $(FLOW_BUILD)/logs/check_floorplan_bad.log
 
+# The same checks on the final layout, where fill, clock and hold buffers have joined the rows
+check-floorplan-final: $(FINAL_RESULT).odb
+	$(call run_openroad,tests/check_floorplan.tcl,$(FLOW_BUILD)/logs/check_floorplan_final.log,\
+	  DEF=$(FINAL_RESULT).def SDC_FUNC=$(SDC_FUNC))
+	@grep -E '^(PASS|FAIL)  (utilization|spare|revision|keep-outs|chains:)|^check_floorplan' $(FLOW_BUILD)/logs/check_floorplan_final.log
+
+# Every register that nothing reads must be a spare, since the equivalence proof drops such
+# registers unseen
 equivalence: $(PLACE_RESULT).odb
+	python3 flow/unread_registers.py $(PLACE_RESULT).v --spare 'spare_*'
 	$(call run_equivalence,$(realpath $(FLOW_BUILD))/equivalence)
+
+# The unread register check must fail on a copy in which a functional register's only load is cut
+equivalence-selftest: $(PLACE_RESULT).odb
+	mkdir -p $(FLOW_BUILD)/bad
+	python3 flow/unread_registers.py $(PLACE_RESULT).v --spare 'spare_*' --write-cut $(FLOW_BUILD)/bad/placed_cut.v
+	@if python3 flow/unread_registers.py $(FLOW_BUILD)/bad/placed_cut.v --spare 'spare_*'; then \
+	  echo "unread register check passed a netlist with a functional register cut off"; exit 1; fi
+	@echo "unread register check fails on the cut copy, as it must"
 
 early: $(PLACE_RESULT).odb
 	$(SIGNOFF) run signoff/utx.toml --early $(PLACE_RESULT).def --out build/signoff-early -j 4
@@ -154,14 +174,14 @@ clock-insertion: $(FINAL_RESULT).odb
 	grep -E '^clock insertion|^CLOCK INSERTION' $(FLOW_BUILD)/logs/clock_insertion.log
 
 # The same right after the clock tree stage, with wires estimated from placement, for this build
-# and for release 1.1's base, whose tree release 1.1 kept
-clock-insertion-cts: $(CTS_RESULT).odb $(RELEASE11_CHECKED)
+# and for release 1.2's
+clock-insertion-cts: $(CTS_RESULT).odb $(RELEASE12_CHECKED)
 	mkdir -p $(FLOW_BUILD)/reports
 	$(call run_layout,flow/clock_insertion.tcl,$(FLOW_BUILD)/logs/clock_insertion_cts.log,\
 	  DATABASE=$(CTS_RESULT).odb SPEF= REPORT=$(FLOW_BUILD)/reports/clock_insertion_cts.tsv)
-	$(call run_layout,flow/clock_insertion.tcl,$(FLOW_BUILD)/logs/clock_insertion_cts_1.1.log,\
-	  DATABASE=$(RELEASE11_SOURCE)/build/base/cts/$(DESIGN_TOP).odb SPEF= REPORT=$(FLOW_BUILD)/reports/clock_insertion_cts_1.1.tsv)
-	@for log in clock_insertion_cts clock_insertion_cts_1.1; do echo "== $$log"; \
+	$(call run_layout,flow/clock_insertion.tcl,$(FLOW_BUILD)/logs/clock_insertion_cts_1.2.log,\
+	  DATABASE=$(RELEASE12_CTS).odb SPEF= REPORT=$(FLOW_BUILD)/reports/clock_insertion_cts_1.2.tsv)
+	@for log in clock_insertion_cts clock_insertion_cts_1.2; do echo "== $$log"; \
 	  grep -E '^clock insertion: (func|.*hold buffers)|^CLOCK INSERTION' $(FLOW_BUILD)/logs/$$log.log; done
 
 # The script must fail on a design without clock trees

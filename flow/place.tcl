@@ -16,6 +16,38 @@ file mkdir [file dirname $::env(RESULT)]
 global_placement -density $place_density
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# Clock each spare flip-flop from the core trunk of the scan flip-flop nearest to it
+# A metal-only change that uses the spare then finds the core clock of the logic around it. Its
+# data input stays tied, so it times nothing.
+set block [ord::get_db_block]
+set registers {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] &&
+        [lmap clock [get_property [get_pins [$inst getName]/CLK] clocks] { get_name $clock }] eq [list $spare_clock]} {
+        lassign [$inst getLocation] x y
+        lappend registers [list $x $y [[$inst findITerm CLK] getNet]]
+    }
+}
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {![string match $spare_pattern [$inst getName]] || ![string match DFF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set nearest ""
+    foreach register $registers {
+        lassign $register rx ry net
+        set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+        if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+            set clock_net $net
+        }
+    }
+    [$inst findITerm CLK] connect $clock_net
+    incr spare_flops
+}
+puts "spares: $spare_flops spare flip-flops clocked from the nearest of [llength $registers] registers on $spare_clock"
+
 # Buffer the ports, scan_out now among them
 buffer_ports -inputs -outputs
 
@@ -36,8 +68,23 @@ estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
 
+# Set each metal revision pair side by side, where synthesis's read logic pulled the tie
+# that drives the bit, and keep both there
+foreach inst [$block getInsts] {
+    if {[string match $revision_pattern [$inst getName]] && [string match *u_high [$inst getName]]} {
+        set low [$block findInst [string range [$inst getName] 0 end-6]u_low]
+        lassign [$low getLocation] x y
+        $inst setLocation [expr {$x + [[$low getMaster] getWidth]}] $y
+    }
+}
+
 detailed_placement
 check_placement -verbose
+foreach inst [$block getInsts] {
+    if {[string match $revision_pattern [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
 estimate_parasitics -placement
 
 write_db $::env(RESULT).odb

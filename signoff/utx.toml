@@ -3,15 +3,17 @@
 include = "signoff/utx.limits.toml"
 design = "design.json"
 
-# Release 1.2 is the flow's full build; release 1.1's layout, built by make release-1.1 from
-# its own release's files, is the reference of the frozen check; -D flow=FOLDER judges another build
+# Release 1.3 is the flow's full build; release 1.2's layout, built by make release-1.2 from
+# its own release commit, is the reference of the frozen check; -D flow=FOLDER judges another
+# build, and -D stage=place its placed layout
 [vars]
 flow = "build/flow"
-base = "build/release-1.1/source/build/eco"
+stage = "final"
+base = "build/release-1.2/source/build/flow"
 
 [files]
 synth = "$flow/synth/utx.v"
-def = "$flow/final/utx.def"
+def = "$flow/$stage/utx.def"
 gds = "$flow/final/utx.gds"
 
 # The SoC feeds the grid from bumps on a 43.2 um pitch, each over an M9 strap of its net where
@@ -201,9 +203,9 @@ value = "die_width_um / die_height_um"
 min = 1.48
 max = 1.52
 
-# Release 1.2 keeps release 1.1's ports, pin shapes, pin order and outline; its cells are
+# Release 1.3 keeps release 1.2's ports, pin shapes, pin order and outline; its cells are
 # placed afresh
 [frozen]
 start = "$base/final/utx.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.2 is laid out afresh from its new RTL, with every pin placed from release 1.1's pin table, so that integration keeps release 1.1's abstract"
+reason = "release 1.3 is laid out afresh with its spare cell groups and revision ties, with every pin placed from the pin table, so that integration keeps release 1.2's abstract"

@@ -319,6 +319,125 @@ dict for {domain counts} $lengths {
     result [expr {$spread <= 1}] "chains on $domain: lengths $counts, balanced within one flip-flop"
 }
 
+# Spare groups: complete, fixed, tied and unloaded
+set spare_tags {}
+foreach {tag master} $spare_cells {
+    dict set spare_tags $tag $master
+}
+set members [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^(spare_g\d+)_(\w+)$} [$inst getName] -> prefix tag]} {
+        dict lappend members $prefix [list $tag $inst]
+    }
+}
+set groups {}
+set broken 0
+dict for {prefix entries} $members {
+    set faults {}
+    set found {}
+    set x0 ""
+    set x1 ""
+    foreach entry $entries {
+        lassign $entry tag inst
+        lappend found $tag
+        set master [[$inst getMaster] getName]
+        if {![dict exists $spare_tags $tag] || [dict get $spare_tags $tag] ne $master} {
+            lappend faults "$tag is $master"
+        }
+        if {[$inst getPlacementStatus] ne "FIRM"} {
+            lappend faults "$tag is [$inst getPlacementStatus]"
+        }
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set net [$iterm getNet]
+            set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
+            if {[$mterm getName] eq "CLK"} {
+                if {$net eq "NULL"} {
+                    lappend faults "$tag has no clock"
+                }
+            } elseif {[$iterm isOutputSignal] && ![string match TIE* $master]} {
+                if {$net ne "NULL"} {
+                    lappend faults "$tag drives $net_name"
+                }
+            } elseif {$net_name ne "${prefix}_low"} {
+                lappend faults "$tag/[$mterm getName] is on '$net_name', not ${prefix}_low"
+            }
+        }
+        set box [$inst getBBox]
+        if {$x0 eq "" || [$box xMin] < $x0} { set x0 [$box xMin] }
+        if {$x1 eq "" || [$box xMax] > $x1} { set x1 [$box xMax] }
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    foreach tag [dict keys $spare_tags] {
+        if {$tag ni $found} {
+            lappend faults "no $tag"
+        }
+    }
+    if {[llength $faults]} {
+        incr broken
+        if {$broken <= 5} {
+            puts "      spare group $prefix is incomplete: [join $faults {, }]"
+        }
+    } else {
+        lappend groups [list [expr {($x0 + $x1) / 2}] $y]
+    }
+}
+result [expr {$broken == 0 && [llength $groups] > 0}] \
+    "spare groups: [llength $groups] complete, $broken incomplete"
+
+# Distance from every standard cell to the nearest complete group
+set farthest -1
+set farthest_cell ""
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [string match spare_g* [$inst getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    foreach group $groups {
+        set distance [expr {abs([lindex $group 0] - $x) + abs([lindex $group 1] - $y)}]
+        if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+        }
+    }
+    if {$nearest ne "" && $nearest > $farthest} {
+        set farthest $nearest
+        set farthest_cell [$inst getName]
+    }
+}
+result [expr {$farthest >= 0 && [um $farthest] <= $spare_reach}] \
+    "spare reach: farthest cell $farthest_cell, [format %.2f [um $farthest]] um from a complete group (at most $spare_reach um)"
+
+# Metal revision pairs: each tie beside the other of its pair, both fixed
+set pairs 0
+set apart 0
+foreach inst [$block getInsts] {
+    if {![string match $revision_pattern [$inst getName]] || ![string match *u_low [$inst getName]]} {
+        continue
+    }
+    incr pairs
+    set high [$block findInst [string range [$inst getName] 0 end-5]u_high]
+    if {$high eq "NULL"} {
+        incr apart
+        puts "      [$inst getName] has no TIEHI beside it"
+        continue
+    }
+    set low_box [$inst getBBox]
+    set high_box [$high getBBox]
+    set gap [expr {abs(([$low_box xMin] + [$low_box xMax]) - ([$high_box xMin] + [$high_box xMax])) / 2 +
+                   abs([$low_box yMin] - [$high_box yMin])}]
+    if {[um $gap] > 1.0 || [$inst getPlacementStatus] ne "FIRM" || [$high getPlacementStatus] ne "FIRM"} {
+        incr apart
+        puts "      [$inst getName]: pair [format %.2f [um $gap]] um apart, [$inst getPlacementStatus] and [$high getPlacementStatus]"
+    }
+}
+result [expr {$pairs == 4 && $apart == 0}] "revision pairs: $pairs pairs, $apart not side by side and fixed"
+
 # Routing layers: signals on M1 to M7
 proc top_layer {range} {
     return [string range [lindex [split $range -] end] 1 end]

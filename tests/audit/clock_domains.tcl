@@ -33,6 +33,9 @@ set register_domains {
     u_lane_path_*.u_fifo.read_gray*        pma
     u_lane_path_*.u_underrun_sync.toggle*  pma
     u_lane_path_*.*                        core
+
+    # Spare flip-flops, each on the core trunk nearest to it, with its data input tied
+    spare_*                                spare
 }
 
 # Clock of each domain, by mode
@@ -48,6 +51,7 @@ set domain_clocks {
     core_control  {func core_clk      capture core_clk      shift core_clk}
     pma_control   {func pma_clk       capture pma_clk       shift pma_clk}
     hclk_control  {func hclk          capture hclk          shift hclk}
+    spare         {func core_clk_occ  capture core_clk_occ  shift test_clk_core}
 }
 
 # Expected findings, each as mode, finding, pin or clock pattern and reason

@@ -3,3 +3,6 @@
 /g_channel\\\[0\\\]\.u_stage_port\.g_macro\\\[0\\\]\.u_ram\.u_macro fakeram7_64x256 /s/ FN ;$/ N ;/
 # Move mac_valid from the west edge to the east edge.
 /^ *- mac_valid + NET mac_valid/,/;/s/PLACED ( [0-9-]* /PLACED ( 214261 /
+# Swap the XOR2 of the first spare group, at the south-west corner, for an XNOR2, so that the
+# group is incomplete and the corner's cells lie beyond the reach of any other group.
+/^ *- spare_g000_xor2 XOR2x2_ASAP7_75t_R /s/XOR2x2_ASAP7_75t_R/XNOR2x2_ASAP7_75t_R/
