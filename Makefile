@@ -7,6 +7,7 @@ SHELL := /bin/bash
 BUILD := build
 THREADS ?= 8
 
+-include flow/release12.mk
 -include flow/flow.mk
 -include flow/views.mk
 -include flow/release11.mk
@@ -18,6 +19,7 @@ THREADS ?= 8
 -include tests/scan/scan.mk
 -include tests/power/power.mk
 -include tests/unit/unit.mk
+-include tests/revision/revision.mk
 
 .PHONY: check model-test signoff-function signoff-mutants signoff-coverage signoff signoff-run signoff-release signoff-views signoff-views-selftest \
     own-checks own-selftests
@@ -42,16 +44,16 @@ signoff-coverage:
 # the flow to placement with its checks, and equivalence
 check: model-test signoff-function signoff-coverage signoff-mutants ci-flow equivalence
 
-# Build release 1.1 from its own release's files, since sign-off keeps release 1.2's ports, pins,
-# pin order and outline against its final DEF; then build release 1.2 to GDS, measure its clock
-# tree stage against release 1.1's, run the project's own checks on it, record the whole sign-off run's figures, and judge the same layout again at
-# the release bars; then write the hand-off views from the recorded run and time them, and break
-# the recorded run's power down by group. Run it as make -k signoff, so that one failure does
-# not hide the others. The sign-off command compares a release with the record, and takes no
-# record from a release run, so the record comes from a run of its own first.
+# Build release 1.2 from its own release commit, since sign-off keeps its ports, pins, pin order
+# and outline; then build release 1.3 to GDS, measure its clock tree stage against release 1.2's,
+# run the project's own checks on it, record the whole sign-off run's figures, and judge the
+# same layout again at the release bars; then write the hand-off views from the recorded run and
+# time them, and break the recorded run's power down by group. Run it as make -k signoff, so
+# that one failure does not hide the others. The sign-off command compares a release with the
+# record, and takes no record from a release run, so the record comes from a run of its own first.
 SIGNOFF_OUT := $(BUILD)/signoff/utx
 
-signoff: release-1.1 pin-table-check
+signoff: release-1.2 pin-table-check
 	$(MAKE) --no-print-directory clock-insertion-cts picture own-checks signoff-run signoff-release signoff-views power-breakdown
 
 signoff-run: $(FINAL_RESULT).gds
@@ -71,9 +73,11 @@ signoff-views-selftest:
 
 # The project's own checks of the targets that sign-off does not measure
 own-checks: cell-mix clock-insertion clock-audit occ-netlist-sim scan-flush idle-power reset-xcheck \
-    unit-grant-lockstep
+    unit-grant-lockstep check-floorplan-final revision-check revision-read
 
-# Show that each of them fails on a bad input, and that the floorplan stops on a moved pin
+# Show that each of them fails on a bad input, that the floorplan stops on a moved pin, and that
+# the floorplan, unread register, revision and spare table checks fail on bad inputs
 own-selftests: cell-mix-selftest clock-insertion-selftest clock-audit-selftest occ-netlist-sim-selftest \
     scan-flush-selftest idle-power-selftest reset-xcheck-selftest unit-grant-lockstep-selftest \
-    signoff-views-selftest power-breakdown-selftest pin-table-selftest
+    signoff-views-selftest power-breakdown-selftest pin-table-selftest check-floorplan-bad \
+    equivalence-selftest revision-check-selftest revision-read-selftest spare-table-selftest
