@@ -39,3 +39,8 @@ $(RELEASE12_CHECKED): $(RELEASE12_FINAL).def $(RELEASE12_SUMS)
 	cp $(RELEASE12_SUMS) $@
 
 release-1.2: $(RELEASE12_CHECKED)
+
+# Count release 1.2's final netlist by function against the spare group's mix
+.PHONY: spare-mix
+spare-mix: $(RELEASE12_CHECKED)
+	python3 flow/spare_mix.py $(RELEASE12_FINAL).v

@@ -38,11 +38,12 @@ VIEWS_SPEF    := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(DESIGN_TOP)_$(corn
 VIEWS_SDC     := $(foreach mode,$(SDC_MODES),$(VIEWS)/sdc/$(DESIGN_TOP)_$(mode).sdc)
 VIEWS_GDS     := $(VIEWS)/$(DESIGN_TOP).gds
 VIEWS_REPORTS := $(VIEWS)/reports/clock_audit.log $(VIEWS)/reports/occ_netlist.log
-VIEWS_FILES   := $(VIEWS_SLOW) $(VIEWS_FAST) $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_GDS) $(VIEWS_REPORTS)
+VIEWS_SPARES  := $(VIEWS)/$(DESIGN_TOP)_spares.tsv
+VIEWS_FILES   := $(VIEWS_SLOW) $(VIEWS_FAST) $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_GDS) $(VIEWS_REPORTS) $(VIEWS_SPARES)
 VIEWS_MANIFEST := $(VIEWS)/MANIFEST.txt
 
 .PHONY: views views-lef views-lib-slow views-lib-fast views-netlist views-spef views-sdc views-gds \
-    views-reports views-signoff views-manifest VIEWS_FORCE
+    views-reports views-spares views-signoff views-manifest spare-table-selftest VIEWS_FORCE
 .DELETE_ON_ERROR:
 
 views: views-manifest
@@ -55,6 +56,7 @@ views-spef: $(VIEWS_SPEF)
 views-sdc: $(VIEWS_SDC)
 views-gds: $(VIEWS_GDS)
 views-reports: $(VIEWS_REPORTS)
+views-spares: $(VIEWS_SPARES)
 views-signoff: $(VIEWS_SIGNOFF)/report.json
 views-manifest: $(VIEWS_MANIFEST)
 
@@ -144,6 +146,32 @@ $(eval $(call views_stamp,gds,$(FINAL_RESULT).gds,,$(VIEWS_LAYOUT)))
 $(VIEWS_GDS): $(VIEWS_STAMPS)/gds.sum
 	@mkdir -p $(@D)
 	cp $(FINAL_RESULT).gds $@
+
+# Spare cell table of the final layout
+# The table stops on a spare that is not FIXED, an input off its group's tie net, a connected
+# output or an incomplete group.
+$(eval $(call views_stamp,spares,$(FINAL_RESULT).def flow/spare_table.py flow/config.tcl,,$(VIEWS_LAYOUT)))
+
+$(VIEWS_SPARES): $(VIEWS_STAMPS)/spares.sum
+	python3 flow/spare_table.py $(FINAL_RESULT).def $@ $(addprefix --lef ,$(CELL_LEFS))
+
+# The table must stop on a copy of the layout whose first inv1 spare is PLACED, not FIXED
+SPARE_SELFTEST     := $(HANDOFF_BUILD)/spare-selftest
+SPARE_SELFTEST_DEF ?= $(FINAL_RESULT).def
+
+spare-table-selftest:
+	@rm -rf $(SPARE_SELFTEST)
+	@mkdir -p $(SPARE_SELFTEST)
+	python3 flow/spare_table.py $(SPARE_SELFTEST_DEF) $(SPARE_SELFTEST)/good.tsv $(addprefix --lef ,$(CELL_LEFS))
+	sed '0,/^\( *- spare_g[0-9]*_inv1 [^ ]* + \)FIXED/s//\1PLACED/' $(SPARE_SELFTEST_DEF) > $(SPARE_SELFTEST)/placed.def
+	! cmp -s $(SPARE_SELFTEST_DEF) $(SPARE_SELFTEST)/placed.def
+	@if python3 flow/spare_table.py $(SPARE_SELFTEST)/placed.def $(SPARE_SELFTEST)/placed.tsv $(addprefix --lef ,$(CELL_LEFS)) \
+	    > $(SPARE_SELFTEST)/placed.log 2>&1; then \
+	  cat $(SPARE_SELFTEST)/placed.log; echo "spare table selftest: the table passed a spare that is not FIXED"; exit 1; fi
+	grep 'is PLACED, not FIXED' $(SPARE_SELFTEST)/placed.log
+	grep '^spare table: FAIL ' $(SPARE_SELFTEST)/placed.log
+	@test ! -e $(SPARE_SELFTEST)/placed.tsv || { echo "spare table selftest: the failed run wrote a table"; exit 1; }
+	@echo "spare table selftest: the table stops on a spare that is not FIXED, as it must"
 
 # Manifest of the views, rewritten only when it changes
 # Files of an earlier set of views that this one does not make are removed first.
