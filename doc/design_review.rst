@@ -396,6 +396,85 @@ was changed.
      - the scan flush of every chain and the controllers' netlist simulation
        in capture, on release 1.2's netlist (run records, release 1.2)
 
+Release 1.3 review
+------------------
+
+The release 1.3 change (groups of spare cells over the rows, and the low byte of
+``ID`` as a layer and metal revision with tie pairs) was reviewed before any
+work on it, from the requirements, the plan, and release 1.2's specification,
+flow scripts, constraints, tool configuration and run records, by reading. The
+review stopped at five findings. It did not reach the power, skew and idle
+share of spare flip-flops on trunk leaves, pin access to the smallest spare
+cells, spare clock gates in the clock audit, the movement of the mutant draw,
+or the register block's unit bench. Each finding was checked against the flow
+scripts and the tool configuration, and the plan was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The scan swap replaces every plain flip-flop whose name misses its skip
+       list by an unplaced scan flip-flop. A spare flip-flop in the netlist or
+       placed before the swap is swapped, moved off its grid point by global
+       placement, and stitched into a chain.
+     - high
+     - Spares are placed after the swap, and ``spare_*`` joins the swap's skip
+       list.
+     - the swap's count (11,608 swapped, 54 left off) equal to release 1.2's;
+       the floorplan check's chain trace, which fails on a chain that holds a
+       name of the skip list; every spare FIXED on its master in the placed
+       and final layout (floorplan check, spare table)
+   * - M2
+     - A cell at the north end of the staging channel (108.7, 139) is 47 um from
+       the nearest row outside the channels and halos, so groups kept out of
+       the channels cannot meet the 20 um reach.
+     - high
+     - Groups stand in the channels' rows too, clear of the halos and of a
+       6 um strip in front of each macro's pin edge, and the row sampling adds
+       groups wherever a row point is farther than 19 um from one.
+     - the floorplan check's largest distance from a cell to a complete group,
+       on the placed layout in CI and on the final layout, with the cell-mix
+       check; ``make check-floorplan-bad`` (an incomplete group fails it)
+   * - M3
+     - The CI equivalence step would refuse registers that nothing reads, and
+       every spare flip-flop is one.
+     - medium
+     - The trial showed that the equivalence proof, which compares free
+       registers, drops the spare flip-flops with the other cells that reach
+       no compare point, and refuses nothing, so its configuration needs no
+       spare rule. The step now checks itself that every register that
+       nothing reads matches ``spare_*``.
+     - ``make equivalence`` on the trial placement and in CI;
+       ``make equivalence-selftest`` (a copy with one functional register's
+       only load cut fails)
+   * - M4
+     - Synthesis reads an instantiated tie cell as a constant and folds it into
+       the read logic, so no wire is left to move.
+     - medium
+     - The eight tie cells and the four nets to the read logic are dont_touch in
+       synthesis and layout.
+     - ``make revision-check`` on the synthesized, placed and final netlists
+       and its selftest on a folded copy; ``make revision-read`` (a gate-level
+       read of ``ID`` on a copy of the final netlist with bit 0 moved to its
+       TIEHI reads metal revision 1)
+   * - M5
+     - The pin table check, its selftest and the clock tree comparison depend on
+       release 1.1's build, which only a phony target makes, so a clean
+       ``make signoff`` without it has no rule for them.
+     - medium
+     - They take release 1.2's build, which ``make release-1.2`` makes from its
+       own release commit with a rule for its stamp, and ``make signoff`` no
+       longer builds release 1.1.
+     - one ``make -k signoff`` in a clean clone, in which ``make -n signoff``
+       names no release 1.1 target and both checks pass (run records,
+       release 1.3)
+
 The controller netlist simulations and the insertion and skew script run on
 the routed design. Their results, with those of every other test named here,
 are in the run records.

@@ -846,6 +846,118 @@ controller's wait before its first pulse (eight functional cycles, from the
 enable pin before that pulse.
 
 
+Revision
+--------
+
+The ``ID`` register (:doc:`interface`) reads 0x555458 in bits 31:8, the layer
+revision in bits 7:4 and the metal revision in bits 3:0. Release 1.3 reads
+0x5554_5810.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Set by
+     - Encoding
+   * - layer revision
+     - 7:4
+     - ``LAYER_REVISION`` in the RTL of the register block
+     - 1 in release 1.3, one higher in each release that changes base layers
+   * - metal revision
+     - 3:0
+     - four pairs of tie cells, one pair a bit
+     - binary, 0 on each new layer revision, one higher in each metal-only change
+
+Releases 1.0 to 1.2 read 0x01 in the low byte, which no later release reads,
+because the layer revision is at least 1 from release 1.3 on.
+
+Each metal revision bit comes from one TIEHIx1 and one TIELOx1 (RVT) that stand
+side by side in one row, FIXED, where placement puts the register block's read
+logic. The bit's net runs from the tie of its value to the read logic, and the
+other tie's output is open. A metal-only change moves a bit by taking its net
+off one tie's output and onto the other's, which changes M1 and the vias and
+wires above it, not the cells. Synthesis reads a tie cell as a constant and
+would fold it into the read logic, leaving no net to move, so the eight cells
+and the four nets are dont_touch in synthesis and layout.
+
+
+Spare cells
+-----------
+
+Groups of spare cells stand over the rows, ready for a metal-only change. A
+group is one row segment of 13 cells, 5.40 um wide and 1.458 um2, every input
+tied to the group's own TIELOx1 and no output connected:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Cells
+     - Release 1.2's logic cells
+   * - inverter
+     - 3 INVx1
+     - 21.1%
+   * - buffer
+     - 1 BUFx2
+     - 10.7%
+   * - NAND, NOR
+     - 1 NAND2x1, 1 NOR2x1
+     - 0.4%, 2.6%
+   * - XOR, XNOR
+     - 1 XOR2x2, 1 XNOR2x2
+     - 1.0%
+   * - AOI, OAI
+     - 1 AOI22x1, 1 OAI22x1
+     - 2.8%
+   * - multiplexing
+     - 1 AO22x1
+     - 34.7% (and-or cells)
+   * - flip-flop
+     - 1 DFFHQNx1
+     - 19.7%
+   * - clock gate
+     - none
+     - 22 cells
+
+The shares come from the count of release 1.2's final netlist by function
+(``flow/spare_mix.py``), where AND and OR cells (5.8%) and adders (0.5%) make up
+the rest. Every function that the netlist uses in more than a few cells has at
+least one cell in a group, and inverters, the most common cell, have three.
+Synthesis builds the encoder's parity logic and most multiplexers from and-or
+cells, so the netlist shows few XOR cells, but a fix in the parity logic needs
+XOR and XNOR, and a group holds one of each. The AO22 makes a multiplexer with
+one of the inverters. Drives are the smallest that synthesis also uses, in RVT,
+so spares add little leakage: x1, with BUFx2 as the smallest buffer and x2 for
+XOR and XNOR, which are narrower than their x1. The fractional drives stay out,
+as in synthesis, for pin access. Clock gates are left out, since the netlist
+holds 22 and a fix can gate a register with the AO22 on its data input.
+
+The spare flip-flop is a plain flip-flop, so a fix that uses one leaves it off
+the scan chains. Its data input is tied, and its clock pin is joined at
+placement to the core trunk of the nearest scan flip-flop on ``core_clk_occ``,
+so that it is a clocked register with no path in every mode and a fix finds the
+core clock at hand. A flip-flop with a tied clock would be an unclocked
+register to the sign-off's constraint check. The clock audit lists the spare
+flip-flops in each mode.
+
+The groups stand on a staggered grid of 22 um, each grid row shifted by 11 um,
+each group on the nearest free row space within 5 um of its grid point. Groups
+keep clear of the macro halos and of a 6 um strip in front of each macro's pin
+edge, where the hold buffers and the wires into the pins crowd. Then the rows
+are sampled every micrometre, and a group is added on the free row space
+nearest the sample farthest from any group, until every sample lies within
+19 um of a group's centre. That leaves every standard cell within 20 um
+(Manhattan, cell centre to group centre) of a complete group, the rows of the
+channels between the macros included. Release 1.3 has 76 groups, 42 on grid
+points and 34 added, 988 cells and 110.8 um2, which is 0.37% of the core. They
+are placed FIXED at the floorplan stage after the scan swap, whose skip list
+holds their names (``spare_*``), and no later stage moves, sizes, buffers,
+stitches or removes them: the gates, the tie cells and the tie nets are
+dont_touch from the start, and the flip-flops once the clock tree is built,
+because the tree builder joins their clock pins to its leaves.
+
+
 Floorplan and power
 -------------------
 
@@ -985,6 +1097,11 @@ workload draws from activity at TT, 23.2 mW went into SRAM clock pins that saw
 every edge of their awake trunk, while the staging enables are high in about
 8% of the traffic window and the table's and accumulators' in about 48%.
 Nothing that the ports or registers show changes, in any mode.
+
+Release 1.3 changes what ``ID`` reads in its low byte (`Revision`_), so that
+software and test can tell releases apart, and adds groups of spare cells
+(`Spare cells`_) for metal-only changes. It is laid out afresh with release
+1.2's pins, and nothing else that the ports or registers show changes.
 
 
 Departures from the standard
