@@ -135,11 +135,12 @@ check-floorplan-bad: $(PLACE_RESULT).odb
 	grep -E '^FAIL  spare groups: .* 1 incomplete' $(FLOW_BUILD)/logs/check_floorplan_bad.log
 	grep -E '^FAIL  spare reach: ' $(FLOW_BUILD)/logs/check_floorplan_bad.log
 
-# The same checks on the final layout, where fill, clock and hold buffers have joined the rows
+# The same checks on the final layout, where fill, clock and hold buffers have joined the rows;
+# the cell-mix check reports its utilization without fill
 check-floorplan-final: $(FINAL_RESULT).odb
 	$(call run_openroad,tests/check_floorplan.tcl,$(FLOW_BUILD)/logs/check_floorplan_final.log,\
-	  DEF=$(FINAL_RESULT).def SDC_FUNC=$(SDC_FUNC))
-	@grep -E '^(PASS|FAIL)  (utilization|spare|revision|keep-outs|chains:)|^check_floorplan' $(FLOW_BUILD)/logs/check_floorplan_final.log
+	  DEF=$(FINAL_RESULT).def SDC_FUNC=$(SDC_FUNC) FINAL_LAYOUT=1)
+	@grep -E '^(PASS|FAIL|NOTE)  (utilization|spare|revision|keep-outs|chains:)|^check_floorplan' $(FLOW_BUILD)/logs/check_floorplan_final.log
 
 # Every register that nothing reads must be a spare, since the equivalence proof drops such
 # registers unseen

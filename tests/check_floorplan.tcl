@@ -59,8 +59,14 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-result [expr {abs($utilization - $core_utilization) <= 0.02}] \
-    "utilization: [format %.1f [expr {100 * $utilization}]]% of the core (cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2), target [expr {round(100 * $core_utilization)}]% within 2 points"
+set utilization_text "utilization: [format %.1f [expr {100 * $utilization}]]% of the core (cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2)"
+# Judge the utilization on the placed layout only, since the final one holds fill and decap
+if {[info exists ::env(FINAL_LAYOUT)] && $::env(FINAL_LAYOUT)} {
+    puts "NOTE  $utilization_text, fill included, not judged on the final layout"
+} else {
+    result [expr {abs($utilization - $core_utilization) <= 0.02}] \
+        "$utilization_text, target [expr {round(100 * $core_utilization)}]% within 2 points"
+}
 
 # Keep-outs: no standard cell within the halo of a macro
 set halo [expr {round($macro_halo * $dbu) - 1}]
