@@ -5,11 +5,11 @@ Integration notes
 50G MAC and two SerDes TX lanes, and it is programmed over AHB-Lite. The ports,
 registers, formats and port timing budgets are in :doc:`interface`. These notes
 give what you need to place, connect, clock, reset and test the block. The
-figures come from release 1.2, the layout and sign-off run that the views'
-manifest names (`Hand-off views`_). Release 1.2 is laid out afresh with every
-pin placed from release 1.1's pin table, so its outline, pins and abstract are
-release 1.1's, which are release 1.0's. Integration receives a new netlist,
-timing views, parasitics and GDS, and the same abstract.
+figures come from release 1.3, the layout and sign-off run that the views'
+manifest names (`Hand-off views`_). Release 1.3 is laid out afresh with every
+pin placed from the pin table, so its outline, pins and abstract are release
+1.2's, which are those of every earlier release. Integration receives a new
+netlist, timing views, parasitics and GDS, and the same abstract.
 
 Outline and pins
 ----------------
@@ -62,19 +62,19 @@ Clocks
    * - ``core_clk``
      - SoC PLL
      - 1.171875 GHz
-     - 264.9 ps at worst, 57.9 ps of skew
+     - 260.4 ps at worst, 61.2 ps of skew
    * - ``pma_clk``
      - SerDes TX PLL's word clock, asynchronous
      - 805.664 MHz
-     - 145.2 ps at worst, 25.1 ps of skew
+     - 145.4 ps at worst, 25.1 ps of skew
    * - ``hclk``
      - fabric, asynchronous
      - 250 MHz
-     - 145.9 ps at worst, 24.4 ps of skew
+     - 146.4 ps at worst, 25.3 ps of skew
    * - ``test_clk``
      - tester, shift only
      - 100 MHz
-     - 258.3 ps to the core registers, 179.6 ps to the lane registers, 134.5 ps
+     - 255.1 ps to the core registers, 184.1 ps to the lane registers, 134.6 ps
        to the register file
 
 Each delay runs from the pin, through the domain's clock controller and trunk
@@ -188,9 +188,39 @@ The block's grid ends in an M8 and M9 mesh of 1.6 um straps at a 10.8 um
 pitch, which you connect to the SoC's bumps. Sign-off fed each supply at 20
 points on M9, on a 43.2 um pitch, where every fourth M9 strap of the net crosses
 every fourth M8 strap of the same net, with each SRAM drawing 3 mW. The worst
-static drop was then 2.25% (15.8 mV) per rail, against the 3% limit. A sparser
+static drop was then 1.64% (11.5 mV) per rail, against the 3% limit. A sparser
 feed gives more drop. The feed points are listed in the sign-off
 configuration's ``[power]`` table.
+
+Spare cells and the revision
+----------------------------
+
+The block holds 76 groups of spare cells for a metal-only change, each within
+20 um of every standard cell. A group is one row segment of 13 RVT cells: three
+INVx1, BUFx2, NAND2x1, NOR2x1, XOR2x2, XNOR2x2, AOI22x1, OAI22x1, AO22x1, a plain
+DFFHQNx1 and the TIELOx1 that ties every input of the group. Their instances
+are named ``spare_gNNN_TAG`` and the tie net ``spare_gNNN_low``. No spare output
+is connected. Each spare flip-flop's clock pin is on a leaf of the core clock
+tree (``core_clk_occ``, ``test_clk_core`` in shift), so it clocks in every mode
+and captures its tied input. The view ``utx_spares.tsv`` lists every spare cell
+with its location and nets.
+
+To use a spare in a metal-only change, take its inputs off the group's tie net
+and wire them to the new logic, and connect its output. Leave the unused cells
+of the group tied. A spare flip-flop used so is on no scan chain, so its
+logic is not covered by the scan patterns. It runs on the core clock, so logic
+of the ``pma_clk`` or ``hclk`` domain needs its flip-flops from the netlist.
+The cells are FIXED, so the change moves no cell and needs only the metal and
+via masks.
+
+Bits 3:0 of ``ID`` are the metal revision (:doc:`interface`). Each bit's net
+runs from one cell of a TIEHIx1 and TIELOx1 pair, named
+``u_ahb_regs.g_metal_revision[I].u_tie.u_high`` and ``...u_low``, which stand
+side by side. Release 1.3 reads metal revision 0, so each net starts at its
+TIELOx1. A metal-only change raises the revision by moving the nets of the
+bits that change to the other cell of their pair, in binary (metal revision 1
+moves bit 0 to its TIEHIx1). The layer revision in bits 7:4 changes only with
+the RTL.
 
 Estimates
 ---------
@@ -207,7 +237,7 @@ Hand-off views
 ``make views`` writes the views into ``build/flow/views``, with a manifest
 that names the commit, the layout's stage stamps and the sign-off run that
 they come from. ``make -k signoff`` writes them so. The abstract ``utx.lef``
-is byte for byte release 1.1's (and release 1.0's).
+is byte for byte release 1.2's (and that of every earlier release).
 
 .. list-table::
    :header-rows: 1
@@ -232,6 +262,10 @@ is byte for byte release 1.1's (and release 1.0's).
      - the clock audit of each mode
    * - ``reports/occ_netlist.log``
      - the controllers' netlist simulation with the routed delays
+   * - ``utx_spares.tsv``
+     - every spare cell with its cell, function, location, orientation, status,
+       tie net and, for the flip-flops, clock net, written from the final
+       layout
    * - ``MANIFEST.txt``
      - origin and checksum of each file
 

@@ -3,17 +3,17 @@ utx,bench_encoder_cycles,271
 utx,bench_grant_latency_ns,6.212
 utx,bench_traffic_from_ns,7281.8
 utx,bench_traffic_to_ns,16081.8
-utx,cell_area_um2,8965.66
+utx,cell_area_um2,8978.1
 utx,core_area_um2,29731.4
 utx,die_area_um2,30744.8
 utx,die_aspect,1.49095
 utx,excepted_endpoints,30626
 utx,exceptions,30
-utx,hold_slack_ns,0.012386
+utx,hold_slack_ns,0.010364
 utx,max_delays_ns,66.5576
 utx,period_ns,0.853333
-utx,power_mw,53.316
-utx,setup_slack_ns,0.041076
-utx,synth_cells,50799
+utx,power_mw,52.8142
+utx,setup_slack_ns,0.089368
+utx,synth_cells,50704
 utx,timed_endpoints,86154
-utx,wire_length_um,507777
+utx,wire_length_um,502953
