@@ -45,6 +45,11 @@ Wrappers shared by every group:
      - one SRAM clock pin's gate, the SLVT ``ICGx5``, test enable tied low;
        the SRAM wrappers (``utx_stage_ram``, ``utx_table_ram``,
        ``utx_acc_ram``) hold one for each clock pin, on that pin's enable
+   * - ``utx_revision_tie``
+     - ``#(VALUE)``: ``value``
+     - one metal revision bit: a TIEHIx1 and a TIELOx1, both kept, with
+       ``value`` from the one that ``VALUE`` names; ``utx_ahb_regs`` holds
+       four, for bits 3:0 of ``ID``
 
 Ingress group
 -------------
