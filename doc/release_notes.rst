@@ -1,6 +1,108 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 of ``utx`` is the routed block of commit 9067bbd, built from a
+clean checkout by ``make -k signoff`` in run release-13
+(``runs/release_1_3.rst``). It adds spare cells for metal-only changes and a
+revision in ``ID``, and is laid out afresh with release 1.2's pins. You receive
+a new netlist, new timing views, new parasitics and a new GDS, and the same
+abstract, pins and outline (the LEF is byte for byte release 1.2's). It is not
+signed off: the sign-off run at the release bars fails on the mutant draw
+alone, which stands in ``signoff/pending``. Every other check of the sign-off
+command passes or has nothing to judge, and every check of the project's own
+passes.
+
+Changes since 1.2
+~~~~~~~~~~~~~~~~~
+
+* ``ID`` reads 0x5554_5810: bits 7:4 are the layer revision (1) and bits 3:0
+  the metal revision (0). Releases 1.0 to 1.2 read 0x5554_5801. Nothing else
+  that the ports or registers show changes; in :doc:`interface` only the
+  ``ID`` row changed.
+* Each metal revision bit comes from its own TIEHIx1 and TIELOx1, side by side
+  and fixed, so that a later metal-only change can move the bit.
+* 76 groups of 13 spare cells (inverters, buffer, NAND2, NOR2, XOR2, XNOR2,
+  AOI22, OAI22, AO22, a plain flip-flop and a tie cell) stand FIXED over the
+  rows, every cell of the block within 20 um of one. The views gain
+  ``utx_spares.tsv``, and :doc:`integration` describes how a metal-only
+  change uses the groups and the revision pairs.
+* The spare flip-flops are sinks of the core clock trees, off the scan chains.
+  The chains hold the same flip-flops in the same counts as in release 1.2,
+  stitched afresh; read the order from ``utx.scan_chains``.
+* ``make release-1.2`` builds release 1.2 from its own commit and checks it
+  against its sum; ``make signoff`` no longer builds release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.2
+     - Release 1.3
+   * - power at full load
+     - at most 58.0 mW
+     - 53.3 mW (estimate)
+     - 52.8 mW (estimate)
+   * - setup at SS, every mode
+     - 0 ps
+     - +41.1 ps (estimate)
+     - +89.4 ps (estimate)
+   * - hold at FF, every mode
+     - 0 ps
+     - +12.4 ps (estimate)
+     - +10.4 ps (estimate)
+   * - clock insertion delay and skew at SS with the derate
+     - 350 ps, 80 ps
+     - 268.7 ps, 63.1 ps at worst
+     - 260.4 ps, 62.1 ps at worst
+   * - static drop per rail
+     - 3%
+     - 1.64% (estimate)
+     - 1.64% (estimate)
+   * - idle standard-cell power, share of full load
+     - at most 15%
+     - 11.8% at SS, 10.1% at TT
+     - 12.0% at SS, 10.3% at TT
+   * - grant start to the first sync-pattern bit
+     - at most 16 ns
+     - 10.2 ns at most over the runs
+     - 10.2 ns at most over the runs
+   * - encoder cycles per codeword
+     - at most 320
+     - 279 at most over the runs
+     - 279 at most over the runs
+   * - utilization, placed
+     - 54%, within one point
+     - 54.46%
+     - 54.85%, spares included
+   * - cells placed in the final layout (``placed_cells``)
+     - about 50,000 (100,000 locked)
+     - 59,194
+     - 59,638
+   * - SLVT share of instances
+     - at most 25%
+     - 3.2%
+     - 3.1%
+
+Open items
+~~~~~~~~~~
+
+* The mutant draw catches 23 of 30 over all modules, against a bar of 26, with
+  release 1.2's survivors and numbers (``tb/README.rst``). The revision logic
+  drew no mutant.
+* A spare flip-flop used in a fix is on no scan chain, and the spare
+  flip-flops run on the core clock only.
+* Power and the SRAM timing rest on the SRAMs' typical-only views, and the
+  3 mW that sign-off adds for each SRAM does not follow its activity.
+* Sign-off's DRC deck ran on 66 of the die's 330 windows, and LVS traced the
+  metal to the cells' pins without extracting devices, since the kit has no
+  LVS deck.
+* Gate-level runs and the power activity use no cell delays. The controllers'
+  netlist simulation with delays is the project's own check.
+
 Release 1.2
 -----------
 

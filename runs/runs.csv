@@ -24,3 +24,8 @@ rel11-build,final,,,,,,16498,57846,release_1_2.rst
 flow-12,final,27.8,,12.6,,,,,release_1_2.rst
 signoff-12,GDS,41.1,0.0,12.4,,0,16619,59194,release_1_2.rst
 release-12,GDS,41.1,0.0,12.4,,0,16619,59194,release_1_2.rst
+trial-13,placement,,,,,,16316,56290,release_1_3.rst
+rel12-build,final,,,,,,16619,59194,release_1_3.rst
+flow-13,final,76.2,0.0,10.8,,,16631,59638,release_1_3.rst
+signoff-13,GDS,89.4,0.0,10.4,,0,16631,59638,release_1_3.rst
+release-13,GDS,89.4,0.0,10.4,,0,16631,59638,release_1_3.rst
