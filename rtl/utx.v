@@ -72,6 +72,9 @@ module utx #(
 
     // resets
     wire         rst_n_core;
+    wire         core_released;
+    wire         mac_ready_held;
+    wire         grant_ready_held;
     wire         pma_rst_n_core;
     wire         pma_rst_in_core;
     wire         rst_n_pma;
@@ -215,14 +218,16 @@ module utx #(
         .clk      (clk_core_aon),
         .arst_n   (core_rst_n),
         .test_mode(test_mode),
-        .rst_n    (rst_n_core)
+        .rst_n    (rst_n_core),
+        .released (core_released)
     );
 
     utx_reset_sync u_pma_rst_core_sync (
         .clk      (clk_core_aon),
         .arst_n   (pma_rst_n),
         .test_mode(test_mode),
-        .rst_n    (pma_rst_n_core)
+        .rst_n    (pma_rst_n_core),
+        .released ()
     );
 
     assign pma_rst_in_core = !pma_rst_n_core;
@@ -232,14 +237,16 @@ module utx #(
         .clk      (clk_pma_aon),
         .arst_n   (pma_rst_n),
         .test_mode(test_mode),
-        .rst_n    (rst_n_pma)
+        .rst_n    (rst_n_pma),
+        .released ()
     );
 
     utx_reset_sync u_core_rst_pma_sync (
         .clk      (clk_pma_aon),
         .arst_n   (core_rst_n),
         .test_mode(test_mode),
-        .rst_n    (core_rst_n_pma)
+        .rst_n    (core_rst_n_pma),
+        .released ()
     );
 
     assign core_rst_in_pma = !core_rst_n_pma;
@@ -249,21 +256,24 @@ module utx #(
         .clk      (clk_h),
         .arst_n   (hresetn),
         .test_mode(test_mode),
-        .rst_n    (rst_n_h)
+        .rst_n    (rst_n_h),
+        .released ()
     );
 
     utx_reset_sync u_core_rst_h_sync (
         .clk      (clk_h),
         .arst_n   (core_rst_n),
         .test_mode(test_mode),
-        .rst_n    (core_rst_n_h)
+        .rst_n    (core_rst_n_h),
+        .released ()
     );
 
     utx_reset_sync u_pma_rst_h_sync (
         .clk      (clk_h),
         .arst_n   (pma_rst_n),
         .test_mode(test_mode),
-        .rst_n    (pma_rst_n_h)
+        .rst_n    (pma_rst_n_h),
+        .released ()
     );
 
     // Wake the gated trunks
@@ -369,7 +379,7 @@ module utx #(
         .cfg_sp_words   (cfg_sp_words),
         .mac_valid      (mac_valid),
         .mac_data       (mac_data),
-        .mac_ready      (mac_ready),
+        .mac_ready      (mac_ready_held),
         .mac_llid       (mac_llid),
         .mac_time_load  (mac_time_load),
         .mac_time_value (mac_time_value),
@@ -378,7 +388,7 @@ module utx #(
         .grant_start    (grant_start),
         .grant_length   (grant_length),
         .grant_llid     (grant_llid),
-        .grant_ready    (grant_ready),
+        .grant_ready    (grant_ready_held),
         .burst_start    (burst_start),
         .burst_end      (burst_end),
         .burst_abort    (burst_abort),
@@ -414,6 +424,10 @@ module utx #(
         .ev_overlap     (ev_overlap),
         .ev_short       (ev_short)
     );
+
+    // Hold the ready outputs low from the reset's fall, even with the clock stopped
+    assign mac_ready = mac_ready_held & core_released;
+    assign grant_ready = grant_ready_held & core_released;
 
     // Encoder
     utx_encoder u_encoder (

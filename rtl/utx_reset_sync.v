@@ -4,7 +4,8 @@ module utx_reset_sync (
     input  wire clk,
     input  wire arst_n,
     input  wire test_mode,
-    output wire rst_n
+    output wire rst_n,
+    output wire released
 );
 
     reg stage1;
@@ -25,5 +26,8 @@ module utx_reset_sync (
     // stages. Written as an OR because a low arst_n has already cleared stage2,
     // which keeps the raw pin out of the functional-mode cone.
     assign rst_n = stage2 | (test_mode & arst_n);
+
+    // Gate ready outputs with the stage itself, which the raw pin reaches only through its clear
+    assign released = stage2;
 
 endmodule
