@@ -8,6 +8,16 @@ include tools/tools.mk
 DESIGN_TOP   := utx
 FLOW_BUILD   ?= build/flow
 RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.v)
+
+# The ECO's build (flow/eco.mk) synthesizes release 1.3's RTL with release 1.3.1's patch applied
+ECO_BUILD    ?= build/eco
+ECO_BASE_RTL := eco/release-1.3
+ECO_SOURCE   := $(ECO_BUILD)/source
+SPARES_USED  := $(ECO_BUILD)/route/$(DESIGN_TOP).spares_used.tsv
+ECO_RTL       = $(foreach file,$(RTL_FILES),$(if $(wildcard $(ECO_BASE_RTL)/$(notdir $(file))),$(ECO_SOURCE)/$(file),$(file)))
+ifeq ($(FLOW_BUILD),$(ECO_BUILD))
+RTL_FILES    := $(ECO_RTL)
+endif
 SDC_FUNC     := constraints/utx_func.sdc
 SDC_MODES    := func shift capture
 SDC_FILES    := $(wildcard constraints/*.sdc constraints/*.tcl)
@@ -21,6 +31,14 @@ PLACE_RESULT     := $(FLOW_BUILD)/place/$(DESIGN_TOP)
 
 SCAN_CHAIN_LIST  := $(PLACE_RESULT).scan_chains
 CTS_RESULT       := $(FLOW_BUILD)/cts/$(DESIGN_TOP)
+
+# The ECO's build has its own netlist and routed database, and release 1.3's placement,
+# chains and tree, so there the stages from floorplan to routing are left out
+ifeq ($(FLOW_BUILD),$(ECO_BUILD))
+PLACE_RESULT     := $(RELEASE13_FLOW)/place/$(DESIGN_TOP)
+SCAN_CHAIN_LIST  := $(PLACE_RESULT).scan_chains
+CTS_RESULT       := $(RELEASE13_FLOW)/cts/$(DESIGN_TOP)
+endif
 ROUTE_RESULT     := $(FLOW_BUILD)/route/$(DESIGN_TOP)
 FINAL_RESULT     ?= $(FLOW_BUILD)/final/$(DESIGN_TOP)
 SCENE_CONFIG     := $(FLOW_CONFIG) flow/read_scenes.tcl
@@ -48,14 +66,16 @@ $(STAMPS)/$(1).sum: FORCE | $(4)
 endef
 
 $(eval $(call content_stamp,synth,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,$(SYNTH_PARAMETERS) $(SLOW_LIBS) $(MACRO_LIBS)))
+
+$(SYNTH_RESULT): $(STAMPS)/synth.sum
+	$(call run_synthesis,$(FLOW_BUILD)/synth,$(SYNTH_PARAMETERS))
+
+ifneq ($(FLOW_BUILD),$(ECO_BUILD))
 $(eval $(call content_stamp,floorplan,$(SYNTH_RESULT) $(SDC_FILES) $(FLOW_CONFIG) $(PIN_TABLE) flow/floorplan.tcl flow/scan_swap.tcl flow/spares.tcl flow/pdn.tcl,,$(SYNTH_RESULT)))
 $(eval $(call content_stamp,place,$(FLOORPLAN_RESULT).odb $(SDC_FILES) $(FLOW_CONFIG) flow/place.tcl flow/scan_stitch.tcl,,$(FLOORPLAN_RESULT).odb))
 
 $(eval $(call content_stamp,cts,$(PLACE_RESULT).odb $(SDC_FILES) $(SCENE_CONFIG) flow/cts.tcl,,$(PLACE_RESULT).odb))
 $(eval $(call content_stamp,route,$(CTS_RESULT).odb $(SDC_FILES) $(SCENE_CONFIG) flow/route.tcl,,$(CTS_RESULT).odb))
-
-$(SYNTH_RESULT): $(STAMPS)/synth.sum
-	$(call run_synthesis,$(FLOW_BUILD)/synth,$(SYNTH_PARAMETERS))
 
 $(FLOORPLAN_RESULT).odb: $(STAMPS)/floorplan.sum
 	$(call run_layout,flow/floorplan.tcl,$(FLOW_BUILD)/logs/floorplan.log,\
@@ -71,6 +91,7 @@ $(CTS_RESULT).odb: $(STAMPS)/cts.sum
 
 $(ROUTE_RESULT).odb: $(STAMPS)/route.sum
 	$(call run_layout,flow/route.tcl,$(FLOW_BUILD)/logs/route.log,DATABASE=$(CTS_RESULT).odb RESULT=$(ROUTE_RESULT))
+endif
 
 $(eval $(call content_stamp,final,$(ROUTE_RESULT).odb $(SDC_FILES) $(FLOW_CONFIG) flow/final.tcl,,$(ROUTE_RESULT).odb))
 
@@ -99,12 +120,12 @@ $(CONGESTION_MAP): $(FINAL_RESULT).odb flow/picture.tcl
 	  DEF=$(FINAL_RESULT).def IMAGE=$(FLOW_BUILD)/congestion.png HEATMAP=1)
 	convert $(FLOW_BUILD)/congestion.png -strip -colors 32 PNG8:$@
 
-# The pin table must hold release 1.2's pins, and the floorplan must stop on a table with one pin
+# The pin table must hold release 1.3's pins, and the floorplan must stop on a table with one pin
 # moved: the first pin of the table 0.144 um along its edge, its sum left as it was
-pin-table-check: $(RELEASE12_CHECKED)
-	python3 flow/pin_table.py --def $(RELEASE12_FINAL).def --source "release 1.2's final DEF" --compare $(PIN_TABLE)
+pin-table-check: $(RELEASE13_CHECKED)
+	python3 flow/pin_table.py --def $(RELEASE13_FINAL).def --source "release 1.3's final DEF" --compare $(PIN_TABLE)
 
-pin-table-selftest: $(SYNTH_RESULT) $(RELEASE12_CHECKED)
+pin-table-selftest: $(SYNTH_RESULT) $(RELEASE13_CHECKED)
 	mkdir -p $(FLOW_BUILD)/pin-selftest
 	awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == "0" { if ($$3 == "M5") { $$4 += 144; $$6 += 144 } else { $$5 += 144; $$7 += 144 } } { print }' \
 	  $(PIN_TABLE) > $(FLOW_BUILD)/pin-selftest/moved.tsv
@@ -113,7 +134,7 @@ pin-table-selftest: $(SYNTH_RESULT) $(RELEASE12_CHECKED)
 	    RESULT=$(FLOW_BUILD)/pin-selftest/utx $(LAYOUT_RUN) flow/floorplan.tcl > $(FLOW_BUILD)/pin-selftest/floorplan.log 2>&1; then \
 	  echo "pin table selftest: the floorplan ran on a table with a moved pin"; exit 1; fi
 	grep '^PIN TABLE STOP' $(FLOW_BUILD)/pin-selftest/floorplan.log
-	@if python3 flow/pin_table.py --def $(RELEASE12_FINAL).def --source "release 1.2's final DEF" \
+	@if python3 flow/pin_table.py --def $(RELEASE13_FINAL).def --source "release 1.3's final DEF" \
 	    --compare $(FLOW_BUILD)/pin-selftest/moved.tsv; then \
 	  echo "pin table selftest: the comparison passed a table with a moved pin"; exit 1; fi
 	@echo "pin table selftest: the floorplan and the comparison stopped on the moved pin, as they must"
@@ -136,10 +157,13 @@ check-floorplan-bad: $(PLACE_RESULT).odb
 	grep -E '^FAIL  spare reach: ' $(FLOW_BUILD)/logs/check_floorplan_bad.log
 
 # The same checks on the final layout, where fill, clock and hold buffers have joined the rows;
-# the cell-mix check reports its utilization without fill
+# the cell-mix check reports its utilization without fill. On the ECO's layout the check takes
+# the ECO's list of used spares.
+FLOORPLAN_SPARES_USED = $(if $(filter $(ECO_BUILD),$(FLOW_BUILD)),SPARES_USED=$(SPARES_USED))
+
 check-floorplan-final: $(FINAL_RESULT).odb
 	$(call run_openroad,tests/check_floorplan.tcl,$(FLOW_BUILD)/logs/check_floorplan_final.log,\
-	  DEF=$(FINAL_RESULT).def SDC_FUNC=$(SDC_FUNC) FINAL_LAYOUT=1)
+	  DEF=$(FINAL_RESULT).def SDC_FUNC=$(SDC_FUNC) FINAL_LAYOUT=1 $(FLOORPLAN_SPARES_USED))
 	@grep -E '^(PASS|FAIL|NOTE)  (utilization|spare|revision|keep-outs|chains:)|^check_floorplan' $(FLOW_BUILD)/logs/check_floorplan_final.log
 
 # Every register that nothing reads must be a spare, since the equivalence proof drops such
