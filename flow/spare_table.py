@@ -10,7 +10,8 @@ SPARE_NAME = re.compile(r"^spare_g(\d{3})_(\w+)$")
 VT_SUFFIX = re.compile(r"^(\w+?)_ASAP7_75t_(R|L|SL)$")
 DRIVE = re.compile(r"^(\w*?)x(p\d+|\d+(?:p\d+)?)(f|b|DC)?$")
 STATUSES = {"PLACED", "FIXED", "COVER", "UNPLACED"}
-COLUMNS = ["instance", "cell", "function", "x_um", "y_um", "orientation", "status", "tie_net", "clock_net"]
+COLUMNS = ["instance", "cell", "function", "x_um", "y_um", "orientation", "status", "tie_net", "clock_net", "used"]
+USED_HEADER = ["instance", "cell", "function", "connections"]
 
 
 def stop(message):
@@ -57,6 +58,40 @@ def spare_cells(path):
     if not words or len(words) % 2:
         stop(f"spare_cells in {path} is not a list of tag and master pairs")
     return list(zip(words[0::2], words[1::2]))
+
+
+def used_spares(path):
+    """Spares that an ECO has used, as {instance: (cell, {pin: net})}"""
+    used = {}
+    header = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.rstrip("\n")
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.split("\t")
+            if header is None:
+                header = fields
+                if header != USED_HEADER:
+                    stop(f"line {number} of {path} is not the header {' '.join(USED_HEADER)}")
+                continue
+            if len(fields) != len(USED_HEADER):
+                stop(f"line {number} of {path} has {len(fields)} fields, not {len(USED_HEADER)}")
+            name, cell, _, text = fields
+            connections = {}
+            for pair in text.split():
+                pin, equals, net = pair.partition("=")
+                if not equals or not pin or not net or pin in connections:
+                    stop(f"cannot read the connection '{pair}' of {name} on line {number} of {path}")
+                connections[pin] = unescape(net)
+            if name in used:
+                stop(f"line {number} of {path} lists {name} again")
+            used[name] = (cell, connections)
+    if header is None:
+        stop(f"no header in {path}")
+    if not used:
+        stop(f"{path} lists no spare")
+    return used
 
 
 def lef_pins(path, masters):
@@ -230,6 +265,7 @@ def main():
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("output", metavar="OUT.tsv")
     parser.add_argument("--config", default=os.path.join(here, "config.tcl"), help="layout settings holding spare_cells")
+    parser.add_argument("--used", metavar="FILE", help="spares that an ECO has connected, with their connections")
     parser.add_argument("--lef", action="append",
                         help="cell LEF of the spare masters, once or more (default: the RVT LEF of $FLOW_HOME's asap7)")
     args = parser.parse_args()
@@ -238,7 +274,7 @@ def main():
         if "FLOW_HOME" not in os.environ:
             stop("FLOW_HOME is not set and no --lef was given")
         args.lef = [os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef")]
-    for path in [args.def_file, args.config] + args.lef:
+    for path in [args.def_file, args.config] + args.lef + ([args.used] if args.used else []):
         if not os.path.isfile(path):
             stop(f"no file {path}")
 
@@ -258,6 +294,11 @@ def main():
     for master in sorted(set(tags.values()) - set(pins)):
         stop(f"no master {master} in {' '.join(args.lef)}")
     print(f"spare table: {len(mix)} cells a group, from {args.config}")
+
+    used = {}
+    if args.used:
+        used = used_spares(args.used)
+        print(f"spare table: {len(used)} used spares listed in {args.used}")
 
     design, units, components, pin_nets, net_members = read_def(args.def_file)
     if not components:
@@ -287,6 +328,11 @@ def main():
                      if instance.startswith("spare_") and instance not in components})
     if strays:
         errors.append(f"the nets reach {len(strays)} spares that are not components: {' '.join(strays[:10])}")
+    for name in sorted(used):
+        if not SPARE_NAME.match(name) or name not in components:
+            errors.append(f"{name} is listed as used, but is no spare of the layout")
+        elif used[name][0] != components[name]["master"]:
+            errors.append(f"{name} is listed as a {used[name][0]}, but is a {components[name]['master']}")
     for group in sorted(groups):
         missing = [tag for tag, _ in mix if tag not in groups[group]]
         if missing:
@@ -304,9 +350,22 @@ def main():
             if component["status"] != "FIXED":
                 errors.append(f"{name} is {component['status']}, not FIXED")
             clock_net = ""
+            listed = used.get(name, (None, {}))[1]
+            for pin in sorted(set(listed) - set(pins[master])):
+                errors.append(f"{name} has no pin {pin}, which the list connects to {listed[pin]}")
             for pin, (direction, use) in sorted(pins[master].items()):
                 nets = pin_nets.get((name, pin), [])
-                if direction == "OUTPUT" and functions[master].startswith("tie"):
+
+                # Take a used spare's listed pins as they are listed
+                if pin in listed:
+                    if [unescape(net) for net in nets] != [listed[pin]]:
+                        errors.append(f"{name} {pin} is on {' '.join(nets) or 'no net'}, listed on {listed[pin]}")
+                    if use == "CLOCK" and len(nets) == 1:
+                        clock_net = nets[0]
+                elif name in used and direction == "OUTPUT" and not functions[master].startswith("tie"):
+                    if nets:
+                        errors.append(f"{name} {pin} drives {' '.join(nets)}, which the list does not give")
+                elif direction == "OUTPUT" and functions[master].startswith("tie"):
                     if nets != [tie_net]:
                         errors.append(f"{name} {pin} drives {' '.join(nets) or 'no net'}, not {tie_net}")
                 elif direction == "OUTPUT":
@@ -321,8 +380,9 @@ def main():
                     errors.append(f"{name} {pin} is on {' '.join(nets) or 'no net'}, not {tie_net}")
             x = "" if component["x"] is None else f"{component['x'] / units:.3f}"
             y = "" if component["y"] is None else f"{component['y'] / units:.3f}"
+            connections = " ".join(f"{pin}={net}" for pin, net in listed.items()) if name in used else "-"
             rows.append([name, master, functions[master], x, y, component["orientation"], component["status"],
-                         tie_net, unescape(clock_net)])
+                         tie_net, unescape(clock_net), connections])
 
         # Keep each tie net to its own group
         for instance, pin in net_members.get(tie_net, []):
@@ -343,13 +403,18 @@ def main():
     if directory:
         os.makedirs(directory, exist_ok=True)
     with open(args.output + ".new", "w") as handle:
-        handle.write(f"# Spare cells of {design}, generated by flow/spare_table.py from {args.def_file}\n")
+        source = f"{args.def_file} and {args.used}" if args.used else args.def_file
+        handle.write(f"# Spare cells of {design}, generated by flow/spare_table.py from {source}\n")
         handle.write("\t".join(COLUMNS) + "\n")
         for row in rows:
             handle.write("\t".join(row) + "\n")
     os.replace(args.output + ".new", args.output)
     print(f"spare table: wrote {args.output}")
-    print(f"spare table: PASS {len(groups)} groups of {len(mix)} cells, {len(rows)} spare cells FIXED and tied")
+    if used:
+        print(f"spare table: PASS {len(groups)} groups of {len(mix)} cells, {len(rows)} spare cells FIXED, "
+              f"{len(rows) - len(used)} tied and {len(used)} used as listed in {args.used}")
+    else:
+        print(f"spare table: PASS {len(groups)} groups of {len(mix)} cells, {len(rows)} spare cells FIXED and tied")
 
 
 if __name__ == "__main__":

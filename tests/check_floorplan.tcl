@@ -325,6 +325,61 @@ dict for {domain counts} $lengths {
     result [expr {$spread <= 1}] "chains on $domain: lengths $counts, balanced within one flip-flop"
 }
 
+# Spare cells used by an ECO
+# SPARES_USED lists them with their connections, one tab-separated row each under a header.
+set used [dict create]
+set spares_used [expr {[info exists ::env(SPARES_USED)] ? $::env(SPARES_USED) : ""}]
+if {$spares_used ne ""} {
+    if {![file readable $spares_used]} {
+        puts "check_floorplan: cannot run, SPARES_USED $spares_used is not readable"
+        exit 2
+    }
+    set handle [open $spares_used]
+    set header ""
+    set unread {}
+    set number 0
+    while {[gets $handle line] >= 0} {
+        incr number
+        if {[string match "#*" $line] || [string trim $line] eq ""} {
+            continue
+        }
+        set fields [split $line "\t"]
+        if {$header eq ""} {
+            set header $fields
+            if {$header ne {instance cell function connections}} {
+                lappend unread "line $number is not the header instance, cell, function, connections"
+            }
+            continue
+        }
+        if {[llength $fields] != 4} {
+            lappend unread "line $number has [llength $fields] fields, not 4"
+            continue
+        }
+        lassign $fields name cell function connections
+        set pins [dict create]
+        foreach pair [split [string trim $connections] " "] {
+            if {$pair eq ""} {
+                continue
+            }
+            if {![regexp {^([^=]+)=(.+)$} $pair -> pin net] || [dict exists $pins $pin]} {
+                lappend unread "line $number: cannot read the connection '$pair' of $name"
+                continue
+            }
+            dict set pins $pin [string map {\\ {}} $net]
+        }
+        if {[dict exists $used $name]} {
+            lappend unread "line $number lists $name again"
+        }
+        dict set used $name [list $cell $pins]
+    }
+    close $handle
+    foreach fault [lrange $unread 0 4] {
+        puts "      $fault"
+    }
+    result [expr {[llength $unread] == 0 && $header ne "" && [dict size $used] > 0}] \
+        "spare list: [dict size $used] used spares in $spares_used, [llength $unread] lines unread"
+}
+
 # Spare groups: complete, fixed, tied and unloaded
 set spare_tags {}
 foreach {tag master} $spare_cells {
@@ -337,16 +392,28 @@ foreach inst [$block getInsts] {
     }
 }
 set groups {}
+set used_groups {}
 set broken 0
 dict for {prefix entries} $members {
     set faults {}
     set found {}
+    set in_use 0
     set x0 ""
     set x1 ""
     foreach entry $entries {
         lassign $entry tag inst
         lappend found $tag
         set master [[$inst getMaster] getName]
+        set box [$inst getBBox]
+        if {$x0 eq "" || [$box xMin] < $x0} { set x0 [$box xMin] }
+        if {$x1 eq "" || [$box xMax] > $x1} { set x1 [$box xMax] }
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+        # Leave a listed spare to the used-spare check below
+        if {[dict exists $used [$inst getName]]} {
+            set in_use 1
+            continue
+        }
         if {![dict exists $spare_tags $tag] || [dict get $spare_tags $tag] ne $master} {
             lappend faults "$tag is $master"
         }
@@ -372,10 +439,6 @@ dict for {prefix entries} $members {
                 lappend faults "$tag/[$mterm getName] is on '$net_name', not ${prefix}_low"
             }
         }
-        set box [$inst getBBox]
-        if {$x0 eq "" || [$box xMin] < $x0} { set x0 [$box xMin] }
-        if {$x1 eq "" || [$box xMax] > $x1} { set x1 [$box xMax] }
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
     }
     foreach tag [dict keys $spare_tags] {
         if {$tag ni $found} {
@@ -387,16 +450,83 @@ dict for {prefix entries} $members {
         if {$broken <= 5} {
             puts "      spare group $prefix is incomplete: [join $faults {, }]"
         }
+    } elseif {$in_use} {
+        lappend used_groups [list [expr {($x0 + $x1) / 2}] $y]
     } else {
         lappend groups [list [expr {($x0 + $x1) / 2}] $y]
     }
 }
-result [expr {$broken == 0 && [llength $groups] > 0}] \
-    "spare groups: [llength $groups] complete, $broken incomplete"
+if {$spares_used eq ""} {
+    result [expr {$broken == 0 && [llength $groups] > 0}] \
+        "spare groups: [llength $groups] complete, $broken incomplete"
+} else {
+    result [expr {$broken == 0 && [llength $groups] > 0}] \
+        "spare groups: [llength $groups] complete, [llength $used_groups] with used spares, $broken incomplete"
+}
 
-# Distance from every standard cell to the nearest complete group
+# Used spares: each one a spare in its group, FIXED, on exactly its listed nets
+# A pin left on its group's tie net, a clock pin on its clock and an open output need no entry.
+set misused 0
+dict for {name entry} $used {
+    lassign $entry cell pins
+    set faults {}
+    set inst [$block findInst $name]
+    if {![regexp {^(spare_g\d+)_(\w+)$} $name -> prefix tag] || ![dict exists $spare_tags $tag]} {
+        lappend faults "is not a spare"
+    } elseif {$inst eq "NULL"} {
+        lappend faults "does not exist"
+    } else {
+        set master [[$inst getMaster] getName]
+        if {$master ne $cell || $master ne [dict get $spare_tags $tag]} {
+            lappend faults "is $master, listed as $cell"
+        }
+        if {[$inst getPlacementStatus] ne "FIRM"} {
+            lappend faults "is [$inst getPlacementStatus], not FIXED"
+        }
+        foreach pin [dict keys $pins] {
+            if {[$inst findITerm $pin] eq "NULL"} {
+                lappend faults "has no pin $pin"
+            }
+        }
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set pin [$mterm getName]
+            set net [$iterm getNet]
+            set net_name [expr {$net eq "NULL" ? "" : [string map {\\ {}} [$net getName]]}]
+            if {[dict exists $pins $pin]} {
+                if {$net_name ne [dict get $pins $pin]} {
+                    lappend faults "$pin is on '$net_name', listed on [dict get $pins $pin]"
+                }
+            } elseif {$net_name eq "" || ($pin eq "CLK" && [$net getSigType] eq "CLOCK")} {
+                continue
+            } elseif {$net_name ne "${prefix}_low" || ([$iterm isOutputSignal] && ![string match TIE* $master])} {
+                lappend faults "$pin is on $net_name, which the list does not give"
+            }
+        }
+    }
+    if {[llength $faults]} {
+        incr misused
+        if {$misused <= 5} {
+            puts "      used spare $name [join $faults {, }]"
+        }
+    }
+}
+if {$spares_used ne ""} {
+    result [expr {$misused == 0}] \
+        "spares used: [dict size $used] listed, $misused not a FIXED spare on its listed nets"
+}
+
+# Distance from every standard cell to the nearest group, and to the nearest complete one
+# The limit holds for the layout as placed, with the used groups counted. An ECO only thins the
+# groups out, so the distance to a complete group after it is reported and not judged.
 set farthest -1
 set farthest_cell ""
+set farthest_complete -1
+set farthest_complete_cell ""
+set placed_groups [concat $groups $used_groups]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [string match spare_g* [$inst getName]]} {
         continue
@@ -405,7 +535,15 @@ foreach inst [$block getInsts] {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set nearest ""
+    set nearest_complete ""
     foreach group $groups {
+        set distance [expr {abs([lindex $group 0] - $x) + abs([lindex $group 1] - $y)}]
+        if {$nearest_complete eq "" || $distance < $nearest_complete} {
+            set nearest_complete $distance
+        }
+    }
+    set nearest $nearest_complete
+    foreach group $used_groups {
         set distance [expr {abs([lindex $group 0] - $x) + abs([lindex $group 1] - $y)}]
         if {$nearest eq "" || $distance < $nearest} {
             set nearest $distance
@@ -415,9 +553,24 @@ foreach inst [$block getInsts] {
         set farthest $nearest
         set farthest_cell [$inst getName]
     }
+    if {$nearest_complete ne "" && $nearest_complete > $farthest_complete} {
+        set farthest_complete $nearest_complete
+        set farthest_complete_cell [$inst getName]
+    }
 }
-result [expr {$farthest >= 0 && [um $farthest] <= $spare_reach}] \
-    "spare reach: farthest cell $farthest_cell, [format %.2f [um $farthest]] um from a complete group (at most $spare_reach um)"
+if {$spares_used eq ""} {
+    result [expr {$farthest >= 0 && [um $farthest] <= $spare_reach}] \
+        "spare reach: farthest cell $farthest_cell, [format %.2f [um $farthest]] um from a complete group (at most $spare_reach um)"
+} else {
+    result [expr {$farthest >= 0 && [um $farthest] <= $spare_reach}] \
+        "spare reach: farthest cell $farthest_cell, [format %.2f [um $farthest]] um from a group as placed (at most $spare_reach um)"
+    if {$farthest_complete < 0} {
+        result 0 "spare reach after the ECO: no complete group left"
+    } else {
+        puts "NOTE  spare reach after the ECO: farthest cell $farthest_complete_cell,\
+              [format %.2f [um $farthest_complete]] um from a complete group (the $spare_reach um limit is the base layout's)"
+    }
+}
 
 # Metal revision pairs: each tie beside the other of its pair, both fixed
 set pairs 0

@@ -8,20 +8,28 @@ endif
 include tools/revision.mk
 
 FLOW_BUILD         ?= build/flow
-SYNTH_RESULT       ?= $(FLOW_BUILD)/synth/utx.v
-PLACE_RESULT       ?= $(FLOW_BUILD)/place/utx
-FINAL_RESULT       ?= $(FLOW_BUILD)/final/utx
+ECO_BUILD          ?= build/eco
 REVISION_DIR       ?= $(FLOW_BUILD)/revision
-REVISION_NETLIST   ?= $(FINAL_RESULT).v
 REVISION_FOLD_BIT  ?= 2
-REVISION_MOVE_BIT  ?= 0
+REVISION_MOVE_BIT  ?= 1
 
-# ID as the RTL sets it, with the metal revision in its low four bits
-REVISION_ID        ?= 55545810
+# Netlists of the release and the ID that they read, with the metal revision in its low four bits
+# Release 1.3.1 is a metal ECO, so its resynthesized netlist and the ECO's final netlist are checked.
+REVISION_NETLISTS  ?= $(ECO_BUILD)/synth/utx.v $(ECO_BUILD)/final/utx.v
+REVISION_ID        ?= 55545811
+
+# Netlists of the base release, which keep its own ID
+REVISION_BASE_NETLISTS ?= $(if $(RELEASE13_FLOW),$(RELEASE13_FLOW)/synth/utx.v $(RELEASE13_FLOW)/place/utx.v $(RELEASE13_FLOW)/final/utx.v)
+REVISION_BASE_ID   ?= 55545810
+
+# Netlist of the read, and of the selftests' edited copies
+REVISION_NETLIST   ?= $(lastword $(REVISION_NETLISTS))
+REVISION_SELFTEST_NETLIST ?= $(firstword $(REVISION_NETLISTS))
 
 REVISION_SCRIPT    := python3 tests/revision/revision_netlist.py
 REVISION_LEFS      := $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS))
 REVISION_METAL     := $$(( 0x$(REVISION_ID) & 15 ))
+REVISION_BASE_METAL := $$(( 0x$(REVISION_BASE_ID) & 15 ))
 REVISION_MOVED_ID  := $$(printf '%08x' $$(( 0x$(REVISION_ID) ^ (1 << $(REVISION_MOVE_BIT)) )))
 
 # Kit cell models, with LVT and SLVT copies renamed from the RVT files
@@ -40,23 +48,29 @@ $(REVISION_DIR)/cells/SL/%.v: $(REVISION_CELL_DIR)/%.v
 	@mkdir -p $(@D)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
 
-# Check the tie pairs of the synthesized, placed and final netlists
+# Check the tie pairs of the release's netlists, then of the base's
 # Every netlist is checked before the target fails, so that one failure hides no other.
 revision-check:
+	@test -n "$(strip $(REVISION_NETLISTS))" || { echo "revision: no netlists in REVISION_NETLISTS"; exit 1; }
 	@status=0; \
-	for netlist in $(SYNTH_RESULT) $(PLACE_RESULT).v $(FINAL_RESULT).v; do \
-	  echo "revision: checking $$netlist"; \
+	for netlist in $(REVISION_NETLISTS); do \
+	  echo "revision: checking $$netlist for ID $(REVISION_ID)"; \
 	  $(REVISION_SCRIPT) check $$netlist --revision $(REVISION_METAL) $(REVISION_LEFS) || status=1; \
 	done; \
+	for netlist in $(REVISION_BASE_NETLISTS); do \
+	  echo "revision: checking the base netlist $$netlist for ID $(REVISION_BASE_ID)"; \
+	  $(REVISION_SCRIPT) check $$netlist --revision $(REVISION_BASE_METAL) $(REVISION_LEFS) || status=1; \
+	done; \
+	$(if $(strip $(REVISION_BASE_NETLISTS)),,echo "revision: no base netlists given, the base is not checked";) \
 	exit $$status
 
 # Show that the check fails on a copy with one bit folded to a constant, and that it follows the
 # expected revision on a copy with another bit's ties swapped
 revision-check-selftest:
-	@test -f $(SYNTH_RESULT) || { echo "revision: no netlist $(SYNTH_RESULT)"; exit 1; }
+	@test -f $(REVISION_SELFTEST_NETLIST) || { echo "revision: no netlist $(REVISION_SELFTEST_NETLIST)"; exit 1; }
 	rm -rf $(REVISION_DIR)/selftest
 	mkdir -p $(REVISION_DIR)/selftest
-	@$(REVISION_SCRIPT) fold --bit $(REVISION_FOLD_BIT) $(SYNTH_RESULT) $(REVISION_DIR)/selftest/folded.v $(REVISION_LEFS)
+	@$(REVISION_SCRIPT) fold --bit $(REVISION_FOLD_BIT) $(REVISION_SELFTEST_NETLIST) $(REVISION_DIR)/selftest/folded.v $(REVISION_LEFS)
 	@if $(REVISION_SCRIPT) check $(REVISION_DIR)/selftest/folded.v --revision $(REVISION_METAL) $(REVISION_LEFS) \
 	    > $(REVISION_DIR)/selftest/folded.log 2>&1; then \
 	  cat $(REVISION_DIR)/selftest/folded.log; echo "revision: the check passed the folded copy"; exit 1; fi
@@ -64,7 +78,7 @@ revision-check-selftest:
 	@grep -q '^revision bit $(REVISION_FOLD_BIT) .*: FAIL: .* has no load' $(REVISION_DIR)/selftest/folded.log
 	@grep -q '^REVISION CHECK FAIL: .* bit $(REVISION_FOLD_BIT) wrong' $(REVISION_DIR)/selftest/folded.log
 	@echo "revision: the check fails on the copy with bit $(REVISION_FOLD_BIT) folded, as it must"
-	@$(REVISION_SCRIPT) swap --bit $(REVISION_MOVE_BIT) $(SYNTH_RESULT) $(REVISION_DIR)/selftest/swapped.v $(REVISION_LEFS)
+	@$(REVISION_SCRIPT) swap --bit $(REVISION_MOVE_BIT) $(REVISION_SELFTEST_NETLIST) $(REVISION_DIR)/selftest/swapped.v $(REVISION_LEFS)
 	@if $(REVISION_SCRIPT) check $(REVISION_DIR)/selftest/swapped.v --revision $(REVISION_METAL) $(REVISION_LEFS) \
 	    > $(REVISION_DIR)/selftest/swapped.log 2>&1; then \
 	  cat $(REVISION_DIR)/selftest/swapped.log; echo "revision: the check passed the swapped copy"; exit 1; fi
