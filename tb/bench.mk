@@ -1,7 +1,7 @@
 # Testbench runs in Verilator and in the simulator
 
 BENCH_DIR     := $(BUILD)/bench
-BENCH_RUNS    := workload idle short_bursts overlap wake core_reset pma_reset ahb_reset table grant_errors line_rate capture scan
+BENCH_RUNS    := workload idle short_bursts overlap wake core_reset core_clock_stop pma_reset ahb_reset table grant_errors line_rate capture scan
 BENCH_PERIOD  := 0.853333
 BENCH_SOURCES := $(shell cat tb/bench.f)
 BENCH_RTL     := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.v)) $(wildcard sim/models/*.v)
@@ -28,26 +28,26 @@ bench-verilator: $(BENCH_DIR)/verilator/Vutx_tb
 	  timeout 300 $< $(bench_plusargs) > $$log 2>&1; rc=$$?; \
 	  t1=$$(date +%s.%N); \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
-	  printf '%-14s %-11s exit %-3s %6.2f s\n' $$run "$${verdict:-no verdict}" $$rc $$(echo "$$t1 - $$t0" | bc); \
+	  printf '%-16s %-11s exit %-3s %6.2f s\n' $$run "$${verdict:-no verdict}" $$rc $$(echo "$$t1 - $$t0" | bc); \
 	  [ "$$verdict" = "BENCH PASS" ] && [ $$rc = 0 ] || failed=1; \
 	done; \
 	echo "total $$(echo "$$(date +%s.%N) - $$start" | bc) s"; \
 	exit $$failed
 
-# The simulator's command line comes from run_simulation in tools/tools.mk:
+# The simulator's command line comes from run_simulation in tools/sim.mk:
 # $(1) file list, $(2) top, $(3) seed, $(4) plusargs, $(5) log; it keeps the simulator's exit status
 $(BENCH_DIR)/sim/files.f: tb/bench.f $(BENCH_SOURCES) $(BENCH_RTL)
 	mkdir -p $(BENCH_DIR)/sim
 	printf '%s\n' $(BENCH_RTL) $(BENCH_SOURCES) > $@
 
 bench-sim: $(BENCH_DIR)/sim/files.f
-	$(if $(value run_simulation),,$(error run_simulation is not defined by tools/tools.mk))
+	$(if $(value run_simulation),,$(error run_simulation is not defined by tools/sim.mk))
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_DIR)/sim/$$run.log; \
 	  $(call run_simulation,$<,utx_tb,$(BENCH_SEED),$(bench_plusargs),$$log); rc=$$?; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
-	  printf '%-14s %-11s exit %s\n' $$run "$${verdict:-no verdict}" $$rc; \
+	  printf '%-16s %-11s exit %s\n' $$run "$${verdict:-no verdict}" $$rc; \
 	  [ "$$verdict" = "BENCH PASS" ] && [ $$rc = 0 ] || failed=1; \
 	done; \
 	exit $$failed
