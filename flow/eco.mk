@@ -22,7 +22,6 @@ ECO_ENTRY_BOUND_PS := 447.7
 eco: $(ECO_ROUTE).odb
 eco-patch: $(ECO_PATCH).odb
 eco-route: $(ECO_ROUTE).odb
-eco-timing: $(ECO_REPORTS)/eco_timing.tsv
 
 # Write the RTL change from release 1.3's files and rtl/
 eco-rtl-patch:
@@ -79,14 +78,13 @@ $(ECO_ROUTE).odb: $(ECO_STAMPS)/eco-route.sum
 	cp $(ECO_PATCH).nets_touched $(ECO_ROUTE).nets_touched
 
 # Timing of the new paths in every mode at both corners, and the entry latency at the slow one
-$(ECO_REPORTS)/eco_timing.tsv: $(ECO_FINAL).odb flow/eco_timing.tcl $(SDC_FILES)
-	mkdir -p $(@D)
-	-$(call run_layout,flow/eco_timing.tcl,$(ECO_BUILD)/logs/eco_timing.log,\
-	  DATABASE=$(ECO_FINAL).odb SPEF=$(ECO_FINAL).spef SPARES_USED=$(SPARES_USED) REPORT=$@.new \
-	  ENTRY_BOUND_PS=$(ECO_ENTRY_BOUND_PS))
-	grep -E '^(eco timing: (entry|every)|ECO TIMING)' $(ECO_BUILD)/logs/eco_timing.log
-	@grep -q '^eco timing: every new path meets' $(ECO_BUILD)/logs/eco_timing.log || { rm -f $@.new; exit 1; }
-	mv $@.new $@
+# The report stays when a path misses, for the run record.
+eco-timing: $(ECO_FINAL).odb
+	mkdir -p $(ECO_REPORTS) $(ECO_BUILD)/logs
+	DATABASE=$(ECO_FINAL).odb SPEF=$(ECO_FINAL).spef SPARES_USED=$(SPARES_USED) REPORT=$(ECO_REPORTS)/eco_timing.tsv \
+	  ENTRY_BOUND_PS=$(ECO_ENTRY_BOUND_PS) $(LAYOUT_RUN) flow/eco_timing.tcl > $(ECO_BUILD)/logs/eco_timing.log 2>&1; \
+	  status=$$?; grep -E '^(eco timing: (entry|every)|ECO TIMING)' $(ECO_BUILD)/logs/eco_timing.log; \
+	  grep -q '^eco timing: every new path meets' $(ECO_BUILD)/logs/eco_timing.log && [ $$status -eq 0 ]
 
 # The ECO's synthesis reads the patched copy
 ifeq ($(FLOW_BUILD),$(ECO_BUILD))

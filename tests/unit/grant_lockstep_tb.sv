@@ -71,7 +71,8 @@ module grant_lockstep_tb;
         .clk      (clk_aon),
         .arst_n   (core_rst_n),
         .test_mode(1'b0),
-        .rst_n    (rst_n)
+        .rst_n    (rst_n),
+        .released ()
     );
 
     // Wake the grant trunk from the gated copy

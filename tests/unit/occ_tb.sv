@@ -83,28 +83,32 @@ module occ_tb;
         .clk      (clk_core_aon),
         .arst_n   (core_rst_n),
         .test_mode(test_mode),
-        .rst_n    (rst_n_core)
+        .rst_n    (rst_n_core),
+        .released ()
     );
 
     utx_reset_sync u_pma_rst_core_sync (
         .clk      (clk_core_aon),
         .arst_n   (pma_rst_n),
         .test_mode(test_mode),
-        .rst_n    (pma_rst_n_core)
+        .rst_n    (pma_rst_n_core),
+        .released ()
     );
 
     utx_reset_sync u_pma_rst_sync (
         .clk      (clk_pma_aon),
         .arst_n   (pma_rst_n),
         .test_mode(test_mode),
-        .rst_n    (rst_n_pma)
+        .rst_n    (rst_n_pma),
+        .released ()
     );
 
     utx_reset_sync u_core_rst_pma_sync (
         .clk      (clk_pma_aon),
         .arst_n   (core_rst_n),
         .test_mode(test_mode),
-        .rst_n    (core_rst_n_pma)
+        .rst_n    (core_rst_n_pma),
+        .released ()
     );
 
     utx_wake u_wake (

@@ -72,19 +72,19 @@ module regs_tb;
     always #0.6205 pma_clk = !pma_clk;
 
     utx_reset_sync u_h_rst_sync (
-        .clk(hclk), .arst_n(hresetn), .test_mode(1'b0), .rst_n(rst_n_h)
+        .clk(hclk), .arst_n(hresetn), .test_mode(1'b0), .rst_n(rst_n_h), .released()
     );
 
     utx_reset_sync u_core_rst_h_sync (
-        .clk(hclk), .arst_n(core_rst_n), .test_mode(1'b0), .rst_n(core_rst_n_h)
+        .clk(hclk), .arst_n(core_rst_n), .test_mode(1'b0), .rst_n(core_rst_n_h), .released()
     );
 
     utx_reset_sync u_pma_rst_h_sync (
-        .clk(hclk), .arst_n(pma_rst_n), .test_mode(1'b0), .rst_n(pma_rst_n_h)
+        .clk(hclk), .arst_n(pma_rst_n), .test_mode(1'b0), .rst_n(pma_rst_n_h), .released()
     );
 
     utx_reset_sync u_core_rst_sync (
-        .clk(core_clk), .arst_n(core_rst_n), .test_mode(1'b0), .rst_n(rst_n_core)
+        .clk(core_clk), .arst_n(core_rst_n), .test_mode(1'b0), .rst_n(rst_n_core), .released()
     );
 
     utx_ahb_regs u_ahb_regs (
