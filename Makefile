@@ -8,7 +8,9 @@ BUILD := build
 THREADS ?= 8
 
 -include flow/release12.mk
+-include flow/release13.mk
 -include flow/flow.mk
+-include flow/eco.mk
 -include flow/views.mk
 -include flow/release11.mk
 -include tb/bench.mk
@@ -44,17 +46,20 @@ signoff-coverage:
 # the flow to placement with its checks, and equivalence
 check: model-test signoff-function signoff-coverage signoff-mutants ci-flow equivalence
 
-# Build release 1.2 from its own release commit, since sign-off keeps its ports, pins, pin order
-# and outline; then build release 1.3 to GDS, measure its clock tree stage against release 1.2's,
-# run the project's own checks on it, record the whole sign-off run's figures, and judge the
-# same layout again at the release bars; then write the hand-off views from the recorded run and
-# time them, and break the recorded run's power down by group. Run it as make -k signoff, so
-# that one failure does not hide the others. The sign-off command compares a release with the
-# record, and takes no record from a release run, so the record comes from a run of its own first.
+# Build release 1.3 from its own release commit and check it against its sum, since the ECO
+# patches its routed database and sign-off keeps its ports, pins, outline, base layers and clock
+# tree; then make release 1.3.1's ECO on it to GDS, time the ECO's new paths, run the project's
+# own checks on it, record the whole sign-off run's figures, and judge the same layout again at
+# the release bars; then write the hand-off views from the recorded run and time them, compare
+# the GDS and the abstract with release 1.3's, and break the recorded run's power down by group.
+# Run it as make -k signoff, so that one failure does not hide the others. The sign-off command
+# compares a release with the record, and takes no record from a release run, so the record
+# comes from a run of its own first.
 SIGNOFF_OUT := $(BUILD)/signoff/utx
 
-signoff: release-1.2 pin-table-check
-	$(MAKE) --no-print-directory clock-insertion-cts picture own-checks signoff-run signoff-release signoff-views power-breakdown
+signoff: release-1.3 eco-rtl pin-table-check
+	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) gds eco-timing picture own-checks signoff-run signoff-release \
+	  signoff-views gds-layers lef-check power-breakdown
 
 signoff-run: $(FINAL_RESULT).gds
 	signoff run signoff/utx.toml --record -j $(THREADS) --out $(SIGNOFF_OUT)
@@ -80,4 +85,5 @@ own-checks: cell-mix clock-insertion clock-audit occ-netlist-sim scan-flush idle
 own-selftests: cell-mix-selftest clock-insertion-selftest clock-audit-selftest occ-netlist-sim-selftest \
     scan-flush-selftest idle-power-selftest reset-xcheck-selftest unit-grant-lockstep-selftest \
     signoff-views-selftest power-breakdown-selftest pin-table-selftest check-floorplan-bad \
-    equivalence-selftest revision-check-selftest revision-read-selftest spare-table-selftest
+    equivalence-selftest revision-check-selftest revision-read-selftest spare-table-selftest \
+    check-floorplan-eco-bad spare-table-used-selftest gds-layers-selftest

@@ -475,6 +475,76 @@ scripts and the tool configuration, and the plan was changed.
        names no release 1.1 target and both checks pass (run records,
        release 1.3)
 
+Release 1.3.1 review
+--------------------
+
+The release 1.3.1 change (the ready outputs gated by the core reset's second
+stage, and metal revision 1, as a metal-only ECO on release 1.3's routed layout)
+was reviewed before any work on it, from the requirements, the plan, and release
+1.3's RTL, specification, interface, testbench, constraints, flow scripts,
+checks and run records, by reading. The review stopped at five findings. It did
+not reach the reset tree's delay, the clock tree comparison's dependence on
+release 1.2's build, or whether the database refuses edits to dont_touch cells.
+Each finding was checked against the RTL, the constraints and the scripts, and
+the plan was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - ``core_rst_n`` falls t ps before an edge while ``mac_valid`` and
+       ``mac_ready`` are 1; the gated port falls d ps after the pin, so for
+       t < d + 380 ps the MAC counts a block that the core drops. The plan timed
+       the second stage's clock-to-output path, which never lowers the port.
+     - high
+     - The pin-to-port path through the stage's clear is measured at the slow
+       corner as the entry latency, and the specification states it and the
+       edges at which a transfer can still be taken and is discarded. The
+       latency misses the 447.7 ps bound (pending row ``eco_entry_latency``).
+     - ``make eco-timing`` on the ECO's final layout: 588.2 and 571.4 ps
+       (runs eco-131 and release-131)
+   * - K2
+     - Taking the synchronizer's output, which ``test_mode`` ORs with the raw
+       pin, gives ``core_rst_n`` a path through gates alone to the west edge,
+       whose 4,000 ps budget in shift leaves a negative required time.
+     - high
+     - The gate takes the second stage itself, a new output ``released`` of the
+       wrapper, in the RTL patch and in the ECO.
+     - sign-off's slack check in shift and capture on the ECO's layout (runs
+       eco-131 and release-131)
+   * - K3
+     - A spare gate driving the port leaves the port buffer with an open output
+       and the port on a small gate.
+     - medium
+     - The gate drives the existing port buffer, which stays the port's driver.
+     - sign-off's electrical and structure checks on the ECO's layout (runs
+       eco-131 and release-131)
+   * - K4
+     - Moving bit 0's load to a new net leaves ``value`` on the TIELO without a
+       load, so the revision check and the read fail and the netlist differs
+       from the resynthesized one.
+     - medium
+     - The ECO gives the net ``value`` its TIEHI as driver, and the checks
+       expect metal revision 1.
+     - ``make revision-check`` and ``make revision-read`` on the ECO's netlists,
+       reading 0x5554_5811, and 0x5554_5813 with bit 1 moved (run release-131)
+   * - K5
+     - The reset cases assert the reset 0.15 ns after an edge with the clock
+       running, the port rule check excuses the first reset cycle and the MAC
+       model records nothing in reset, so no case can fail on release 1.3.
+     - low
+     - The models record transfers on the handshake alone, a transfer one core
+       period or more after the fall fails the run, and a new case stops
+       ``core_clk`` through the reset.
+     - the new case failing on release 1.3's RTL and passing on release
+       1.3.1's RTL and netlists (run records, release 1.3.1)
+
 The controller netlist simulations and the insertion and skew script run on
 the routed design. Their results, with those of every other test named here,
 are in the run records.

@@ -213,11 +213,18 @@ of the ``pma_clk`` or ``hclk`` domain needs its flip-flops from the netlist.
 The cells are FIXED, so the change moves no cell and needs only the metal and
 via masks.
 
+Release 1.3.1 uses four spares, two NOR2x1 and two BUFx2 from four groups, for
+the gating of the ready outputs (:doc:`specification`, "Ready outputs in a core
+reset"), and leaves 72 groups complete. The column ``used`` of
+``utx_spares.tsv`` names each used cell's new connections, and the view
+``utx_gds_layers.tsv`` lists the GDS layers that differ from release 1.3's,
+metal and via layers alone.
+
 Bits 3:0 of ``ID`` are the metal revision (:doc:`interface`). Each bit's net
 runs from one cell of a TIEHIx1 and TIELOx1 pair, named
 ``u_ahb_regs.g_metal_revision[I].u_tie.u_high`` and ``...u_low``, which stand
 side by side. Release 1.3 reads metal revision 0, so each net starts at its
-TIELOx1. A metal-only change raises the revision by moving the nets of the
+TIELOx1, and release 1.3.1 reads 1, with bit 0's net on its TIEHIx1. A metal-only change raises the revision by moving the nets of the
 bits that change to the other cell of their pair, in binary (metal revision 1
 moves bit 0 to its TIEHIx1). The layer revision in bits 7:4 changes only with
 the RTL.
@@ -265,7 +272,10 @@ is byte for byte release 1.2's (and that of every earlier release).
    * - ``utx_spares.tsv``
      - every spare cell with its cell, function, location, orientation, status,
        tie net and, for the flip-flops, clock net, written from the final
-       layout
+       layout, and the connections of each spare that a metal-only change used
+   * - ``utx_gds_layers.tsv``
+     - the GDS layers that differ from release 1.3's, with shape counts and
+       XOR area; none below M1
    * - ``MANIFEST.txt``
      - origin and checksum of each file
 

@@ -225,6 +225,16 @@ envelope. The MAC must offer only blocks of the LLID on ``mac_llid``. The MAC
 may hold ``mac_valid`` low at any time. ``mac_ready`` is 0 while the core is in
 reset and while ``ENABLE`` is 0.
 
+When ``core_rst_n`` falls, ``mac_ready`` and ``grant_ready`` fall within the
+entry latency, 588.2 ps at the slow corner, whether ``core_clk`` runs or not,
+and stay 0 until the reset has ended. With the 380 ps budget and the setup
+uncertainty, both read 0 at every ``core_clk`` edge that comes 993.8 ps or more
+after the fall, while the clock runs, after it stops and after it restarts. A
+transfer or grant at an earlier edge can still be taken: at the first edge
+after the fall, and at the second when the fall comes less than 140.5 ps before
+the first. It is then discarded with the queues. After the reset ends, both
+stay 0 through the second ``core_clk`` edge.
+
 A block is a 66-bit vector. Bits 1:0 are the sync header (``2'b10`` for a data
 block, ``2'b01`` for a control block) and bits 9:2 of a control block are its
 block type. The idle block is ``{56'h0, 8'h1E, 2'b01}``. The MAC must not send a
@@ -260,7 +270,9 @@ dropped.
 Lane output
 -----------
 
-Between bursts ``laneN_tx_en`` is 0 and ``laneN_data`` is 0. A burst is a
+Between bursts ``laneN_tx_en`` is 0 and ``laneN_data`` is 0. When ``pma_rst_n``
+falls, ``laneN_tx_en`` falls at once, and ``laneN_data`` is 0 from the first
+``pma_clk`` edge of the reset. A burst is a
 sequence of 64-bit words, each sent as two lane words: bits 31:0 first, then
 bits 63:32. ``laneN_tx_en`` is 1 exactly for the lane words of a burst.
 
@@ -355,7 +367,7 @@ registers are ignored.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5554_5810
+     - 0x5554_5811
      - hclk
      - block identity (bits 31:8 0x555458), layer revision (bits 7:4) and metal revision (bits 3:0)
    * - 0x004
@@ -499,6 +511,11 @@ Where requests meet
      - none is taken; ``hreadyout`` is 1 and ``hresp`` is 0
    * - a grant while a grant queue is full
      - ``grant_ready`` is 0; the grant waits and is taken when an entry frees
+   * - a MAC transfer or a grant at a ``core_clk`` edge less than 993.8 ps after
+       ``core_rst_n`` falls
+     - it can be taken, and is then discarded with the queues; from 993.8 ps
+       after the fall both ready outputs read 0, with ``core_clk`` running or
+       stopped
    * - two channels' envelopes competing for the MAC stream
      - the envelope goes to the channel whose next block is due first, channel 0
        on a tie; an envelope, once open, is finished before the next opens

@@ -777,7 +777,8 @@ pointers clear even on a trunk that was gated.
    * - ``core_rst_n``
      - Grant queues, envelope queues, buffers, slots, encoder, framers,
        counters and the local time are cleared. ``mac_ready`` and ``grant_ready``
-       are 0. The shift table keeps its content.
+       fall within the entry latency, with ``core_clk`` running or stopped, and
+       are 0 until the reset ends. The shift table keeps its content.
      - Both FIFOs are cleared on both sides. A burst on a lane is cut: its
        ``tx_en`` falls within 4 ``pma_clk`` cycles. Table and counter accesses on
        AHB end with an ERROR response. When the reset ends, every control field
@@ -800,6 +801,42 @@ pointers clear even on a trunk that was gated.
 A one-domain reset thus gives the same result whatever writes came before it.
 A counter that would count an event caused by a core reset is itself cleared
 by it, so a burst cut by ``core_rst_n`` is not counted.
+
+Ready outputs in a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``mac_ready`` and ``grant_ready`` are registers with a synchronous reset, so on
+their own they keep their value from the fall of ``core_rst_n`` to the next
+``core_clk`` edge, and through the whole reset if the clock stops in it (a PLL
+relocking under reset, say). At the first edge after a restart the MAC or the
+grant source would then count a transfer that the core, in reset, drops. Each
+port is therefore its register ANDed with the second stage of the core reset
+synchronizer (output ``released`` of the wrapper), which the reset clears at
+once. The gate takes the stage itself and not the synchronizer's output,
+because ``test_mode`` ORs the raw pin into that output, which would give
+``core_rst_n`` a path through gates alone to the west edge in shift and capture.
+
+The entry latency is the time from the fall of ``core_rst_n`` to both ports at
+0, through the stage's clear arc. At the slow corner with the 5% derate it is
+588.2 ps to ``mac_ready`` and 571.4 ps to ``grant_ready`` (run eco-131). The
+ports then read 0 at every edge 588.2 + 380 + 25.6 = 993.8 ps or more after the
+fall, so a transfer can be taken at the first edge after the fall, and at the
+second when the fall comes less than 140.5 ps before the first. The core is in
+reset at both edges, and drops the transfer with the queues. The plan's bound
+of 447.7 ps (853.3 - 25.6 - 380), which would leave only the first edge, is not
+met. The synchronizer stands by the reset pin on the south edge, about 165 um
+from the ready gates on the west edge, and a metal-only change can bridge that
+only with spare cells, which are RVT gates and BUFx2 buffers. On the way to
+``mac_ready`` the reset tree to the stage takes 117.0 ps, its clear arc 80.3 ps,
+the two spare buffers of the branch 249.7 ps, the spare NOR2 80.9 ps and the
+port buffer 60.3 ps.
+
+A ``core_clk`` edge raises the second stage only as the reset ends, and the
+ready registers are held at 0 through that edge and the one before, so the
+stage's clock edge never moves a port. The constraints leave out setup from
+the stage to the two ports for that reason. Hold stays checked, and the
+testbench checks at every reset that both ports are 0 through the second edge
+after ``core_rst_n`` rises.
 
 
 Crossings
@@ -851,7 +888,7 @@ Revision
 
 The ``ID`` register (:doc:`interface`) reads 0x555458 in bits 31:8, the layer
 revision in bits 7:4 and the metal revision in bits 3:0. Release 1.3 reads
-0x5554_5810.
+0x5554_5810, and release 1.3.1, whose change is metal-only, 0x5554_5811.
 
 .. list-table::
    :header-rows: 1

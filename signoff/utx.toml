@@ -3,13 +3,13 @@
 include = "signoff/utx.limits.toml"
 design = "design.json"
 
-# Release 1.3 is the flow's full build; release 1.2's layout, built by make release-1.2 from
-# its own release commit, is the reference of the frozen check; -D flow=FOLDER judges another
-# build, and -D stage=place its placed layout
+# Release 1.3.1 is the ECO's build, on release 1.3's routed database, which make release-1.3
+# builds from its own release commit; synth is the ECO's netlist of the patched RTL. -D flow=FOLDER
+# judges another build, and -D stage=place its placed layout
 [vars]
-flow = "build/flow"
+flow = "build/eco"
 stage = "final"
-base = "build/release-1.2/source/build/flow"
+base = "build/release-1.3/source/build/flow"
 
 [files]
 synth = "$flow/synth/utx.v"
@@ -203,9 +203,9 @@ value = "die_width_um / die_height_um"
 min = 1.48
 max = 1.52
 
-# Release 1.3 keeps release 1.2's ports, pin shapes, pin order and outline; its cells are
-# placed afresh
+# Release 1.3.1 changes metal and vias alone: release 1.3's ports, pins, outline, every cell in
+# its place (fill too) and the clock tree stay as they are
 [frozen]
 start = "$base/final/utx.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.3 is laid out afresh with its spare cell groups and revision ties, with every pin placed from the pin table, so that integration keeps release 1.2's abstract"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+reason = "release 1.3.1 is a metal-only ECO on release 1.3's routed layout, which joins spare cells that stand in it already and moves one revision wire"
