@@ -42,9 +42,9 @@ signoff-mutants:
 signoff-coverage:
 	signoff run signoff/utx.toml --only coverage -j $(THREADS) --out $(BUILD)/signoff/coverage
 
-# Run what every landing must pass: the model's tests, the testbench, its coverage and mutants,
-# the flow to placement with its checks, and equivalence
-check: model-test signoff-function signoff-coverage signoff-mutants ci-flow equivalence
+# Run what every landing must pass: the model's tests, the ECO's RTL patch, the testbench, its
+# coverage and mutants, the flow to placement with its checks, and equivalence
+check: model-test eco-rtl signoff-function signoff-coverage signoff-mutants ci-flow equivalence
 
 # Build release 1.3 from its own release commit and check it against its sum, since the ECO
 # patches its routed database and sign-off keeps its ports, pins, outline, base layers and clock
