@@ -103,7 +103,6 @@
       "+test=overlap",
       "+test=wake",
       "+test=core_reset",
-      "+test=core_clock_stop",
       "+test=pma_reset",
       "+test=ahb_reset",
       "+test=table",

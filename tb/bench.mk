@@ -1,7 +1,7 @@
 # Testbench runs in Verilator and in the simulator
 
 BENCH_DIR     := $(BUILD)/bench
-BENCH_RUNS    := workload idle short_bursts overlap wake core_reset core_clock_stop pma_reset ahb_reset table grant_errors line_rate capture scan
+BENCH_RUNS    := workload idle short_bursts overlap wake core_reset pma_reset ahb_reset table grant_errors line_rate capture scan
 BENCH_PERIOD  := 0.853333
 BENCH_SOURCES := $(shell cat tb/bench.f)
 BENCH_RTL     := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.v)) $(wildcard sim/models/*.v)
