@@ -78,9 +78,34 @@ def main():
         else:
             output.append(patched[number])
             number += 1
+    output = supply_pins_last(output)
     with open(args.output, "w") as handle:
         handle.writelines(output)
     print(f"eco splice: {len(replacements)} nets spliced into {args.output}")
+
+
+def supply_pins_last(lines):
+    """Move the supply pins to the end of PINS.
+
+    The DEF lists pins by name, and the database reads them in that order, but the
+    layout flow's database has the supply pins last, as the grid made them. The
+    abstract lists pins in the database's order, so it would differ from release
+    1.3's in order alone."""
+    start = next(n for n, line in enumerate(lines) if line.startswith("PINS "))
+    end = next(n for n, line in enumerate(lines) if line.startswith("END PINS"))
+    entries = []
+    for line in lines[start + 1:end]:
+        if NET_START.match(line):
+            entries.append([line])
+        elif entries:
+            entries[-1].append(line)
+        else:
+            sys.exit("eco splice: ERROR: unparsed line at the start of PINS")
+    supply = [entry for entry in entries if "+ SPECIAL" in entry[0]]
+    signal = [entry for entry in entries if "+ SPECIAL" not in entry[0]]
+    print(f"eco splice: {len(supply)} supply pins moved after {len(signal)} signal pins")
+    body = [line for entry in signal + supply for line in entry]
+    return lines[:start + 1] + body + lines[end:]
 
 
 def _connections(entry):
