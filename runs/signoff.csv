@@ -7,13 +7,13 @@ utx,cell_area_um2,8978.1
 utx,core_area_um2,29731.4
 utx,die_area_um2,30744.8
 utx,die_aspect,1.49095
-utx,excepted_endpoints,30626
-utx,exceptions,30
+utx,excepted_endpoints,30630
+utx,exceptions,31
 utx,hold_slack_ns,0.010364
 utx,max_delays_ns,66.5576
 utx,period_ns,0.853333
-utx,power_mw,52.8142
-utx,setup_slack_ns,0.089368
-utx,synth_cells,50704
+utx,power_mw,52.8147
+utx,setup_slack_ns,0.089542
+utx,synth_cells,50142
 utx,timed_endpoints,86154
-utx,wire_length_um,502953
+utx,wire_length_um,503174
