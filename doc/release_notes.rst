@@ -1,6 +1,116 @@
 Release notes
 =============
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 of ``utx`` is a metal-only ECO on release 1.3's routed layout,
+made by ``make -k signoff`` from a clean checkout in run release-131
+(``runs/release_1_3_1.rst``). It keeps every cell of release 1.3 in its place,
+fill included, and changes metal and vias only: the GDS differs from release
+1.3's on M2 to M7 and V1 to V6 and on no layer below M1, and the abstract is
+byte for byte release 1.3's. You receive a new netlist, new timing views and
+new parasitics. It is not signed off: the sign-off run at the release bars
+fails on the mutant draw alone, and the entry latency of the ready outputs
+misses its bound; both stand in ``signoff/pending``.
+
+Changes since 1.3
+~~~~~~~~~~~~~~~~~
+
+* ``mac_ready`` and ``grant_ready`` fall within 588.2 ps of ``core_rst_n``
+  (at SS), whether ``core_clk`` runs or not, and stay 0 through the reset.
+  Release 1.3 held them at their last value while the clock was stopped in a
+  core reset, and took a transfer at the first edge after the restart that the
+  core, in reset, dropped. A transfer at the first edge after the fall, and at
+  the second when the fall comes less than 140.5 ps before the first, can still
+  be taken and is discarded (:doc:`interface`, MAC port).
+* ``ID`` reads 0x5554_5811 (metal revision 1).
+* Four spare cells are used: a NOR2x1 at each ready port's buffer, and two
+  BUFx2 on the branch from the reset synchronizer. ``utx_spares.tsv`` marks
+  them, and 72 groups stay complete.
+* The views gain ``utx_gds_layers.tsv``, the layers that differ from release
+  1.3's.
+* ``make signoff`` builds release 1.3 from its own commit and checks it against
+  its sum, then the ECO; it no longer builds release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.3
+     - Release 1.3.1
+   * - ready outputs at 0 from the fall of ``core_rst_n`` (entry latency, SS)
+     - at most 447.7 ps
+     - not bounded with ``core_clk`` stopped
+     - 588.2 ps, 571.4 ps (open)
+   * - cells added, removed, resized, moved; base layers
+     - none; unchanged
+     - (laid out afresh)
+     - 0, 0, 0, 0; no layer below M1 changed; 14 nets rerouted
+   * - power at full load
+     - at most 58.0 mW
+     - 52.8 mW (estimate)
+     - 52.8 mW (estimate)
+   * - setup at SS, every mode
+     - 0 ps
+     - +89.4 ps (estimate)
+     - +89.5 ps (estimate)
+   * - hold at FF, every mode
+     - 0 ps
+     - +10.4 ps (estimate)
+     - +10.4 ps (estimate)
+   * - clock insertion delay and skew at SS with the derate
+     - 350 ps, 80 ps
+     - 260.4 ps, 62.1 ps at worst
+     - 260.4 ps, 62.0 ps at worst
+   * - static drop per rail
+     - 3%
+     - 1.64% (estimate)
+     - 1.64% (estimate)
+   * - idle standard-cell power, share of full load
+     - at most 15%
+     - 12.0% at SS, 10.3% at TT
+     - 12.0% at SS, 10.3% at TT
+   * - grant start to the first sync-pattern bit
+     - at most 16 ns
+     - 10.2 ns at most over the runs
+     - 10.2 ns at most over the runs
+   * - encoder cycles per codeword
+     - at most 320
+     - 279 at most over the runs
+     - 279 at most over the runs
+   * - utilization, placed
+     - 54%, within one point
+     - 54.85%, spares included
+     - 54.85% (release 1.3's placement)
+   * - cells placed in the final layout (``placed_cells``)
+     - about 50,000 (100,000 locked)
+     - 59,638
+     - 59,638
+   * - SLVT share of instances
+     - at most 25%
+     - 3.1%
+     - 3.1%
+   * - coverage, mutants
+     - 90%; 26 of 30 and 14 of 20
+     - 100% and 99.8%; 23 of 30 and 17 of 20
+     - 100% and 99.8%; 23 of 30 and 17 of 20
+
+Open items
+~~~~~~~~~~
+
+* The entry latency of the ready outputs is 588.2 ps against the plan's
+  447.7 ps. The reset synchronizer stands 165 um from the ports, and a
+  metal-only change has only the RVT spare gates and BUFx2 buffers to bridge
+  it; five ways of driving the branch were routed and timed.
+* The mutant draw catches 23 of 30 over all modules, against a bar of 26, with
+  release 1.3's survivors. The changed lines drew no mutant.
+* Four spare groups are no longer complete; the farthest cell is 26.24 um from
+  a complete group (a figure, since the 20 um limit is the base layout's).
+* As in release 1.3: the SRAMs' typical-only views, DRC on 66 of 330 windows,
+  LVS without devices, and gate-level runs without cell delays.
+
 Release 1.3
 -----------
 

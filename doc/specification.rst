@@ -1140,6 +1140,14 @@ software and test can tell releases apart, and adds groups of spare cells
 (`Spare cells`_) for metal-only changes. It is laid out afresh with release
 1.2's pins, and nothing else that the ports or registers show changes.
 
+Release 1.3.1 gates the ready outputs with the core reset's second stage
+(`Ready outputs in a core reset`_) and moves the metal revision to 1, as a
+metal-only ECO on release 1.3's layout (run records, release 1.3.1). The
+reason is a failing bench case: with ``core_clk`` stopped in a core reset,
+release 1.3 held both ready outputs at 1 and took a transfer at the first edge
+after the restart, which the core, in reset, dropped. The change is the patch
+in ``eco/`` on release 1.3's three files.
+
 
 Departures from the standard
 ----------------------------
