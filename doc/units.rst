@@ -12,7 +12,10 @@ Top level and clocking
 ----------------------
 
 ``utx`` (``rtl/utx.v``) instantiates the groups, the three clock controllers,
-the reset synchronizers, the register file and the wake control. Its only
+the reset synchronizers, the register file and the wake control. It also
+gates ``mac_ready`` and ``grant_ready`` with the core reset synchronizer's
+``released``, so that both fall with ``core_rst_n`` even while ``core_clk`` is
+stopped. Its only
 parameter is ``ENV_QUEUE_BLOCKS`` (default 10), which it checks against the
 range 8 to 24 and passes to ``utx_ingress``.
 
@@ -31,9 +34,10 @@ Wrappers shared by every group:
      - ``#(WIDTH)``: ``clk``, ``d[WIDTH-1:0]``, ``q[WIDTH-1:0]``
      - two-stage synchronizer, no reset
    * - ``utx_reset_sync``
-     - ``clk``, ``arst_n``, ``test_mode``, ``rst_n``
+     - ``clk``, ``arst_n``, ``test_mode``, ``rst_n``, ``released``
      - asserted at once, released after two edges of ``clk``; ``test_mode``
-       passes ``arst_n`` straight through
+       passes ``arst_n`` straight through to ``rst_n``; ``released`` is the
+       second stage alone, which ``test_mode`` does not bypass
    * - ``utx_clock_gate``
      - ``clk``, ``enable``, ``gclk``
      - one trunk gate
