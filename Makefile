@@ -48,7 +48,7 @@ check: model-test eco-rtl signoff-function signoff-coverage signoff-mutants ci-f
 
 # Build release 1.3 from its own release commit and check it against its sum, since the ECO
 # patches its routed database and sign-off keeps its ports, pins, outline, base layers and clock
-# tree; then make release 1.3.1's ECO on it to GDS, time the ECO's new paths, run the project's
+# tree; then synthesize release 1.3.1's RTL and make the ECO on release 1.3 to GDS, time the ECO's new paths, run the project's
 # own checks on it, record the whole sign-off run's figures, and judge the same layout again at
 # the release bars; then write the hand-off views from the recorded run and time them, compare
 # the GDS and the abstract with release 1.3's, and break the recorded run's power down by group.
@@ -58,13 +58,14 @@ check: model-test eco-rtl signoff-function signoff-coverage signoff-mutants ci-f
 SIGNOFF_OUT := $(BUILD)/signoff/utx
 
 signoff: release-1.3 eco-rtl pin-table-check
-	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) gds eco-timing picture own-checks signoff-run signoff-release \
-	  signoff-views gds-layers lef-check power-breakdown
+	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) synth gds eco-timing picture own-checks signoff-run \
+	  signoff-release signoff-views gds-layers lef-check power-breakdown
 
-signoff-run: $(FINAL_RESULT).gds
+# Sign-off reads the synthesized netlist too, which the ECO's layout does not need
+signoff-run: $(FINAL_RESULT).gds $(SYNTH_RESULT)
 	signoff run signoff/utx.toml --record -j $(THREADS) --out $(SIGNOFF_OUT)
 
-signoff-release: $(FINAL_RESULT).gds
+signoff-release: $(FINAL_RESULT).gds $(SYNTH_RESULT)
 	signoff run signoff/utx.toml --release -j $(THREADS) --out $(BUILD)/signoff/utx-release
 
 # The views take their parasitics from the recorded run, so they follow it in this order and do
