@@ -45,7 +45,7 @@ choices, the timing of the new paths, and the sign-off runs.
      - ``make FLOW_BUILD=build/eco signoff-run``: the whole sign-off run with
        ``--record`` on eco-131's layout
    * - release-131
-     - RELEASE_COMMIT
+     - 6560ee8
      - ``make -k signoff`` in a clean clone with an empty HOME and an empty
        ``build/``, 8 threads
 
@@ -294,7 +294,41 @@ differs on 12 layers, M2 to M7 and V1 to V6::
 The revision edit changes V1 and M2 only, since both tie cells' outputs are M1
 pins that the wires reach from above.
 
-RELEASE_RUN
+The release run
+---------------
+
+Run release-131 is ``make -k signoff`` with 8 threads in a clean clone of
+commit 6560ee8, with an empty ``HOME`` and an empty ``build/`` (18:50 to
+VIEWS_END). A first clean run, of 034815d, was stopped in its release run. Its
+``make signoff`` had not synthesized the patched RTL, which the working tree
+had made by hand, so its recording run failed gatesim, size and equiv and the
+revision check found no ``build/eco/synth/utx.v``. Commit 6560ee8 adds the
+synthesis to ``make signoff``.
+
+In release-131, ``make release-1.3`` rebuilt release 1.3 from 9067bbd and its
+final DEF matched release-13's sum; ``make -n signoff`` names no release 1.2
+target. The ECO's final DEF is byte for byte eco-131's (sha256
+e32d0fae2982f5629a7a4d6d15269476273d69db27537b88d7a2f2e6ca55c5d1). Every own
+check passed but ``eco-timing``, which fails on the entry latency alone
+(588.2 and 571.4 ps, the pending row). The recording run::
+
+    SIGNOFF OPEN utx (not signed off): 27 passed; open: mutants; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+It wrote ``runs/signoff.csv`` as committed from signoff-131, and the clone's
+``git status`` stayed clean, pictures included (the lock has nothing to compare
+outside the workspace). The run at the release bars::
+
+    FAIL  mutants      1 of 2 items passed, 2477 s
+            fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent)
+    SIGNOFF FAIL utx (not signed off): 28 passed; failed: mutants; not applicable: lock, antenna, rebuilt, levels, faults
+
+The views followed from the recording run. Their timing check gave 18 of 18
+figures within 2 ps of sign-off (0.122 ps at most), the GDS layer list gave the
+same 12 metal and via layers as eco-131 and none below M1, LEF_RESULT
+``lef-check`` first started a timing-only sign-off run of its own
+(``build/signoff/handoff-ref``), because outside ``signoff-views`` the views'
+stamps default to that folder; it judged the same layout and cost about ten
+minutes. POWER_RESULT
 
 Not checked
 -----------

@@ -32,3 +32,4 @@ release-13,GDS,89.4,0.0,10.4,,0,16631,59638,release_1_3.rst
 rel13-ws,final,,,,,,16631,59638,release_1_3_1.rst
 eco-131,final,80.3,0.0,,,,16631,59638,release_1_3_1.rst
 signoff-131,GDS,89.5,0.0,10.4,,0,16631,59638,release_1_3_1.rst
+release-131,GDS,89.5,0.0,10.4,,0,16631,59638,release_1_3_1.rst
