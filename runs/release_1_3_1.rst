@@ -299,7 +299,8 @@ The release run
 
 Run release-131 is ``make -k signoff`` with 8 threads in a clean clone of
 commit 6560ee8, with an empty ``HOME`` and an empty ``build/`` (18:50 to
-VIEWS_END). A first clean run, of 034815d, was stopped in its release run. Its
+21:07; the recording run ended at 19:49 and the release run at 20:33). A
+first clean run, of 034815d, was stopped in its release run. Its
 ``make signoff`` had not synthesized the patched RTL, which the working tree
 had made by hand, so its recording run failed gatesim, size and equiv and the
 revision check found no ``build/eco/synth/utx.v``. Commit 6560ee8 adds the
@@ -324,11 +325,16 @@ outside the workspace). The run at the release bars::
 
 The views followed from the recording run. Their timing check gave 18 of 18
 figures within 2 ps of sign-off (0.122 ps at most), the GDS layer list gave the
-same 12 metal and via layers as eco-131 and none below M1, LEF_RESULT
-``lef-check`` first started a timing-only sign-off run of its own
-(``build/signoff/handoff-ref``), because outside ``signoff-views`` the views'
-stamps default to that folder; it judged the same layout and cost about ten
-minutes. POWER_RESULT
+same 12 metal and via layers as eco-131 and none below M1, and the views'
+manifest gives the abstract the sum b4d8c1a6..., release 1.3's. The target
+``lef-check`` then started a timing-only sign-off run of its own
+(``build/signoff/handoff-ref``, 8 checks passed), because outside
+``signoff-views`` the views' stamps default to that folder, and then
+reported ``lef check: the abstract equals release 1.3's``. The power
+breakdown gave 52.906 mW at TT against sign-off's 52.815 mW (+0.17%), as in
+release 1.3. The whole run took 137 minutes.
+``make`` ended with exit status 2 on exactly two targets, ``eco-timing`` (the
+entry latency) and ``signoff-release`` (the mutant draw), both pending rows.
 
 Not checked
 -----------
