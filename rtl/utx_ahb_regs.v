@@ -37,8 +37,8 @@ module utx_ahb_regs (
 
     // Identity: bits 7:4 are the layer revision, bits 3:0 the metal revision
     localparam [23:0] ID_BASE        = 24'h5554_58;
-    localparam [3:0]  LAYER_REVISION = 4'd1;
-    localparam [3:0]  METAL_REVISION = 4'd1;
+    localparam [3:0]  LAYER_REVISION = 4'd2;
+    localparam [3:0]  METAL_REVISION = 4'd0;
 
     localparam [1:0] NONSEQ = 2'b10;
     localparam [1:0] SEQ    = 2'b11;
