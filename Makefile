@@ -9,8 +9,8 @@ THREADS ?= 8
 
 -include flow/release12.mk
 -include flow/release13.mk
+-include flow/release131.mk
 -include flow/flow.mk
--include flow/eco.mk
 -include flow/views.mk
 -include flow/release11.mk
 -include tb/bench.mk
@@ -24,7 +24,7 @@ THREADS ?= 8
 -include tests/revision/revision.mk
 
 .PHONY: check model-test signoff-function signoff-mutants signoff-coverage signoff signoff-run signoff-release signoff-views signoff-views-selftest \
-    own-checks own-selftests
+    lef-check own-checks own-selftests
 
 # Run the reference model's tests, which also regenerate the cases
 model-test:
@@ -42,26 +42,24 @@ signoff-mutants:
 signoff-coverage:
 	signoff run signoff/utx.toml --only coverage -j $(THREADS) --out $(BUILD)/signoff/coverage
 
-# Run what every landing must pass: the model's tests, the ECO's RTL patch, the testbench, its
-# coverage and mutants, the flow to placement with its checks, and equivalence
-check: model-test eco-rtl signoff-function signoff-coverage signoff-mutants ci-flow equivalence
+# Run what every landing must pass: the model's tests, the testbench, its coverage and mutants,
+# the flow to placement with its checks, and equivalence
+check: model-test signoff-function signoff-coverage signoff-mutants ci-flow equivalence
 
-# Build release 1.3 from its own release commit and check it against its sum, since the ECO
-# patches its routed database and sign-off keeps its ports, pins, outline, base layers and clock
-# tree; then synthesize release 1.3.1's RTL and make the ECO on release 1.3 to GDS, time the ECO's new paths, run the project's
-# own checks on it, record the whole sign-off run's figures, and judge the same layout again at
-# the release bars; then write the hand-off views from the recorded run and time them, compare
-# the GDS and the abstract with release 1.3's, and break the recorded run's power down by group.
-# Run it as make -k signoff, so that one failure does not hide the others. The sign-off command
-# compares a release with the record, and takes no record from a release run, so the record
-# comes from a run of its own first.
+# Build release 1.3 from its own release commit and check it against its sum, since the pin
+# table and sign-off's frozen check compare this release with its layout; then lay out the RTL
+# afresh to GDS, draw the pictures, run the project's own checks, record the whole sign-off run's
+# figures, and judge the same layout again at the release bars; then write the hand-off views
+# from the recorded run and time them, compare the abstract with release 1.3's, and break the
+# recorded run's power down by group. Run it as make -k signoff, so that one failure does not
+# hide the others. The sign-off command compares a release with the record, and takes no record
+# from a release run, so the record comes from a run of its own first.
 SIGNOFF_OUT := $(BUILD)/signoff/utx
 
-signoff: release-1.3 eco-rtl pin-table-check
-	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) synth gds eco-timing picture own-checks signoff-run \
-	  signoff-release signoff-views gds-layers lef-check power-breakdown
+signoff: release-1.3 pin-table-check
+	$(MAKE) --no-print-directory synth gds picture own-checks signoff-run signoff-release signoff-views \
+	  lef-check power-breakdown
 
-# Sign-off reads the synthesized netlist too, which the ECO's layout does not need
 signoff-run: $(FINAL_RESULT).gds $(SYNTH_RESULT)
 	signoff run signoff/utx.toml --record -j $(THREADS) --out $(SIGNOFF_OUT)
 
@@ -77,14 +75,27 @@ signoff-views:
 signoff-views-selftest:
 	$(MAKE) --no-print-directory handoff-sdc-check-selftest VIEWS_SIGNOFF=$(SIGNOFF_OUT) VIEWS_SIGNOFF_RUN=0
 
+# The abstract must equal release 1.3's, whose sum run release-13 recorded
+# It takes the views as signoff-views wrote them from the recorded run, so that no sign-off run
+# of its own starts.
+LEF_SUM := eco/release-1.3-lef.sha256
+
+lef-check:
+	$(MAKE) --no-print-directory views-lef VIEWS_SIGNOFF=$(SIGNOFF_OUT) VIEWS_SIGNOFF_RUN=0
+	@if [ "$$(sha256sum < $(VIEWS)/$(DESIGN_TOP).lef | cut -d' ' -f1)" = "$$(cut -d' ' -f1 $(LEF_SUM))" ]; then \
+	  echo "lef check: the abstract equals release 1.3's"; \
+	else \
+	  echo "LEF CHECK FAIL: $(VIEWS)/$(DESIGN_TOP).lef differs from release 1.3's abstract"; exit 1; \
+	fi
+
 # The project's own checks of the targets that sign-off does not measure
 own-checks: cell-mix clock-insertion clock-audit occ-netlist-sim scan-flush idle-power reset-xcheck \
-    unit-grant-lockstep check-floorplan-final revision-check revision-read
+    unit-grant-lockstep check-floorplan-final revision-check revision-read entry-check
 
 # Show that each of them fails on a bad input, that the floorplan stops on a moved pin, and that
-# the floorplan, unread register, revision and spare table checks fail on bad inputs
+# the floorplan, unread register, revision, spare table and entry checks fail on bad inputs
 own-selftests: cell-mix-selftest clock-insertion-selftest clock-audit-selftest occ-netlist-sim-selftest \
     scan-flush-selftest idle-power-selftest reset-xcheck-selftest unit-grant-lockstep-selftest \
     signoff-views-selftest power-breakdown-selftest pin-table-selftest check-floorplan-bad \
     equivalence-selftest revision-check-selftest revision-read-selftest spare-table-selftest \
-    check-floorplan-eco-bad spare-table-used-selftest gds-layers-selftest
+    entry-check-selftest

@@ -8,16 +8,6 @@ include tools/tools.mk
 DESIGN_TOP   := utx
 FLOW_BUILD   ?= build/flow
 RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.v)
-
-# The ECO's build (flow/eco.mk) synthesizes release 1.3's RTL with release 1.3.1's patch applied
-ECO_BUILD    ?= build/eco
-ECO_BASE_RTL := eco/release-1.3
-ECO_SOURCE   := $(ECO_BUILD)/source
-SPARES_USED  := $(ECO_BUILD)/route/$(DESIGN_TOP).spares_used.tsv
-ECO_RTL       = $(foreach file,$(RTL_FILES),$(if $(wildcard $(ECO_BASE_RTL)/$(notdir $(file))),$(ECO_SOURCE)/$(file),$(file)))
-ifeq ($(FLOW_BUILD),$(ECO_BUILD))
-RTL_FILES    := $(ECO_RTL)
-endif
 SDC_FUNC     := constraints/utx_func.sdc
 SDC_MODES    := func shift capture
 SDC_FILES    := $(wildcard constraints/*.sdc constraints/*.tcl)
@@ -31,14 +21,6 @@ PLACE_RESULT     := $(FLOW_BUILD)/place/$(DESIGN_TOP)
 
 SCAN_CHAIN_LIST  := $(PLACE_RESULT).scan_chains
 CTS_RESULT       := $(FLOW_BUILD)/cts/$(DESIGN_TOP)
-
-# The ECO's build has its own netlist and routed database, and release 1.3's placement,
-# chains and tree, so there the stages from floorplan to routing are left out
-ifeq ($(FLOW_BUILD),$(ECO_BUILD))
-PLACE_RESULT     := $(RELEASE13_FLOW)/place/$(DESIGN_TOP)
-SCAN_CHAIN_LIST  := $(PLACE_RESULT).scan_chains
-CTS_RESULT       := $(RELEASE13_FLOW)/cts/$(DESIGN_TOP)
-endif
 ROUTE_RESULT     := $(FLOW_BUILD)/route/$(DESIGN_TOP)
 FINAL_RESULT     ?= $(FLOW_BUILD)/final/$(DESIGN_TOP)
 SCENE_CONFIG     := $(FLOW_CONFIG) flow/read_scenes.tcl
@@ -70,7 +52,6 @@ $(eval $(call content_stamp,synth,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,$(SY
 $(SYNTH_RESULT): $(STAMPS)/synth.sum
 	$(call run_synthesis,$(FLOW_BUILD)/synth,$(SYNTH_PARAMETERS))
 
-ifneq ($(FLOW_BUILD),$(ECO_BUILD))
 $(eval $(call content_stamp,floorplan,$(SYNTH_RESULT) $(SDC_FILES) $(FLOW_CONFIG) $(PIN_TABLE) flow/floorplan.tcl flow/scan_swap.tcl flow/spares.tcl flow/pdn.tcl,,$(SYNTH_RESULT)))
 $(eval $(call content_stamp,place,$(FLOORPLAN_RESULT).odb $(SDC_FILES) $(FLOW_CONFIG) flow/place.tcl flow/scan_stitch.tcl,,$(FLOORPLAN_RESULT).odb))
 
@@ -91,7 +72,6 @@ $(CTS_RESULT).odb: $(STAMPS)/cts.sum
 
 $(ROUTE_RESULT).odb: $(STAMPS)/route.sum
 	$(call run_layout,flow/route.tcl,$(FLOW_BUILD)/logs/route.log,DATABASE=$(CTS_RESULT).odb RESULT=$(ROUTE_RESULT))
-endif
 
 $(eval $(call content_stamp,final,$(ROUTE_RESULT).odb $(SDC_FILES) $(FLOW_CONFIG) flow/final.tcl,,$(ROUTE_RESULT).odb))
 
@@ -157,13 +137,10 @@ check-floorplan-bad: $(PLACE_RESULT).odb
 	grep -E '^FAIL  spare reach: ' $(FLOW_BUILD)/logs/check_floorplan_bad.log
 
 # The same checks on the final layout, where fill, clock and hold buffers have joined the rows;
-# the cell-mix check reports its utilization without fill. On the ECO's layout the check takes
-# the ECO's list of used spares.
-FLOORPLAN_SPARES_USED = $(if $(filter $(ECO_BUILD),$(FLOW_BUILD)),SPARES_USED=$(SPARES_USED))
-
+# the cell-mix check reports its utilization without fill
 check-floorplan-final: $(FINAL_RESULT).odb
 	$(call run_openroad,tests/check_floorplan.tcl,$(FLOW_BUILD)/logs/check_floorplan_final.log,\
-	  DEF=$(FINAL_RESULT).def SDC_FUNC=$(SDC_FUNC) FINAL_LAYOUT=1 $(FLOORPLAN_SPARES_USED))
+	  DEF=$(FINAL_RESULT).def SDC_FUNC=$(SDC_FUNC) FINAL_LAYOUT=1)
 	@grep -E '^(PASS|FAIL|NOTE)  (utilization|spare|revision|keep-outs|chains:)|^check_floorplan' $(FLOW_BUILD)/logs/check_floorplan_final.log
 
 # Every register that nothing reads must be a spare, since the equivalence proof drops such
@@ -216,6 +193,31 @@ clock-insertion-selftest: $(PLACE_RESULT).odb
 	    $(LAYOUT_RUN) flow/clock_insertion.tcl > $(FLOW_BUILD)/bad/clock_insertion.log 2>&1; then \
 	  echo "clock insertion passed a design without clock trees"; exit 1; fi
 	grep -E '^CLOCK INSERTION FAIL' $(FLOW_BUILD)/bad/clock_insertion.log
+
+# Entry latency bound of the ready outputs: the 853.3 ps core period less 25.6 ps setup
+# uncertainty and the west edge's 380 ps budget
+ENTRY_BOUND_PS := 447.7
+
+# Entry check of layout $(1) (.odb and .spef), report $(2), log $(3)
+entry_check_run = mkdir -p $(dir $(2)) $(dir $(3)) && DATABASE=$(1).odb SPEF=$(1).spef REPORT=$(2) \
+  ENTRY_BOUND_PS=$(ENTRY_BOUND_PS) $(LAYOUT_RUN) flow/entry_check.tcl > $(3) 2>&1
+
+# Entry latency of the final layout at the slow corner
+.PHONY: entry-check entry-check-selftest
+entry-check: $(FINAL_RESULT).odb
+	@$(call entry_check_run,$(FINAL_RESULT),$(FLOW_BUILD)/reports/entry_check.tsv,$(FLOW_BUILD)/logs/entry_check.log); \
+	  status=$$?; grep -E '^(entry check|ENTRY CHECK)' $(FLOW_BUILD)/logs/entry_check.log; \
+	  grep -q '^entry check: PASS' $(FLOW_BUILD)/logs/entry_check.log && [ $$status -eq 0 ] \
+	    || { tail -5 $(FLOW_BUILD)/logs/entry_check.log; echo "entry check: failed, see $(FLOW_BUILD)/logs/entry_check.log"; exit 1; }
+
+# The check must fail on release 1.3's layout, whose ready outputs have no gate
+entry-check-selftest: $(RELEASE13_CHECKED)
+	@if $(call entry_check_run,$(RELEASE13_FINAL),$(FLOW_BUILD)/bad/entry_check.tsv,$(FLOW_BUILD)/bad/entry_check.log); then \
+	  echo "entry check selftest: the check passed release 1.3's layout"; exit 1; fi
+	@grep -E '^(entry check|ENTRY CHECK)' $(FLOW_BUILD)/bad/entry_check.log || true
+	@grep -q '^ENTRY CHECK FAIL: .*no path' $(FLOW_BUILD)/bad/entry_check.log \
+	  || { tail -5 $(FLOW_BUILD)/bad/entry_check.log; echo "entry check selftest: the check failed without finding that no path exists"; exit 1; }
+	@echo "entry check selftest: the check fails on release 1.3's layout, which has no path through a gate, as it must"
 
 # Utilization of the placed, scan-stitched design against the 54% that sizes the core, and of
 # the final layout; the SLVT share of both

@@ -40,11 +40,6 @@ VIEWS_GDS     := $(VIEWS)/$(DESIGN_TOP).gds
 VIEWS_REPORTS := $(VIEWS)/reports/clock_audit.log $(VIEWS)/reports/occ_netlist.log
 VIEWS_SPARES  := $(VIEWS)/$(DESIGN_TOP)_spares.tsv
 VIEWS_FILES   := $(VIEWS_SLOW) $(VIEWS_FAST) $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_GDS) $(VIEWS_REPORTS) $(VIEWS_SPARES)
-# The ECO's views mark the spares that it used, and list the GDS layers that differ from its base
-ifeq ($(FLOW_BUILD),$(ECO_BUILD))
-VIEWS_FILES   += $(VIEWS)/$(DESIGN_TOP)_gds_layers.tsv
-VIEWS_USED    := $(SPARES_USED)
-endif
 VIEWS_MANIFEST := $(VIEWS)/MANIFEST.txt
 
 .PHONY: views views-lef views-lib-slow views-lib-fast views-netlist views-spef views-sdc views-gds \
@@ -155,10 +150,10 @@ $(VIEWS_GDS): $(VIEWS_STAMPS)/gds.sum
 # Spare cell table of the final layout
 # The table stops on a spare that is not FIXED, an input off its group's tie net, a connected
 # output or an incomplete group.
-$(eval $(call views_stamp,spares,$(FINAL_RESULT).def flow/spare_table.py flow/config.tcl $(VIEWS_USED),,$(VIEWS_LAYOUT)))
+$(eval $(call views_stamp,spares,$(FINAL_RESULT).def flow/spare_table.py flow/config.tcl,,$(VIEWS_LAYOUT)))
 
 $(VIEWS_SPARES): $(VIEWS_STAMPS)/spares.sum
-	python3 flow/spare_table.py $(FINAL_RESULT).def $@ $(addprefix --lef ,$(CELL_LEFS)) $(addprefix --used ,$(VIEWS_USED))
+	python3 flow/spare_table.py $(FINAL_RESULT).def $@ $(addprefix --lef ,$(CELL_LEFS))
 
 # The table must stop on a copy of the layout whose first inv1 spare is PLACED, not FIXED
 SPARE_SELFTEST     := $(HANDOFF_BUILD)/spare-selftest
@@ -177,17 +172,6 @@ spare-table-selftest:
 	grep '^spare table: FAIL ' $(SPARE_SELFTEST)/placed.log
 	@test ! -e $(SPARE_SELFTEST)/placed.tsv || { echo "spare table selftest: the failed run wrote a table"; exit 1; }
 	@echo "spare table selftest: the table stops on a spare that is not FIXED, as it must"
-
-# The table must stop on a list of used spares that leaves out a connected NOR2
-.PHONY: spare-table-used-selftest
-spare-table-used-selftest:
-	@mkdir -p $(SPARE_SELFTEST)
-	sed -f tests/cases/spares_used_bad.sed $(SPARES_USED) > $(SPARE_SELFTEST)/used_bad.tsv
-	@if python3 flow/spare_table.py $(FINAL_RESULT).def $(SPARE_SELFTEST)/used_bad.out.tsv $(addprefix --lef ,$(CELL_LEFS)) \
-	    --used $(SPARE_SELFTEST)/used_bad.tsv > $(SPARE_SELFTEST)/used_bad.log 2>&1; then \
-	  echo "spare table selftest: the table passed an unlisted connected spare"; exit 1; fi
-	grep -E '^spare table: spare_g[0-9]+_nor2 .* (drives|is on)' $(SPARE_SELFTEST)/used_bad.log
-	@echo "spare table selftest: the table stops on a connected spare that the list leaves out, as it must"
 
 # Manifest of the views, rewritten only when it changes
 # Files of an earlier set of views that this one does not make are removed first.

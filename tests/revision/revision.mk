@@ -8,15 +8,13 @@ endif
 include tools/revision.mk
 
 FLOW_BUILD         ?= build/flow
-ECO_BUILD          ?= build/eco
 REVISION_DIR       ?= $(FLOW_BUILD)/revision
 REVISION_FOLD_BIT  ?= 2
 REVISION_MOVE_BIT  ?= 1
 
 # Netlists of the release and the ID that they read, with the metal revision in its low four bits
-# Release 1.3.1 is a metal ECO, so its resynthesized netlist and the ECO's final netlist are checked.
-REVISION_NETLISTS  ?= $(ECO_BUILD)/synth/utx.v $(ECO_BUILD)/final/utx.v
-REVISION_ID        ?= 55545811
+REVISION_NETLISTS  ?= $(FLOW_BUILD)/synth/utx.v $(FLOW_BUILD)/place/utx.v $(FLOW_BUILD)/final/utx.v
+REVISION_ID        ?= 55545820
 
 # Netlists of the base release, which keep its own ID
 REVISION_BASE_NETLISTS ?= $(if $(RELEASE13_FLOW),$(RELEASE13_FLOW)/synth/utx.v $(RELEASE13_FLOW)/place/utx.v $(RELEASE13_FLOW)/final/utx.v)
