@@ -3,11 +3,11 @@
 include = "signoff/utx.limits.toml"
 design = "design.json"
 
-# Release 1.3.1 is the ECO's build, on release 1.3's routed database, which make release-1.3
-# builds from its own release commit; synth is the ECO's netlist of the patched RTL. -D flow=FOLDER
-# judges another build, and -D stage=place its placed layout
+# Release 1.4 is laid out afresh from rtl/ in build/flow. base is release 1.3's build, which
+# make release-1.3 makes from its own release commit. -D flow=FOLDER judges another build, and
+# -D stage=place its placed layout
 [vars]
-flow = "build/eco"
+flow = "build/flow"
 stage = "final"
 base = "build/release-1.3/source/build/flow"
 
@@ -203,9 +203,9 @@ value = "die_width_um / die_height_um"
 min = 1.48
 max = 1.52
 
-# Release 1.3.1 changes metal and vias alone: release 1.3's ports, pins, outline, every cell in
-# its place (fill too) and the clock tree stay as they are
+# Release 1.4 may change every cell and layer inside the outline, but keeps release 1.3's ports,
+# pins, pin order and outline
 [frozen]
 start = "$base/final/utx.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-reason = "release 1.3.1 is a metal-only ECO on release 1.3's routed layout, which joins spare cells that stand in it already and moves one revision wire"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.4 is an all-layer revision that keeps release 1.3's ports, pins, pin order and outline, so its abstract stays release 1.3's"
