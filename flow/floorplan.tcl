@@ -215,6 +215,110 @@ source [file join [file dirname [info script]] scan_swap.tcl]
 # Spare cell groups, after the swap so that it leaves them plain
 source [file join [file dirname [info script]] spares.tcl]
 
+# Core reset synchronizer
+# Both stages stand in the box spanned by the reset pin and the ready ports, where they add no
+# wire to the path on which core_rst_n clears the ready outputs, at the box's corner nearest the
+# core's centre, so that the reset tree behind the second stage stays short. The specification
+# derives the place.
+proc pin_centre {block name} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "floorplan: no port $name"
+    }
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set corners [lmap name [concat $reset_sync_pin $reset_sync_ports] { pin_centre $block $name }]
+set box_x0 [tcl::mathfunc::min {*}[lmap corner $corners { lindex $corner 0 }]]
+set box_x1 [tcl::mathfunc::max {*}[lmap corner $corners { lindex $corner 0 }]]
+set box_y0 [tcl::mathfunc::min {*}[lmap corner $corners { lindex $corner 1 }]]
+set box_y1 [tcl::mathfunc::min {*}[lmap name $reset_sync_ports { lindex [pin_centre $block $name] 1 }]]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set target_x [expr {min(max($centre_x, $box_x0), $box_x1)}]
+set target_y [expr {min(max($centre_y, $box_y0), $box_y1)}]
+
+# Find the stages, second stage first
+set sync_stages {}
+foreach inst [$block getInsts] {
+    if {[string match $reset_sync_pattern [$inst getName]] && [string match DFF* [[$inst getMaster] getName]]} {
+        lappend sync_stages $inst
+    }
+}
+set sync_stages [lsort -command {apply {{a b} { string compare [$b getName] [$a getName] }}} $sync_stages]
+if {[llength $sync_stages] != 2} {
+    error "floorplan: [llength $sync_stages] stages match $reset_sync_pattern, not 2"
+}
+set sync_width 0
+foreach inst $sync_stages {
+    incr sync_width [[$inst getMaster] getWidth]
+}
+
+# Take the free row span nearest the target
+set best ""
+foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set dy [expr {abs([$row_box yMin] - $target_y)}]
+    if {$dy > 10 * $dbu || [$row_box xMin] > $target_x + 20 * $dbu || [$row_box xMax] < $target_x - 20 * $dbu} {
+        continue
+    }
+    set step [$row getSpacing]
+    set blocked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "NONE"} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin]} {
+            lappend blocked [list [$box xMin] [$box xMax]]
+        }
+    }
+    set origin [$row_box xMin]
+    set first [expr {$origin + (($target_x - $sync_width / 2 - $origin) / $step) * $step}]
+    for {set offset 0} {$offset < 20 * $dbu} {incr offset $step} {
+        set free 0
+        foreach x [list [expr {$first - $offset}] [expr {$first + $offset}]] {
+            if {$x < $origin || $x + $sync_width > [$row_box xMax]} {
+                continue
+            }
+            set free 1
+            foreach span $blocked {
+                if {[lindex $span 0] < $x + $sync_width && [lindex $span 1] > $x} {
+                    set free 0
+                    break
+                }
+            }
+            if {$free} {
+                set cost [expr {abs($x + $sync_width / 2 - $target_x) + $dy}]
+                if {$best eq "" || $cost < [lindex $best 0]} {
+                    set best [list $cost $x [$row_box yMin] [$row getOrient]]
+                }
+                break
+            }
+        }
+        if {$free} {
+            break
+        }
+    }
+}
+if {$best eq ""} {
+    error "floorplan: no free row span for the reset synchronizer near the target"
+}
+
+# Place the second stage at the span's start, the first beside it, and keep both there
+lassign $best cost x y orient
+foreach inst $sync_stages {
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    puts [format "floorplan: %s at %.3f %.3f um" [$inst getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr x [[$inst getMaster] getWidth]
+}
+puts [format "floorplan: reset synchronizer target %.1f %.1f um, box %.1f-%.1f x %.1f-%.1f um, %.1f um off" \
+          [expr {double($target_x) / $dbu}] [expr {double($target_y) / $dbu}] [expr {double($box_x0) / $dbu}] \
+          [expr {double($box_x1) / $dbu}] [expr {double($box_y0) / $dbu}] [expr {double($box_y1) / $dbu}] \
+          [expr {double($cost) / $dbu}]]
+
 # Keep the metal revision ties and the nets to the read logic as synthesis wrote them
 foreach inst [$block getInsts] {
     if {[string match $revision_pattern [$inst getName]]} {
