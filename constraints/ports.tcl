@@ -24,13 +24,6 @@ if {$sdc_mode ne "shift"} {
     set_output_delay {*}$outside -max 380 $core_outputs
     set_output_delay {*}$outside -min 0 $core_outputs
 
-    # Leave out setup from the core reset's second stage to the ready outputs
-    # Each port is its ready register ANDed with that stage. A clock edge only ever raises the
-    # stage, at the end of a reset, and the ready registers are held at 0 through that edge and
-    # the one before it, so the edge never moves a port. The stage falls only through its
-    # asynchronous clear, whose latency the specification states. Hold stays checked.
-    set_false_path -setup -from [get_cells u_core_rst_sync.stage2*] -to [get_ports {mac_ready grant_ready}]
-
     # Lanes, east edge
     set outside [at_mean_arrival pma_clk_occ]
     set_output_delay {*}$outside -max 680 $lane_outputs

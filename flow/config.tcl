@@ -60,6 +60,11 @@ set strap_m7 {-width 0.544 -spacing 0.576 -pitch 10.8 -offset 1.0}
 set mesh_m8 {-width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0}
 set mesh_m9 {-width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0}
 
+# Core reset synchronizer, placed by the floorplan
+set reset_sync_pattern u_core_rst_sync.stage*
+set reset_sync_pin core_rst_n
+set reset_sync_ports {mac_ready grant_ready}
+
 # Scan
 set scan_chains 16
 set scan_skip {*u_occ_* *_rst_*sync* *stage1* spare_*}
@@ -104,6 +109,17 @@ set dont_use_cells {
     SDFL*_ASAP7_75t_* ICG*_ASAP7_75t_*
     *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
 }
+
+# Ready outputs' reset entry
+# Clear arcs stay off in every repair session, so repair sees the path on which core_rst_n
+# clears the ready outputs only through two func bounds: the reset pin to the second stage's
+# clear pin, and the second stage's clock through each gate to its port. The second bound
+# counts the stage's clock-to-QN arc where the path has its clear arc, about 10 ps longer, so
+# together they hold the path near 380 ps against its 447.7 ps. A bound that ends on a port
+# is taken less the port's output delay, which the second bound adds back.
+set entry_pin_bound 170
+set entry_port_bound 200
+set entry_output_delay 380
 
 # Timing scenes of the clock tree and routing stages
 set timing_modes {func shift capture}

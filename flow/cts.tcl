@@ -178,6 +178,7 @@ foreach mode $timing_modes {
     set_propagated_clock [all_clocks]
 }
 set_mode func
+set_entry_bounds
 proc tree_sinks {net} {
     set sinks {}
     foreach iterm [$net getITerms] {
@@ -385,6 +386,9 @@ foreach mode $timing_modes {
     set_mode $mode
     set_propagated_clock [all_clocks]
 }
+set_mode func
+set_entry_bounds
+report_entry_bounds tree -scenes func_slow
 report_clock_skew -setup
 report_worst_slack -max
 report_worst_slack -min
@@ -400,6 +404,7 @@ foreach scene [lmap scene [sta::scenes] { $scene name }] {
     puts "timing: $scene setup [format %.1f [sta::worst_slack -max -scene $scene]] ps,\
           hold [format %.1f [sta::worst_slack -min -scene $scene]] ps"
 }
+report_entry_bounds repaired -scenes func_slow
 
 write_db $::env(RESULT).odb
 write_def $::env(RESULT).def

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] read_design.tcl]
 
 read_db $::env(FLOORPLAN).odb
 read_sdc $::env(SDC_FUNC)
+set_entry_bounds
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 # Estimate clock wires on M5, which the clock tree will use, in place of the platform's mean
@@ -67,6 +68,7 @@ write_db $::env(RESULT).global.odb
 estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
+report_entry_bounds repaired
 
 # Set each metal revision pair side by side, where synthesis's read logic pulled the tie
 # that drives the bit, and keep both there
@@ -86,6 +88,7 @@ foreach inst [$block getInsts] {
     }
 }
 estimate_parasitics -placement
+report_entry_bounds placed
 
 write_db $::env(RESULT).odb
 write_def $::env(RESULT).def

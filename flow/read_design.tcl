@@ -1,6 +1,7 @@
 # Libraries and design
 
 source [file join [file dirname [info script]] config.tcl]
+source [file join [file dirname [info script]] entry_bounds.tcl]
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {

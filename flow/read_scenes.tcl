@@ -1,6 +1,7 @@
 # Libraries of both corners, the database and the three modes
 
 source [file join [file dirname [info script]] config.tcl]
+source [file join [file dirname [info script]] entry_bounds.tcl]
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -41,3 +42,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         set_propagated_clock [all_clocks]
     }
 }
+
+# Bound the ready outputs' entry path in func, for repair
+set_mode func
+set_entry_bounds

@@ -8,6 +8,11 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+# In func, add the bounds that repair used, and show their slack
+if {[string match *_func.sdc $::env(SDC_FILE)]} {
+    set_entry_bounds
+    report_entry_bounds placed
+}
 set report $::env(REPORT)
 file mkdir [file dirname $report]
 

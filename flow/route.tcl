@@ -10,6 +10,7 @@ proc report_scenes {step} {
         puts "timing: $step $scene setup [format %.1f [sta::worst_slack -max -scene $scene]] ps,\
               hold [format %.1f [sta::worst_slack -min -scene $scene]] ps"
     }
+    report_entry_bounds $step -scenes func_slow
 }
 
 # Route globally, then repair on the global routes
