@@ -34,7 +34,7 @@ set lines [list \
     "Sign-off  $signoff, $scope, verdict $verdict, report of $signed" \
     "" \
     "Stage stamps of the layout (sha256)"]
-# List every stage that the layout's build stamped, the ECO's stages included
+# List every stage that the layout's build stamped
 set stamps [lsort [glob -nocomplain -directory [file join $flow_build stamps] *.sum]]
 if {[file join $flow_build stamps final.sum] ni $stamps} {
     error "manifest: no stamp of the final stage in $flow_build"
