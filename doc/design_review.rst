@@ -545,6 +545,67 @@ the plan was changed.
      - the new case failing on release 1.3's RTL and passing on release
        1.3.1's RTL and netlists (run records, release 1.3.1)
 
+Release 1.4 findings
+--------------------
+
+These findings concern release 1.4, release 1.3.1's function laid out afresh
+with the reset synchronizer placed for the ready outputs' entry path. They
+cover the timing of that path in the flow, the release builds, and what the
+documents tell a source that keeps running through a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Turning the timer's clear arcs on for repair, so that it sees the entry
+       path, acts on every mode. In ``shift`` it times ``core_rst_n`` through
+       the second stage's clear to the ready ports and ``pma_rst_n`` through
+       the ``tx_en`` clear to the lane enables, with a required time of about
+       -2.3 ns that repair cannot meet. In ``func`` it adds checks through
+       every synchronizer's clear that sign-off does not make.
+     - high
+     - Clear arcs stay off in every repair session. Two ``func`` bounds in the
+       flow's settings, 170 ps from the pin to the stage's clear pin and
+       200 ps from the stage's clock through each gate to its port, hold the
+       entry path near 380 ps. Clear arcs are on only in the entry check's
+       own session.
+     - the flow's stage reports (each bound's slack at every repair stage,
+       ``shift`` and ``capture`` slack); ``make entry-check`` on the final
+       layout (275.5 and 276.2 ps, layout-14)
+   * - T2
+     - A nested build of release 1.3.1 cannot unpack release 1.3 with
+       ``git archive`` inside the checkout's tree.
+     - medium
+     - ``make release-1.3.1`` hands the nested make the checked build of
+       ``make release-1.3``, and the patch check compares release 1.3's
+       patched files with release 1.3.1's files.
+     - ``make release-1.3.1`` in the release run, whose final DEF equals
+       release-131's sum (e32d0fae...)
+   * - T3
+     - A late fall of ``core_rst_n`` leaves the first edge after it without a
+       clean take-and-drop: a ready output can change inside the source's
+       setup window. The timing views do not show the path.
+     - medium
+     - The specification and the interface state the asynchronous fall and the
+       undefined handshake at that one edge. The integration notes give the
+       path, the figure and why the Liberty models carry no arc for it.
+     - the interface's MAC and grant port paragraphs and the integration notes,
+       with the entry check's figure (layout-14)
+   * - T4
+     - The checks made for the metal-only ECO stay in ``make signoff`` and
+       cannot pass on a fresh layout.
+     - low
+     - The ECO stages, the ECO's timing check and the GDS layer comparison
+       move to ``make release-1.3.1``. The abstract check reads this release's
+       views, and the entry check walks back from each port to find its gate.
+     - ``make -n signoff`` naming no ECO target; the clean release run
+
 The controller netlist simulations and the insertion and skew script run on
 the routed design. Their results, with those of every other test named here,
 are in the run records.

@@ -5,11 +5,11 @@ Integration notes
 50G MAC and two SerDes TX lanes, and it is programmed over AHB-Lite. The ports,
 registers, formats and port timing budgets are in :doc:`interface`. These notes
 give what you need to place, connect, clock, reset and test the block. The
-figures come from release 1.3, the layout and sign-off run that the views'
-manifest names (`Hand-off views`_). Release 1.3 is laid out afresh with every
-pin placed from the pin table, so its outline, pins and abstract are release
-1.2's, which are those of every earlier release. Integration receives a new
-netlist, timing views, parasitics and GDS, and the same abstract.
+figures come from release 1.4, the layout (layout-14) and sign-off run that the
+views' manifest names (`Hand-off views`_). Release 1.4 is laid out afresh with
+every pin placed from the pin table, so its outline, pins and abstract are
+release 1.3's, which are those of every earlier release. Integration receives a
+new netlist, timing views, parasitics and GDS, and the same abstract.
 
 Outline and pins
 ----------------
@@ -62,20 +62,20 @@ Clocks
    * - ``core_clk``
      - SoC PLL
      - 1.171875 GHz
-     - 260.4 ps at worst, 61.2 ps of skew
+     - [sign-off figure]
    * - ``pma_clk``
      - SerDes TX PLL's word clock, asynchronous
      - 805.664 MHz
-     - 145.4 ps at worst, 25.1 ps of skew
+     - [sign-off figure]
    * - ``hclk``
      - fabric, asynchronous
      - 250 MHz
-     - 146.4 ps at worst, 25.3 ps of skew
+     - [sign-off figure]
    * - ``test_clk``
      - tester, shift only
      - 100 MHz
-     - 255.1 ps to the core registers, 184.1 ps to the lane registers, 134.6 ps
-       to the register file
+     - [sign-off figure] to the core registers, to the lane registers and to
+       the register file
 
 Each delay runs from the pin, through the domain's clock controller and trunk
 gate, to the latest register. The block's own port budgets already count from
@@ -100,9 +100,10 @@ is in reset.
      - Effect on the other domains
    * - ``core_rst_n``
      - Grants, envelopes, buffers, the encoder, the framers, the counters and
-       the local time are cleared. ``mac_ready`` and ``grant_ready`` are 0 until
-       two ``core_clk`` edges after the pin rises. The shift table keeps its
-       content.
+       the local time are cleared. ``mac_ready`` and ``grant_ready`` fall
+       asynchronously within 276.2 ps of the pin's fall and are 0 until two
+       ``core_clk`` edges after the pin rises (`Ready outputs in a core
+       reset`_). The shift table keeps its content.
      - A burst on a lane is cut, its ``tx_en`` falling within four ``pma_clk``
        cycles. Table and counter accesses end in an AHB ERROR. When the reset
        ends, the register file sends every control field to the core again.
@@ -118,6 +119,32 @@ is in reset.
      - The core keeps its control fields during the reset and takes the reset
        values (``ENABLE`` 0) when it ends, so ``grant_ready`` and ``mac_ready``
        then fall.
+
+Ready outputs in a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``mac_ready`` and ``grant_ready`` fall when ``core_rst_n`` falls, whether
+``core_clk`` runs or not. The path runs from the pin through the clear of the
+core reset synchronizer's second stage, a NOR2 at each port that combines the
+stage with the ready register, and the port buffer. At SS with the 5% derate
+it takes 275.5 ps to ``mac_ready`` and 276.2 ps to ``grant_ready`` on the final
+layout (entry check, layout-14), against a bound of 447.7 ps. With the 380 ps
+budget and the 25.6 ps setup uncertainty, both ports read 0 at every
+``core_clk`` edge that comes 681.8 ps or more after the fall, so at every edge
+from the second after it. If your MAC or grant source keeps running through a
+core reset, treat its handshake as undefined at the first edge after a fall
+that comes less than 681.8 ps before that edge, as :doc:`interface` describes
+for the MAC port.
+
+The Liberty models carry no arc from ``core_rst_n`` to the ready outputs, and
+the hand-off constraints time the ready outputs as clocked outputs only. The
+views are written with the timer's clear arcs off, as sign-off times the
+block, because a path through an asynchronous clear is not a timing arc of the
+synchronous interface. Turning clear arcs on for the views would also add arcs
+from every reset pin through every clear, such as ``pma_rst_n`` to the lane
+enables. Release 1.3.1's slow model was read for this and holds no arc related
+to ``core_rst_n``, and release 1.4's views are written in the same way. Budget
+the reset path with the figure above, not from the models.
 
 Start-up
 --------
@@ -188,7 +215,7 @@ The block's grid ends in an M8 and M9 mesh of 1.6 um straps at a 10.8 um
 pitch, which you connect to the SoC's bumps. Sign-off fed each supply at 20
 points on M9, on a 43.2 um pitch, where every fourth M9 strap of the net crosses
 every fourth M8 strap of the same net, with each SRAM drawing 3 mW. The worst
-static drop was then 1.64% (11.5 mV) per rail, against the 3% limit. A sparser
+static drop was then [sign-off figure] per rail, against the 3% limit. A sparser
 feed gives more drop. The feed points are listed in the sign-off
 configuration's ``[power]`` table.
 
@@ -213,21 +240,18 @@ of the ``pma_clk`` or ``hclk`` domain needs its flip-flops from the netlist.
 The cells are FIXED, so the change moves no cell and needs only the metal and
 via masks.
 
-Release 1.3.1 uses four spares, two NOR2x1 and two BUFx2 from four groups, for
-the gating of the ready outputs (:doc:`specification`, "Ready outputs in a core
-reset"), and leaves 72 groups complete. The column ``used`` of
-``utx_spares.tsv`` names each used cell's new connections, and the view
-``utx_gds_layers.tsv`` lists the GDS layers that differ from release 1.3's,
-metal and via layers alone.
+Release 1.4 uses no spare, so all 76 groups are complete and the column
+``used`` of ``utx_spares.tsv`` is empty. Release 1.3.1 had used four spares for
+the gating of the ready outputs, which release 1.4 builds from ordinary cells.
 
 Bits 3:0 of ``ID`` are the metal revision (:doc:`interface`). Each bit's net
 runs from one cell of a TIEHIx1 and TIELOx1 pair, named
 ``u_ahb_regs.g_metal_revision[I].u_tie.u_high`` and ``...u_low``, which stand
-side by side. Release 1.3 reads metal revision 0, so each net starts at its
-TIELOx1, and release 1.3.1 reads 1, with bit 0's net on its TIEHIx1. A metal-only change raises the revision by moving the nets of the
-bits that change to the other cell of their pair, in binary (metal revision 1
-moves bit 0 to its TIEHIx1). The layer revision in bits 7:4 changes only with
-the RTL.
+side by side. Release 1.4 reads layer revision 2 and metal revision 0, so each
+net starts at its TIELOx1. A metal-only change raises the revision by moving
+the nets of the bits that change to the other cell of their pair, in binary
+(metal revision 1 moves bit 0 to its TIEHIx1). The layer revision in bits 7:4
+changes only with the RTL.
 
 Estimates
 ---------
@@ -244,7 +268,7 @@ Hand-off views
 ``make views`` writes the views into ``build/flow/views``, with a manifest
 that names the commit, the layout's stage stamps and the sign-off run that
 they come from. ``make -k signoff`` writes them so. The abstract ``utx.lef``
-is byte for byte release 1.2's (and that of every earlier release).
+is byte for byte release 1.3's (and that of every earlier release).
 
 .. list-table::
    :header-rows: 1
@@ -273,9 +297,6 @@ is byte for byte release 1.2's (and that of every earlier release).
      - every spare cell with its cell, function, location, orientation, status,
        tie net and, for the flip-flops, clock net, written from the final
        layout, and the connections of each spare that a metal-only change used
-   * - ``utx_gds_layers.tsv``
-     - the GDS layers that differ from release 1.3's, with shape counts and
-       XOR area; none below M1
    * - ``MANIFEST.txt``
      - origin and checksum of each file
 

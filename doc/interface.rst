@@ -10,7 +10,8 @@ transmitted first.
 Ports
 -----
 
-Every output comes straight from a register.
+Every output comes straight from a register, except ``mac_ready`` and
+``grant_ready``, which are also gated by the core reset (`MAC port`_).
 
 .. list-table::
    :header-rows: 1
@@ -225,15 +226,22 @@ envelope. The MAC must offer only blocks of the LLID on ``mac_llid``. The MAC
 may hold ``mac_valid`` low at any time. ``mac_ready`` is 0 while the core is in
 reset and while ``ENABLE`` is 0.
 
-When ``core_rst_n`` falls, ``mac_ready`` and ``grant_ready`` fall within the
-entry latency, 588.2 ps at the slow corner, whether ``core_clk`` runs or not,
-and stay 0 until the reset has ended. With the 380 ps budget and the setup
-uncertainty, both read 0 at every ``core_clk`` edge that comes 993.8 ps or more
-after the fall, while the clock runs, after it stops and after it restarts. A
-transfer or grant at an earlier edge can still be taken: at the first edge
-after the fall, and at the second when the fall comes less than 140.5 ps before
-the first. It is then discarded with the queues. After the reset ends, both
-stay 0 through the second ``core_clk`` edge.
+When ``core_rst_n`` falls, ``mac_ready`` and ``grant_ready`` fall
+asynchronously within the entry latency, whether ``core_clk`` runs or not, and
+stay 0 until the reset has ended. The entry latency is 275.5 ps to
+``mac_ready`` and 276.2 ps to ``grant_ready`` at the slow corner, against a
+bound of 447.7 ps (entry check, layout-14). With the 380 ps budget and the
+25.6 ps setup uncertainty, both read 0 at any ``core_clk`` edge that comes
+681.8 ps or more after the fall. That is less than one period, so both read 0
+at every edge from the second after the fall, while the clock runs, after it
+stops and after it restarts.
+
+A fall less than 681.8 ps before the first edge can change ``mac_ready``
+inside the MAC's setup window for that edge. If your MAC keeps running through
+a core reset, treat the handshake at that one edge as undefined. The MAC may
+or may not count a transfer there, and its register may go metastable. The core
+is in reset at that edge and discards whatever it takes with the queues. After
+the reset ends, both ports stay 0 through the second ``core_clk`` edge.
 
 A block is a 66-bit vector. Bits 1:0 are the sync header (``2'b10`` for a data
 block, ``2'b01`` for a control block) and bits 9:2 of a control block are its
@@ -259,6 +267,12 @@ both 1. ``grant_ready`` is 1 when the core is out of reset, ``ENABLE`` is 1, bot
 channels' grant queues have a free entry, and no earlier grant is still being
 checked, which takes at most 12 cycles. A grant offered while a queue is full
 waits with ``grant_valid`` held, and is taken once an entry frees.
+
+In a core reset, ``grant_ready`` falls asynchronously within 276.2 ps of the
+fall of ``core_rst_n``, as ``mac_ready`` does (`MAC port`_). If your grant
+source keeps running through a core reset, treat its handshake at the first
+``core_clk`` edge after a fall that comes less than 681.8 ps before that edge as
+undefined. From the second edge after the fall, ``grant_ready`` reads 0.
 
 The checks of a grant, its capacity, and the burst that it produces are in the
 specification (Bursts). Dropped grants are counted in ``PAST``, ``OVERLAP`` and
@@ -367,7 +381,7 @@ registers are ignored.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5554_5811
+     - 0x5554_5820
      - hclk
      - block identity (bits 31:8 0x555458), layer revision (bits 7:4) and metal revision (bits 3:0)
    * - 0x004
@@ -511,11 +525,11 @@ Where requests meet
      - none is taken; ``hreadyout`` is 1 and ``hresp`` is 0
    * - a grant while a grant queue is full
      - ``grant_ready`` is 0; the grant waits and is taken when an entry frees
-   * - a MAC transfer or a grant at a ``core_clk`` edge less than 993.8 ps after
-       ``core_rst_n`` falls
-     - it can be taken, and is then discarded with the queues; from 993.8 ps
-       after the fall both ready outputs read 0, with ``core_clk`` running or
-       stopped
+   * - a MAC transfer or a grant at the first ``core_clk`` edge after
+       ``core_rst_n`` falls, when the fall comes less than 681.8 ps before it
+     - the handshake at that edge is undefined for the source, and whatever the
+       core takes there is discarded with the queues; at a later edge both
+       ready outputs read 0, with ``core_clk`` running or stopped
    * - two channels' envelopes competing for the MAC stream
      - the envelope goes to the channel whose next block is due first, channel 0
        on a tie; an envelope, once open, is finished before the next opens

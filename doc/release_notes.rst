@@ -1,6 +1,132 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 of ``utx`` is an all-layer revision. It is release 1.3.1's
+function, laid out afresh by the ordinary flow with release 1.3's pins,
+outline and abstract, and built by ``make -k signoff`` from a clean checkout.
+The core reset synchronizer now stands where the ready outputs' entry path
+adds no wire, so the ready outputs fall within 276.2 ps of ``core_rst_n``
+against the 447.7 ps bound (entry check, layout-14). You receive a new
+netlist, new timing views, new parasitics and a new GDS, and the same
+abstract, pins and outline. It is not signed off: the mutant draw stays below
+its bar and stands in ``signoff/pending``. The entry latency no longer stands
+there.
+
+Changes since 1.3.1
+~~~~~~~~~~~~~~~~~~~
+
+* ``mac_ready`` and ``grant_ready`` fall asynchronously within 275.5 ps and
+  276.2 ps of ``core_rst_n`` at SS (entry check, layout-14), against 588.2 ps
+  and 571.4 ps in release 1.3.1. Both read 0 at every ``core_clk`` edge from
+  the second after the fall. A source that keeps running through a core reset
+  must treat its handshake at the first edge as undefined when the fall comes
+  less than 681.8 ps before it (:doc:`interface`, MAC port and grant port).
+* The two stages of the core reset synchronizer stand at (105.6, 53.5) um and
+  (107.0, 53.5) um, between the two south staging SRAMs, FIRM from the
+  floorplan on. The floorplan finds the place by query
+  (:doc:`specification`, "Core reset synchronizer").
+* The path from the second stage to the ready ports is timed as a one-cycle
+  path. Release 1.3.1 left out its setup by an exception, which is gone. Its
+  setup slack at SS in ``func`` is +126.7 ps to ``mac_ready`` and +126.0 ps to
+  ``grant_ready`` (final database with its parasitics, layout-14).
+* Repair holds the entry path with two ``func`` bounds, 170 ps from
+  ``core_rst_n`` to the second stage's clear pin and 200 ps from the stage's
+  clock through each gate to its port, and the timer's clear arcs stay off in
+  every repair session. ``make entry-check`` times the whole path on the final
+  layout and fails above 447.7 ps or where it finds no path.
+* ``ID`` reads 0x5554_5820 (layer revision 2, metal revision 0). The RTL is
+  release 1.3.1's with these two constants changed.
+* No spare cell is used, and all 76 groups are complete. The views no longer
+  hold ``utx_gds_layers.tsv``.
+* The testbench's core reset run gains cases with ``core_clk`` stopped high,
+  with the reset asserted while the clock is already stopped, and with the
+  reset released while the clock is stopped and the clock restarted afterwards.
+* ``make signoff`` builds release 1.3 for the pin table check and the frozen
+  ports, pins, pin order and outline, then release 1.4 in ``build/flow``. It has
+  no ECO stage, no ECO timing check and no GDS layer comparison. ``make
+  release-1.3.1``, outside ``make signoff``, rebuilds release 1.3.1 from its own
+  commit on the checked release 1.3 build, checks its final DEF against
+  release-131's sum, and runs the GDS layer comparison, the ECO's timing check
+  and the patch check.
+
+The entry bounds' slack at each stage of layout-14 is given below, in ps, with
+the arrival in parentheses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ``core_rst_n`` to the clear pin (170 ps)
+     - stage to ``mac_ready`` (200 ps)
+     - stage to ``grant_ready`` (200 ps)
+   * - placement
+     - 51.7 (125.5)
+     - 25.3 (174.7)
+     - 29.6 (170.4)
+   * - clock tree, repaired
+     - 68.7 (114.6)
+     - 29.6 (170.4)
+     - 32.5 (167.5)
+   * - global route, repaired
+     - 58.5 (124.6)
+     - 45.3 (154.7)
+     - 45.2 (154.8)
+   * - detailed route
+     - 69.2 (114.6)
+     - 49.7 (150.3)
+     - 49.0 (151.0)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.3.1
+     - Release 1.4
+   * - ready outputs at 0 from the fall of ``core_rst_n`` (entry latency, SS)
+     - at most 447.7 ps
+     - 588.2 ps, 571.4 ps (open)
+     - 275.5 ps, 276.2 ps
+   * - second stage to the ready ports, setup at SS
+     - 0 ps
+     - not timed (exception)
+     - +126.7 ps, +126.0 ps; [sign-off figure] at sign-off
+   * - setup at SS, every mode
+     - 0 ps
+     - +89.5 ps (estimate)
+     - flow at detailed route: +27.6 ps in ``func`` and ``capture``, +249.7 ps
+       in ``shift``; [sign-off figure] at sign-off
+   * - hold at FF, every mode
+     - 0 ps
+     - +10.4 ps (estimate)
+     - flow at detailed route: +10.2 ps in ``func``; [sign-off figure] at
+       sign-off
+   * - complete spare groups
+     - every cell within 20 um of one
+     - 72 of 76
+     - 76 of 76
+   * - mutants caught
+     - 26 of 30
+     - 23 of 30
+     - 23 of 30
+
+Release 1.4's figures come from layout-14 where no other run is named. The
+other targets of release 1.3.1's table (power, clock insertion and skew,
+static drop, idle share, utilization, placed cells, SLVT share and coverage)
+come from the release run: [sign-off figure].
+
+Open items
+~~~~~~~~~~
+
+* The mutant draw catches 23 of 30 over all modules, against a bar of 26.
+* Sign-off makes no check through clear arcs, so the entry latency rests on the
+  project's entry check alone.
+* As in release 1.3.1: the SRAMs' typical-only views, DRC on 66 of 330 windows,
+  LVS without devices, and gate-level runs without cell delays.
+
 Release 1.3.1
 -------------
 

@@ -777,8 +777,9 @@ pointers clear even on a trunk that was gated.
    * - ``core_rst_n``
      - Grant queues, envelope queues, buffers, slots, encoder, framers,
        counters and the local time are cleared. ``mac_ready`` and ``grant_ready``
-       fall within the entry latency, with ``core_clk`` running or stopped, and
-       are 0 until the reset ends. The shift table keeps its content.
+       fall asynchronously within the entry latency, with ``core_clk`` running
+       or stopped, and are 0 until the reset ends. The shift table keeps its
+       content.
      - Both FIFOs are cleared on both sides. A burst on a lane is cut: its
        ``tx_en`` falls within 4 ``pma_clk`` cycles. Table and counter accesses on
        AHB end with an ERROR response. When the reset ends, every control field
@@ -816,27 +817,78 @@ once. The gate takes the stage itself and not the synchronizer's output,
 because ``test_mode`` ORs the raw pin into that output, which would give
 ``core_rst_n`` a path through gates alone to the west edge in shift and capture.
 
-The entry latency is the time from the fall of ``core_rst_n`` to both ports at
-0, through the stage's clear arc. At the slow corner with the 5% derate it is
-588.2 ps to ``mac_ready`` and 571.4 ps to ``grant_ready`` (run eco-131). The
-ports then read 0 at every edge 588.2 + 380 + 25.6 = 993.8 ps or more after the
-fall, so a transfer can be taken at the first edge after the fall, and at the
-second when the fall comes less than 140.5 ps before the first. The core is in
-reset at both edges, and drops the transfer with the queues. The plan's bound
-of 447.7 ps (853.3 - 25.6 - 380), which would leave only the first edge, is not
-met. The synchronizer stands by the reset pin on the south edge, about 165 um
-from the ready gates on the west edge, and a metal-only change can bridge that
-only with spare cells, which are RVT gates and BUFx2 buffers. On the way to
-``mac_ready`` the reset tree to the stage takes 117.0 ps, its clear arc 80.3 ps,
-the two spare buffers of the branch 249.7 ps, the spare NOR2 80.9 ps and the
-port buffer 60.3 ps.
+Each gate is a NOR2 of the stage's QN and the ready register's QN, which is the
+AND of the two. It drives the port's existing buffer.
 
-A ``core_clk`` edge raises the second stage only as the reset ends, and the
-ready registers are held at 0 through that edge and the one before, so the
-stage's clock edge never moves a port. The constraints leave out setup from
-the stage to the two ports for that reason. Hold stays checked, and the
-testbench checks at every reset that both ports are 0 through the second edge
-after ``core_rst_n`` rises.
+The entry latency is the time from the fall of ``core_rst_n`` to both ports at
+0, through the stage's clear arc. Its bound is 447.7 ps, the core period less
+the 25.6 ps setup uncertainty and the west edge's 380 ps budget. At the slow
+corner with the 5% derate, the final layout gives the figures below (entry
+check, layout-14). Each part is rounded on its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the entry path
+     - ``mac_ready``
+     - ``grant_ready``
+   * - ``core_rst_n`` to the stage's clear pin
+     - 116.2 ps
+     - 116.2 ps
+   * - the stage's clear arc
+     - 72.8 ps
+     - 72.8 ps
+   * - branch from the stage to the gate
+     - 48.9 ps
+     - 48.8 ps
+   * - gate
+     - 11.7 ps (NOR2x2, SLVT)
+     - 12.2 ps (NOR2x1, SLVT)
+   * - port buffer
+     - 26.0 ps
+     - 26.2 ps
+   * - entry latency
+     - 275.5 ps
+     - 276.2 ps
+
+Both ready outputs therefore fall asynchronously, within the entry latency of
+the fall of ``core_rst_n``, whatever ``core_clk`` does. A fall that comes
+681.8 ps (276.2 + 380 + 25.6) or more before a ``core_clk`` edge gives both
+ports 0 at that edge. That is less than one period, so both read 0 at every
+edge from the second after the fall, with the clock running, stopped or
+restarted. A fall less than 681.8 ps before the first edge can change a ready
+output inside the source's setup window for that edge. A source that keeps
+running through a core reset must treat its handshake at that one edge as
+undefined. It may or may not count a transfer, and its register may go
+metastable. The core is in reset at that edge and drops whatever it takes
+there with its queues.
+
+The second stage's clock-to-port path is timed as a one-cycle path, like any
+port register's. At SS in ``func`` its setup slack is +126.7 ps to
+``mac_ready`` and +126.0 ps to ``grant_ready`` on the final layout (the
+project's timing of the final database with its parasitics, layout-14), and
+[sign-off figure] at sign-off. The stage's clock arrives at 244.8 ps, within the
+port registers' window (the ``mac_ready`` register's arrives at 251.1 ps). Release
+1.3.1 left out setup on this path, because the stage's clock edge moves a port
+only as the reset ends, while the ready registers hold 0. Its stage stood by
+the reset pin, 165 um from the gates. Release 1.4 needs no such exception. Hold
+stays checked, and the testbench checks at every reset that both ports are 0
+through the second edge after ``core_rst_n`` rises.
+
+The timer's clear arcs stay off in every session that repairs the layout,
+because the setting is global. In ``shift`` it would time ``core_rst_n``
+through the second stage's clear to the ready ports, and ``pma_rst_n`` through
+the gearbox's ``tx_en`` clear to the lane enables. The reset pins are bounded
+at 1,706.666 ps and those ports have a 4,000 ps output delay in ``shift``,
+which gives a required time of about -2.3 ns that repair cannot meet. In
+``func`` it would add checks through every synchronizer's clear that sign-off
+does not make. Repair therefore holds the entry path through two bounds on its
+parts (`Sizes and margins`_). The entry check (``make entry-check``) times the
+whole path on the final layout at SS with the derate, with clear arcs on in its
+own ``func`` session alone. It finds each gate by walking back from the port
+through the port buffer, and fails above 447.7 ps or where it finds no path. It
+fails on release 1.3.1's final layout (588.2 and 571.4 ps) and on release
+1.3's, which has no gate between the register and the port.
 
 
 Crossings
@@ -889,6 +941,8 @@ Revision
 The ``ID`` register (:doc:`interface`) reads 0x555458 in bits 31:8, the layer
 revision in bits 7:4 and the metal revision in bits 3:0. Release 1.3 reads
 0x5554_5810, and release 1.3.1, whose change is metal-only, 0x5554_5811.
+Release 1.4 changes every layer and reads 0x5554_5820 (layer revision 2,
+metal revision 0).
 
 .. list-table::
    :header-rows: 1
@@ -987,7 +1041,8 @@ nearest the sample farthest from any group, until every sample lies within
 19 um of a group's centre. That leaves every standard cell within 20 um
 (Manhattan, cell centre to group centre) of a complete group, the rows of the
 channels between the macros included. Release 1.3 has 76 groups, 42 on grid
-points and 34 added, 988 cells and 110.8 um2, which is 0.37% of the core. They
+points and 34 added, 988 cells and 110.8 um2, which is 0.37% of the core.
+Release 1.4 places the same count (floorplan, layout-14) and uses none. They
 are placed FIXED at the floorplan stage after the scan swap, whose skip list
 holds their names (``spare_*``), and no later stage moves, sizes, buffers,
 stitches or removes them: the gates, the tie cells and the tie nets are
@@ -1049,6 +1104,34 @@ the clock networks, 1.9 mW in combinational logic, 1.4 mW in the SRAMs' other
 pins and leakage, and 0.05 mW of standard-cell leakage (run records, release
 1.2).
 
+Core reset synchronizer
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The two stages of the core reset synchronizer are placed by the floorplan.
+The second stage starts the path on which ``core_rst_n`` clears the ready
+outputs (`Ready outputs in a core reset`_), and through the synchronizer's
+output it drives the reset tree of every core register. The floorplan script
+finds the reset pin and the two ready ports by query. ``core_rst_n`` stands on
+the south edge at x 177.3 um, and the ready ports on the west edge,
+``grant_ready`` at y 53.6 um and ``mac_ready`` at y 80.2 um. Every point of the
+box spanned by the pin and the lower port (x 0 to 177.3 um, y 0 to 53.6 um)
+lies on a shortest path from the pin to both ports, so a stage there adds no
+wire to the entry path, which is 231 um to ``grant_ready`` and 258 um to
+``mac_ready``. Within the box, the target is the point nearest the core's
+centre (107.0, 71.8 um), because the reset tree behind the second stage then
+stays short. That gives (107.0, 53.6) um.
+
+The stages take the free row span nearest the target. The second stage stands
+at (105.6, 53.5) um and the first beside it at (107.0, 53.5) um, in the channel
+between the two south staging SRAMs (x 98.0 to 122.0 um), above their top
+edge at y 48.2 um and below the accumulators' bottom edge at y 57.7 um. Both
+are FIRM from the floorplan on. At placement, before routing, the entry check
+estimates the entry path at 314.5 ps to ``mac_ready`` and 309.9 ps to
+``grant_ready`` (placed database, wires estimated, layout-14). The reset tree
+from the second stage to its registers closes in one cycle, with a worst slack
+of 88.1 ps at placement and 106.7 ps after detailed routing (the flow's stage
+reports, layout-14).
+
 
 Sizes and margins
 -----------------
@@ -1087,6 +1170,20 @@ Sizes and margins
      - 8 words cover the pointer round trip (about 6 core and 3 ``pma_clk``
        cycles) with the writer running ahead
      - 8 words
+   * - entry latency of the ready outputs
+     - 853.3 ps period - 25.6 ps setup uncertainty - 380 ps port budget
+     - at most 447.7 ps
+   * - entry pin bound
+     - ``core_rst_n`` to the second stage's clear pin (RESETN)
+     - 170 ps
+   * - entry port bound
+     - the second stage's clock through each gate to its port, written as
+       200 + 380 ps
+     - 200 ps
+   * - entry path held by repair
+     - 170 + 200 ps, plus the clear arc's excess over the clock-to-QN arc
+       (about 10 ps)
+     - about 380 ps, about 70 ps left for routing
 
 ``ENV_QUEUE_BLOCKS`` is set to 10, which comes nearest the planned 50,000
 instances. The first syntheses at 853.333 ps gave 48,202 cells at 8, 50,563 at
@@ -1094,6 +1191,16 @@ instances. The first syntheses at 853.333 ps gave 48,202 cells at 8, 50,563 at
 140.67 um, which gives 54.3% utilization on the placed, scan-stitched design
 of that netlist (run records, placement trial), and 54.2% with the grant trunk
 of the frozen RTL (run records, first full pass).
+
+Repair cannot time the entry path itself, since clear arcs stay off in every
+repair session (`Ready outputs in a core reset`_). Two bounds in ``func`` stand
+in for it. They are set in the flow's settings (``flow/config.tcl``) and
+applied by ``flow/entry_bounds.tcl`` in every repair session, after each
+reading of the constraints. The port bound is written as 580 ps, because a
+path bound that ends on a port is taken less the port's 380 ps output delay.
+It counts the stage's clock-to-QN arc (about 64 to 72 ps) where the entry path
+has its clear arc (about 73 to 80 ps). Together the two bounds hold the entry
+path near 380 ps against its 447.7 ps, which leaves about 70 ps for routing.
 
 
 RTL freeze
@@ -1147,6 +1254,15 @@ reason is a failing bench case: with ``core_clk`` stopped in a core reset,
 release 1.3 held both ready outputs at 1 and took a transfer at the first edge
 after the restart, which the core, in reset, dropped. The change is the patch
 in ``eco/`` on release 1.3's three files.
+
+Release 1.4 changes two constants of the register block, ``LAYER_REVISION``
+from 1 to 2 and ``METAL_REVISION`` from 1 to 0, so that ``ID`` reads
+0x5554_5820. Its RTL is otherwise release 1.3.1's. The reason is release
+1.3.1's entry latency, 588.2 ps against the 447.7 ps bound (run records,
+release 1.3.1). A metal-only change cannot move the reset synchronizer away from
+the reset pin, so release 1.4 is laid out afresh by the ordinary flow, with
+release 1.3's pins and outline and the synchronizer placed where the entry path
+adds no wire (`Core reset synchronizer`_).
 
 
 Departures from the standard
