@@ -161,7 +161,7 @@ early: $(PLACE_RESULT).odb
 	$(SIGNOFF) run signoff/utx.toml --early $(PLACE_RESULT).def --out build/signoff-early -j 4
 
 # CI: synthesis to placement, then the checks that fail the landing
-ci-flow: flow-reports
+ci-flow: flow-reports entry-check-place
 	@if grep -E 'STA-0(351|363|364|365|366|471)' $(FLOW_BUILD)/logs/place.log $(FLOW_BUILD)/reports/*.log; then \
 	  echo "ci-flow: a constraint names nothing"; exit 1; fi
 	$(call run_layout,flow/checks.tcl,$(FLOW_BUILD)/logs/checks.log,DATABASE=$(PLACE_RESULT).odb)
@@ -209,6 +209,17 @@ entry-check: $(FINAL_RESULT).odb
 	  status=$$?; grep -E '^(entry check|ENTRY CHECK)' $(FLOW_BUILD)/logs/entry_check.log; \
 	  grep -q '^entry check: PASS' $(FLOW_BUILD)/logs/entry_check.log && [ $$status -eq 0 ] \
 	    || { tail -5 $(FLOW_BUILD)/logs/entry_check.log; echo "entry check: failed, see $(FLOW_BUILD)/logs/entry_check.log"; exit 1; }
+
+# The same on the placed design, with wires estimated from placement, before the clock tree and
+# routing, where the synchronizer's place is judged
+.PHONY: entry-check-place
+entry-check-place: $(PLACE_RESULT).odb
+	@mkdir -p $(FLOW_BUILD)/reports $(FLOW_BUILD)/logs
+	@DATABASE=$(PLACE_RESULT).odb SPEF= REPORT=$(FLOW_BUILD)/reports/entry_check_place.tsv ENTRY_BOUND_PS=$(ENTRY_BOUND_PS) \
+	  $(LAYOUT_RUN) flow/entry_check.tcl > $(FLOW_BUILD)/logs/entry_check_place.log 2>&1; \
+	  status=$$?; grep -E '^(entry check|ENTRY CHECK)' $(FLOW_BUILD)/logs/entry_check_place.log; \
+	  grep -q '^entry check: PASS' $(FLOW_BUILD)/logs/entry_check_place.log && [ $$status -eq 0 ] \
+	    || { tail -5 $(FLOW_BUILD)/logs/entry_check_place.log; echo "entry check: failed at placement"; exit 1; }
 
 # The check must fail on release 1.3's layout, whose ready outputs have no gate
 entry-check-selftest: $(RELEASE13_CHECKED)
