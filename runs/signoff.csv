@@ -3,17 +3,17 @@ utx,bench_encoder_cycles,271
 utx,bench_grant_latency_ns,6.212
 utx,bench_traffic_from_ns,7281.8
 utx,bench_traffic_to_ns,16081.8
-utx,cell_area_um2,8978.1
+utx,cell_area_um2,8967.69
 utx,core_area_um2,29731.4
 utx,die_area_um2,30744.8
 utx,die_aspect,1.49095
-utx,excepted_endpoints,30630
-utx,exceptions,31
-utx,hold_slack_ns,0.010364
+utx,excepted_endpoints,30626
+utx,exceptions,30
+utx,hold_slack_ns,0.009696
 utx,max_delays_ns,66.5576
 utx,period_ns,0.853333
-utx,power_mw,52.8147
-utx,setup_slack_ns,0.089542
-utx,synth_cells,50142
+utx,power_mw,53.0434
+utx,setup_slack_ns,0.036143
+utx,synth_cells,50190
 utx,timed_endpoints,86154
-utx,wire_length_um,503174
+utx,wire_length_um,509589
