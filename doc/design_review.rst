@@ -545,13 +545,21 @@ the plan was changed.
      - the new case failing on release 1.3's RTL and passing on release
        1.3.1's RTL and netlists (run records, release 1.3.1)
 
-Release 1.4 findings
---------------------
+Release 1.4 review
+------------------
 
-These findings concern release 1.4, release 1.3.1's function laid out afresh
-with the reset synchronizer placed for the ready outputs' entry path. They
-cover the timing of that path in the flow, the release builds, and what the
-documents tell a source that keeps running through a core reset.
+The release 1.4 change (release 1.3.1's function laid out afresh, with the core
+reset synchronizer placed for the ready outputs' entry path, layer revision 2
+and metal revision 0) was reviewed before any work on it, from the
+requirements, the plan, and release 1.3.1's RTL, constraints, flow scripts, make
+files, checks, specification, testbench and run records, by reading. The review
+found four faults. It worked out that the target can be reached (the ports
+stand 231 and 258 um from the reset pin, and the fixed arcs take about 200 ps,
+which leaves about 250 ps for buffered wire). It did not reach the
+synchronizer's placement, the port registers' clock window, whether the clock
+tree stage's reading of the constraints by mode keeps a bound set in the flow's
+settings, a gate simulation with delays, or the mutant draw. Each finding was
+checked against the scripts and the constraints, and the plan was changed.
 
 .. list-table::
    :header-rows: 1

@@ -62,23 +62,24 @@ Clocks
    * - ``core_clk``
      - SoC PLL
      - 1.171875 GHz
-     - [sign-off figure]
+     - 275.8 ps
    * - ``pma_clk``
      - SerDes TX PLL's word clock, asynchronous
      - 805.664 MHz
-     - [sign-off figure]
+     - 146.1 ps
    * - ``hclk``
      - fabric, asynchronous
      - 250 MHz
-     - [sign-off figure]
+     - 143.8 ps
    * - ``test_clk``
      - tester, shift only
      - 100 MHz
-     - [sign-off figure] to the core registers, to the lane registers and to
-       the register file
+     - 268.2 ps to the core registers, 176.2 ps to the lane registers and
+       133.5 ps to the register file
 
 Each delay runs from the pin, through the domain's clock controller and trunk
-gate, to the latest register. The block's own port budgets already count from
+gate, to the latest register (``make clock-insertion`` on release 1.4's final
+layout, run own-14). The block's own port budgets already count from
 the mean arrival at its registers, so balance the SoC's clock at each pin
 against these delays, as the Liberty models give them. The three functional
 clocks are asynchronous to each other, and the block does its own crossings.
@@ -215,7 +216,7 @@ The block's grid ends in an M8 and M9 mesh of 1.6 um straps at a 10.8 um
 pitch, which you connect to the SoC's bumps. Sign-off fed each supply at 20
 points on M9, on a 43.2 um pitch, where every fourth M9 strap of the net crosses
 every fourth M8 strap of the same net, with each SRAM drawing 3 mW. The worst
-static drop was then [sign-off figure] per rail, against the 3% limit. A sparser
+static drop was then 1.64% (11.5 mV) per rail, against the 3% limit. A sparser
 feed gives more drop. The feed points are listed in the sign-off
 configuration's ``[power]`` table.
 

@@ -93,17 +93,18 @@ the arrival in parentheses.
    * - second stage to the ready ports, setup at SS
      - 0 ps
      - not timed (exception)
-     - +126.7 ps, +126.0 ps; [sign-off figure] at sign-off
+     - +126.7 ps, +126.0 ps; +126.3 ps, +125.7 ps with sign-off's parasitics
+       (signoff-14)
    * - setup at SS, every mode
      - 0 ps
      - +89.5 ps (estimate)
      - flow at detailed route: +27.6 ps in ``func`` and ``capture``, +249.7 ps
-       in ``shift``; [sign-off figure] at sign-off
+       in ``shift``; +36.1 ps at sign-off (signoff-14)
    * - hold at FF, every mode
      - 0 ps
      - +10.4 ps (estimate)
-     - flow at detailed route: +10.2 ps in ``func``; [sign-off figure] at
-       sign-off
+     - flow at detailed route: +10.2 ps in ``func``; +9.7 ps at sign-off
+       (signoff-14)
    * - complete spare groups
      - every cell within 20 um of one
      - 72 of 76
@@ -116,7 +117,13 @@ the arrival in parentheses.
 Release 1.4's figures come from layout-14 where no other run is named. The
 other targets of release 1.3.1's table (power, clock insertion and skew,
 static drop, idle share, utilization, placed cells, SLVT share and coverage)
-come from the release run: [sign-off figure].
+come from signoff-14 and the project's own checks on layout-14: power at full
+load 53.04 mW (52.81 in release 1.3.1), standard-cell power at full load 13.57
+and 16.52 mW at SS and TT (13.33 and 16.28), clock insertion 275.8 ps and skew
+66.9 ps at worst (260.4 and 62.0), static drop 1.64% (1.64%), idle share 12.14%
+at SS and 10.38% at TT (11.97% and 10.27%), utilization 54.59% placed and
+55.90% final (54.85% and 55.94%), 59,541 placed cells (59,638), SLVT share
+3.39% (3.07%), and coverage 100% of lines and 99.8% of branches (the same).
 
 Open items
 ~~~~~~~~~~

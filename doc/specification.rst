@@ -867,7 +867,8 @@ The second stage's clock-to-port path is timed as a one-cycle path, like any
 port register's. At SS in ``func`` its setup slack is +126.7 ps to
 ``mac_ready`` and +126.0 ps to ``grant_ready`` on the final layout (the
 project's timing of the final database with its parasitics, layout-14), and
-[sign-off figure] at sign-off. The stage's clock arrives at 244.8 ps, within the
++126.3 ps and +125.7 ps with sign-off's parasitics (signoff-14), whose slack
+check passes in every mode with +36.1 ps at worst. The stage's clock arrives at 244.8 ps, within the
 port registers' window (the ``mac_ready`` register's arrives at 251.1 ps). Release
 1.3.1 left out setup on this path, because the stage's clock edge moves a port
 only as the reset ends, while the ready registers hold 0. Its stage stood by
