@@ -6,7 +6,8 @@ Release 1.4
 
 Release 1.4 of ``utx`` is an all-layer revision. It is release 1.3.1's
 function, laid out afresh by the ordinary flow with release 1.3's pins,
-outline and abstract, and built by ``make -k signoff`` from a clean checkout.
+outline and abstract, and built by ``make -k signoff`` from a clean checkout
+(run release-14, which rebuilt layout-14's final DEF byte for byte).
 The core reset synchronizer now stands where the ready outputs' entry path
 adds no wire, so the ready outputs fall within 276.2 ps of ``core_rst_n``
 against the 447.7 ps bound (entry check, layout-14). You receive a new

@@ -36,3 +36,4 @@ release-131,GDS,89.5,0.0,10.4,,0,16631,59638,release_1_3_1.rst
 layout-14,final,27.6,0.0,10.2,,,16621,59541,release_1_4.rst
 timing-14,final,36.1,0.0,9.7,,,16621,59541,release_1_4.rst
 signoff-14,GDS,36.1,0.0,9.7,,0,16621,59541,release_1_4.rst
+release-14,GDS,36.1,0.0,9.7,,0,16621,59541,release_1_4.rst
