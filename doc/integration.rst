@@ -89,9 +89,9 @@ Resets
 
 Each reset may be asserted asynchronously and alone, and is released through
 the block's own synchronizer. Hold ``core_rst_n`` low for at least four
-``core_clk`` cycles, ``pma_rst_n`` for four ``pma_clk`` cycles and ``hresetn``
-for four ``hclk`` cycles. No port accepts a transfer while the logic behind it
-is in reset.
+``core_clk`` periods (3.4 ns), and ``core_clk`` may run or stop meanwhile. Hold
+``pma_rst_n`` low for four ``pma_clk`` cycles and ``hresetn`` for four ``hclk``
+cycles. No port accepts a transfer while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -100,11 +100,12 @@ is in reset.
      - Effect in its own domain
      - Effect on the other domains
    * - ``core_rst_n``
-     - Grants, envelopes, buffers, the encoder, the framers, the counters and
-       the local time are cleared. ``mac_ready`` and ``grant_ready`` fall
-       asynchronously within 276.2 ps of the pin's fall and are 0 until two
-       ``core_clk`` edges after the pin rises (`Ready outputs in a core
-       reset`_). The shift table keeps its content.
+     - Grants, envelopes, buffers, the encoder, the framers, the counters, the
+       local time and the envelope position count, which restarts at 0, are
+       cleared. ``mac_ready`` and ``grant_ready`` fall asynchronously within
+       276.2 ps of the pin's fall and are 0 until two ``core_clk`` edges after
+       the pin rises (`Ready outputs in a core reset`_). The shift table keeps
+       its content.
      - A burst on a lane is cut, its ``tx_en`` falling within four ``pma_clk``
        cycles. Table and counter accesses end in an AHB ERROR. When the reset
        ends, the register file sends every control field to the core again.
@@ -114,9 +115,9 @@ is in reset.
      - A burst in progress, or one that starts during the reset, is dropped and
        counted in ``ABORT``. Grants are still taken.
    * - ``hresetn``
-     - The registers return to their reset values, and the AHB outputs are
-       ``hreadyout`` 1 and ``hresp`` 0. Start transfers from the third ``hclk``
-       cycle after ``hresetn`` rises.
+     - The registers return to their reset values, and ``hreadyout`` is 1 and
+       ``hresp`` 0 from the second ``hclk`` edge after ``hresetn`` falls. Start
+       transfers from the third ``hclk`` cycle after ``hresetn`` rises.
      - The core keeps its control fields during the reset and takes the reset
        values (``ENABLE`` 0) when it ends, so ``grant_ready`` and ``mac_ready``
        then fall.

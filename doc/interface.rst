@@ -219,12 +219,12 @@ MAC port
 
 A transfer takes place in a cycle in which ``mac_valid`` and ``mac_ready`` are
 both 1. It carries two blocks, ``mac_data[65:0]`` first. ``mac_llid`` shows the
-LLID of the envelope being taken. It changes only in a cycle in which
-``mac_ready`` is 0, and ``mac_ready`` stays 0 for at least one cycle after it
-changes, so the MAC sees the new LLID before the first transfer of the
-envelope. The MAC must offer only blocks of the LLID on ``mac_llid``. The MAC
-may hold ``mac_valid`` low at any time. ``mac_ready`` is 0 while the core is in
-reset and while ``ENABLE`` is 0.
+LLID of the envelope being taken. ``mac_ready`` is 0 in the last cycle that
+shows the old LLID and in the first cycle that shows the new one, so the MAC
+sees the new LLID before the first transfer of the envelope. The MAC must offer
+only blocks of the LLID on ``mac_llid``. The MAC may hold ``mac_valid`` low at
+any time. ``mac_ready`` is 0 while the core is in reset and while ``ENABLE`` is
+0.
 
 When ``core_rst_n`` falls, ``mac_ready`` and ``grant_ready`` fall
 asynchronously within the entry latency, whether ``core_clk`` runs or not, and
@@ -366,8 +366,11 @@ alignment gets an ERROR response. Registers in the ``hclk`` domain answer
 without wait states. Registers in the core domain and the shift-table window
 are reached through a request and acknowledge handshake and answer with wait
 states, about 6 ``hclk`` cycles, longer while a table access waits for the
-encoder. Unmapped addresses read 0 and ignore writes. Writes to read-only
-registers are ignored.
+encoder. A table access that ``hresetn`` cuts is still completed in the core,
+so the first counter or table access after the reset can wait for it too, up
+to two codewords of the encoder. Unmapped addresses read 0 and ignore writes,
+with an OKAY response, also during a core reset. Writes to read-only registers
+are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -389,19 +392,24 @@ registers are ignored.
      - RW
      - 0
      - hclk, sent to core
-     - bit 0 ``ENABLE``: accept grants and MAC blocks
+     - bit 0 ``ENABLE``: accept grants and MAC blocks. Clearing ``ENABLE``
+       stops only the taking of grants and MAC blocks. Grants already queued
+       still begin their bursts, which are late and empty if their data was not
+       taken.
    * - 0x008
      - ``LEAD_WINDOW``
      - RW
      - 2048
      - hclk, sent to core
-     - bits 15:0, core cycles; a write below 768 stores 768
+     - bits 15:0, core cycles. A write whose bits 15:0 are below 1024 stores
+       1024.
    * - 0x00C
      - ``SP_WORDS``
      - RW
      - 32
      - hclk, sent to core
-     - bits 7:0, sync-pattern words; a write below 4 stores 4
+     - bits 7:0, sync-pattern words. A write whose bits 7:0 are below 4 stores
+       4.
    * - 0x010
      - ``STATUS``
      - RO
@@ -468,19 +476,21 @@ registers are ignored.
      - RO
      - 0
      - core
-     - codewords sent on lane 0
+     - codewords written whole towards lane 0. One that a ``pma`` reset then
+       cuts at the lane is counted.
    * - 0x068
      - ``CODEWORDS1``
      - RO
      - 0
      - core
-     - codewords sent on lane 1
+     - codewords written whole towards lane 1. One that a ``pma`` reset then
+       cuts at the lane is counted.
    * - 0x06C
      - ``TABLE_SKIP``
      - RO
      - 0
      - core
-     - table entries skipped for a row or column out of range
+     - entries processed with a row of 12 or more
    * - 0x070
      - ``ENC_MAX_CYCLES``
      - RO
@@ -495,11 +505,16 @@ registers are ignored.
      - core
      - shift-table words, address ``(offset - 0x400) / 4``
 
-Each reset takes effect at once and ends two edges of the domain's clock after
-its pin rises, because the block releases it through a synchronizer. Start AHB
-transfers no earlier than the third ``hclk`` cycle after ``hresetn`` rises. The
-``hclk`` domain sees the end of a core reset two ``hclk`` edges after the core
-itself, and until then counter and table accesses get an ERROR response.
+Bits outside a register's fields read 0 and ignore writes.
+
+Each reset clears its domain's registers at the domain's second clock edge
+after the pin falls. ``mac_ready`` and ``grant_ready`` fall at once on a core
+reset, and ``laneN_tx_en`` on a ``pma`` reset. Each reset ends two edges of the
+domain's clock after its pin rises, because the block releases it through a
+synchronizer. Start AHB transfers no earlier than the third ``hclk`` cycle
+after ``hresetn`` rises. The ``hclk`` domain sees the end of a core reset two
+``hclk`` edges after the core itself, and until then counter and table
+accesses get an ERROR response.
 
 Counters are 16 bits wide, saturate at 0xFFFF and are cleared by the core
 reset. Each control field is sent to the core after every write, after
@@ -519,10 +534,15 @@ Where requests meet
        last accumulator write; it takes priority over starting the next
        codeword, so each codeword uses the table as it stood at its start
    * - an AHB access during a core reset
-     - ``hclk``-domain registers answer normally; counter and table accesses get
-       an ERROR response, as does one that was waiting when the reset began
+     - ``hclk``-domain registers answer normally. Counter and table accesses
+       get an ERROR response, as does one that was waiting when the reset
+       began. A table write that gets ERROR may or may not have been written,
+       so write it again after the reset.
    * - an AHB access during ``hresetn``
-     - none is taken; ``hreadyout`` is 1 and ``hresp`` is 0
+     - from the second ``hclk`` edge after ``hresetn`` falls, none is taken,
+       ``hreadyout`` is 1 and ``hresp`` is 0. A table write whose data phase
+       ``hresetn`` cuts may or may not be written, with the old word or the new
+       one, so write it again.
    * - a grant while a grant queue is full
      - ``grant_ready`` is 0; the grant waits and is taken when an entry frees
    * - a MAC transfer or a grant at the first ``core_clk`` edge after
@@ -531,8 +551,10 @@ Where requests meet
        core takes there is discarded with the queues; at a later edge both
        ready outputs read 0, with ``core_clk`` running or stopped
    * - two channels' envelopes competing for the MAC stream
-     - the envelope goes to the channel whose next block is due first, channel 0
-       on a tie; an envelope, once open, is finished before the next opens
+     - the envelope goes to the channel whose next block is due first among
+       those with a free envelope-queue entry and credit for an envelope,
+       channel 0 on a tie. An envelope, once open, is finished before the next
+       opens.
    * - two framers reading the accumulator in one cycle
      - they alternate; both go ahead of the encoder, which waits a cycle
    * - a framer and a packer on one staging macro

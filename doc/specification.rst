@@ -464,11 +464,11 @@ Envelopes
 ~~~~~~~~~
 
 Among the channels that have an open window, remaining capacity ``R`` of at
-least 3 blocks and credit of at least 3 blocks, the splitter gives the next
-envelope to the one whose next block is due first. A channel's due time is its
-grant's start plus three cycles for each block already taken for that grant,
-headers included.
-Ties go to channel 0.
+least 3 blocks, credit of at least ``min(R, 64)`` blocks and a free entry in
+their envelope queue, the splitter gives the next envelope to the one whose
+next block is due first. A channel's due time is its grant's start plus three
+cycles for each block already taken for that grant, headers included. Ties go
+to channel 0.
 
 The envelope's length ``n`` (MAC blocks, not counting the header) is the
 largest even number not above ``min(R, credit) - 1``. It is fixed when the
@@ -562,8 +562,10 @@ Each channel offers at most one candidate, its next codeword in order. The
 encoder takes the candidate with the earlier deadline, and the channel 0
 candidate on a tie. It is not preempted. A codeword's deadline is its burst's
 start time plus 785 cycles for each codeword before it in the burst, which is
-when it is due on the lane, give or take the sync pattern. A pending write or
-read of the shift table takes priority over starting a new codeword.
+when it is due on the lane, give or take the sync pattern. Codewords are thus
+taken in the order in which they are due, as the splitter gives out envelopes,
+not in the order in which they closed. A pending write or read of the shift
+table takes priority over starting a new codeword.
 
 Framing
 ~~~~~~~
@@ -626,8 +628,8 @@ the cycle in which the grant is queued.
 
 If the framer is still sending the channel's previous burst when a start is
 passed, it begins the new burst right after that burst's end-of-burst
-delimiter, with the same latency from that point as from a start. The framer
-holds one such pending start. A start that it can neither begin nor hold is
+delimiter, or right after a ``pma`` reset aborts it, with the same latency
+from that point as from a start. The framer holds one such pending start. A start that it can neither begin nor hold is
 cut: a start while one start is pending, and any start while earlier cut starts
 still wait. Cut starts wait in grant order behind the burst that runs or is
 pending. Once that burst has ended (sent its end-of-burst delimiter, or been
@@ -776,9 +778,10 @@ pointers clear even on a trunk that was gated.
      - Other domains
    * - ``core_rst_n``
      - Grant queues, envelope queues, buffers, slots, encoder, framers,
-       counters and the local time are cleared. ``mac_ready`` and ``grant_ready``
-       fall asynchronously within the entry latency, with ``core_clk`` running
-       or stopped, and are 0 until the reset ends. The shift table keeps its
+       counters, the local time and the envelope position count, which
+       restarts at 0, are cleared. ``mac_ready`` and ``grant_ready`` fall
+       asynchronously within the entry latency, with ``core_clk`` running or
+       stopped, and are 0 until the reset ends. The shift table keeps its
        content.
      - Both FIFOs are cleared on both sides. A burst on a lane is cut: its
        ``tx_en`` falls within 4 ``pma_clk`` cycles. Table and counter accesses on
@@ -793,8 +796,8 @@ pointers clear even on a trunk that was gated.
        is seen is dropped and counted the same way, and its codewords are
        discarded. Grants are still accepted.
    * - ``hresetn``
-     - The register file returns to its reset values. The AHB outputs are
-       ``hreadyout`` = 1, ``hresp`` = 0.
+     - The register file returns to its reset values. ``hreadyout`` is 1 and
+       ``hresp`` 0 from the second ``hclk`` edge after ``hresetn`` falls.
      - The core keeps its control fields while ``hresetn`` is asserted. When it
        ends, every control field is sent to the core again, so the core then
        holds the reset values (``ENABLE`` = 0).
