@@ -72,12 +72,14 @@ module utx #(
 
     // resets
     wire         rst_n_core;
+    wire         core_domain_rst_n;
     wire         core_released;
     wire         mac_ready_held;
     wire         grant_ready_held;
     wire         pma_rst_n_core;
     wire         pma_rst_in_core;
     wire         rst_n_pma;
+    wire         pma_domain_rst_n;
     wire         core_rst_n_pma;
     wire         core_rst_in_pma;
     wire         rst_n_h;
@@ -215,65 +217,75 @@ module utx #(
 
     // Synchronize the resets into the core domain
     utx_reset_sync u_core_rst_sync (
-        .clk      (clk_core_aon),
-        .arst_n   (core_rst_n),
-        .test_mode(test_mode),
-        .rst_n    (rst_n_core),
-        .released (core_released)
+        .clk       (clk_core_aon),
+        .arst_n    (core_rst_n),
+        .test_mode (test_mode),
+        .rst_n     (core_domain_rst_n),
+        .sync_rst_n(rst_n_core),
+        .released  (core_released)
     );
 
+    // See the pma reset until the pma domain itself has left it
     utx_reset_sync u_pma_rst_core_sync (
-        .clk      (clk_core_aon),
-        .arst_n   (pma_rst_n),
-        .test_mode(test_mode),
-        .rst_n    (pma_rst_n_core),
-        .released ()
+        .clk       (clk_core_aon),
+        .arst_n    (pma_domain_rst_n),
+        .test_mode (test_mode),
+        .rst_n     (),
+        .sync_rst_n(pma_rst_n_core),
+        .released  ()
     );
 
     assign pma_rst_in_core = !pma_rst_n_core;
 
     // Synchronize the resets into the pma domain
     utx_reset_sync u_pma_rst_sync (
-        .clk      (clk_pma_aon),
-        .arst_n   (pma_rst_n),
-        .test_mode(test_mode),
-        .rst_n    (rst_n_pma),
-        .released ()
+        .clk       (clk_pma_aon),
+        .arst_n    (pma_rst_n),
+        .test_mode (test_mode),
+        .rst_n     (pma_domain_rst_n),
+        .sync_rst_n(rst_n_pma),
+        .released  ()
     );
 
+    // See the core reset until the core domain itself has left it, so that a reset
+    // released while core_clk is stopped keeps the lanes and their FIFO sides clear
     utx_reset_sync u_core_rst_pma_sync (
-        .clk      (clk_pma_aon),
-        .arst_n   (core_rst_n),
-        .test_mode(test_mode),
-        .rst_n    (core_rst_n_pma),
-        .released ()
+        .clk       (clk_pma_aon),
+        .arst_n    (core_domain_rst_n),
+        .test_mode (test_mode),
+        .rst_n     (),
+        .sync_rst_n(core_rst_n_pma),
+        .released  ()
     );
 
     assign core_rst_in_pma = !core_rst_n_pma;
 
     // Synchronize the resets into the bus domain
     utx_reset_sync u_h_rst_sync (
-        .clk      (clk_h),
-        .arst_n   (hresetn),
-        .test_mode(test_mode),
-        .rst_n    (rst_n_h),
-        .released ()
+        .clk       (clk_h),
+        .arst_n    (hresetn),
+        .test_mode (test_mode),
+        .rst_n     (),
+        .sync_rst_n(rst_n_h),
+        .released  ()
     );
 
     utx_reset_sync u_core_rst_h_sync (
-        .clk      (clk_h),
-        .arst_n   (core_rst_n),
-        .test_mode(test_mode),
-        .rst_n    (core_rst_n_h),
-        .released ()
+        .clk       (clk_h),
+        .arst_n    (core_domain_rst_n),
+        .test_mode (test_mode),
+        .rst_n     (),
+        .sync_rst_n(core_rst_n_h),
+        .released  ()
     );
 
     utx_reset_sync u_pma_rst_h_sync (
-        .clk      (clk_h),
-        .arst_n   (pma_rst_n),
-        .test_mode(test_mode),
-        .rst_n    (pma_rst_n_h),
-        .released ()
+        .clk       (clk_h),
+        .arst_n    (pma_domain_rst_n),
+        .test_mode (test_mode),
+        .rst_n     (),
+        .sync_rst_n(pma_rst_n_h),
+        .released  ()
     );
 
     // Wake the gated trunks
@@ -496,7 +508,7 @@ module utx #(
         .ev_underrun    (ev_underrun[0]),
         .clk_pma        (clk_lane[0]),
         .rst_n_pma      (rst_n_pma),
-        .arst_n_pma     (rst_n_pma),
+        .arst_n_pma     (pma_domain_rst_n),
         .core_rst_in_pma(core_rst_in_pma),
         .lane_data      (lane0_data),
         .lane_tx_en     (lane0_tx_en),
@@ -540,7 +552,7 @@ module utx #(
         .ev_underrun    (ev_underrun[1]),
         .clk_pma        (clk_lane[1]),
         .rst_n_pma      (rst_n_pma),
-        .arst_n_pma     (rst_n_pma),
+        .arst_n_pma     (pma_domain_rst_n),
         .core_rst_in_pma(core_rst_in_pma),
         .lane_data      (lane1_data),
         .lane_tx_en     (lane1_tx_en),

@@ -37,7 +37,7 @@ module utx_ahb_regs (
 
     // Identity: bits 7:4 are the layer revision, bits 3:0 the metal revision
     localparam [23:0] ID_BASE        = 24'h5554_58;
-    localparam [3:0]  LAYER_REVISION = 4'd2;
+    localparam [3:0]  LAYER_REVISION = 4'd3;
     localparam [3:0]  METAL_REVISION = 4'd0;
 
     localparam [1:0] NONSEQ = 2'b10;
@@ -63,6 +63,7 @@ module utx_ahb_regs (
     wire [15:0] lead_next;
     wire [7:0]  sp_next;
     wire        send_busy;
+    wire        win_issue;
     reg  [31:0] read_value;
     wire [3:0]  metal_revision;
 
@@ -108,7 +109,7 @@ module utx_ahb_regs (
     assign local_space   = (haddr[11:5] == 7'd0);
 
     // Apply the floors to written values
-    assign lead_written = (hwdata[15:0] < 16'd768) ? 16'd768 : hwdata[15:0];
+    assign lead_written = (hwdata[15:0] < 16'd1024) ? 16'd1024 : hwdata[15:0];
     assign sp_written   = (hwdata[7:0] < 8'd4) ? 8'd4 : hwdata[7:0];
 
     // Forward data-phase writes to a read in the same cycle
@@ -213,17 +214,20 @@ module utx_ahb_regs (
     // Issue a window request once the previous one has been answered
     // A request cut by a reset is still answered by the core, so the toggles
     // end equal and the next request waits for that.
+    assign win_issue = (state == WINDOW) && !core_rst_in && !issued && (win_ack_sync == win_req);
+
     always @(posedge clk) begin
         if (!rst_n) begin
             if (core_rst_in)
                 win_req <= 1'b0;
-        end else if ((state == WINDOW) && !core_rst_in && !issued && (win_ack_sync == win_req)) begin
+        end else if (win_issue) begin
             win_req <= !win_req;
         end
     end
 
+    // Load the held fields under the toggle's own condition
     always @(posedge clk) begin
-        if (rst_n && (state == WINDOW) && !issued && (win_ack_sync == win_req)) begin
+        if (rst_n && win_issue) begin
             win_table <= access_table;
             win_index <= access_index;
             win_write <= access_write;

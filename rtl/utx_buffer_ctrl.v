@@ -32,7 +32,7 @@ module utx_buffer_ctrl (
     input  wire        tx_info_done,
     input  wire        tx_parity_done,
 
-    output reg         credit_start,
+    output reg  [8:0]  credit_free,
     output wire        need,
     output wire        holding,
 
@@ -65,6 +65,18 @@ module utx_buffer_ctrl (
 
     reg [2:0] fill_new [0:1];
     reg [1:0] send_new [0:1];
+
+    // places of each buffer given back to the credit
+    reg [7:0] returned [0:1];
+
+    // Whole blocks below a column: floor(256 c / 66), at most 220
+    function automatic [7:0] places_below(input [6:0] read_columns);
+        reg [13:0] blocks;
+        begin
+            blocks = {read_columns, 7'd0} / 14'd33;
+            places_below = (blocks > 14'd220) ? 8'd220 : blocks[7:0];
+        end
+    endfunction
 
 
     // state after this cycle's events
@@ -113,7 +125,6 @@ module utx_buffer_ctrl (
             parity_ptr <= 1'b0;
             cand_valid <= 1'b0;
             tx_valid <= 1'b0;
-            credit_start <= 1'b0;
             write_limit <= {7'd64, 7'd64};
         end else begin
             for (int b = 0; b < 2; b = b + 1) begin
@@ -134,7 +145,25 @@ module utx_buffer_ctrl (
             parity_ptr <= parity_ptr ^ tx_parity_done;
             cand_valid <= (fill_new[encode_ptr_new] == FULL) & (send_new[encode_ptr_new] == IDLE);
             tx_valid <= fill_new[send_ptr_new] == ENCODED;
-            credit_start <= tx_start;
+        end
+    end
+
+    // Return a buffer's places as the framer reads past them
+    // The packer writes a column only below the framer's read, so a place counts as
+    // credit only once write_limit has passed it, and all 220 count once the buffer
+    // has left INFO. The limit drops to 0 in the same edge as returned, at tx_start.
+    wire [7:0] below0 = places_below(write_limit[6:0]);
+    wire [7:0] below1 = places_below(write_limit[13:7]);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            returned[0] <= 8'd220;
+            returned[1] <= 8'd220;
+            credit_free <= 9'd0;
+        end else begin
+            returned[0] <= (tx_start && !send_ptr) ? 8'd0 : below0;
+            returned[1] <= (tx_start && send_ptr) ? 8'd0 : below1;
+            credit_free <= {1'b0, below0 - returned[0]} + {1'b0, below1 - returned[1]};
         end
     end
 

@@ -65,8 +65,13 @@ module utx_gearbox (
             lane_tx_en <= tx_en_next;
     end
 
-    always @(posedge clk) begin
-        lane_data <= data_next;
+    // Clear the lane data with tx_en, because the gearbox sees the pma reset only
+    // at the edge after its fall, and the data must be 0 while tx_en is 0
+    always @(posedge clk or negedge arst_n) begin
+        if (!arst_n)
+            lane_data <= 32'h0;
+        else
+            lane_data <= data_next;
     end
 
     always @(posedge clk) begin

@@ -69,7 +69,7 @@ module utx_ingress #(
 );
 
     localparam COUNT_BITS = 5;
-    localparam CREDIT_INIT = ENV_QUEUE_BLOCKS + 440;
+    localparam CREDIT_INIT = 440;
 
     wire [31:0]  now;
 
@@ -88,7 +88,8 @@ module utx_ingress #(
 
     wire [3:0]   credit_deleted;
     wire [15:0]  credit_take;
-    wire [1:0]   credit_start;
+    wire [17:0]  credit_free;
+    wire [1:0]   credit_settled;
     wire [1:0]   env_wake;
     wire [1:0]   need;
 
@@ -159,7 +160,8 @@ module utx_ingress #(
         .write_entry1   (write_entry1),
         .credit_deleted (credit_deleted),
         .credit_take    (credit_take),
-        .credit_start   (credit_start),
+        .credit_free    (credit_free),
+        .credit_settled (credit_settled),
         .env_wake       (env_wake)
     );
 
@@ -278,6 +280,7 @@ module utx_ingress #(
                 .write_data     (write_data),
                 .write_grant    (write_grant),
                 .take           (credit_take[8*c+7:8*c]),
+                .take_last      (credit_settled[c]),
                 .busy           (packer_busy)
             );
 
@@ -307,7 +310,7 @@ module utx_ingress #(
                 .tx_column_read (tx_column_read[6*c+5:6*c]),
                 .tx_info_done   (tx_info_done[c]),
                 .tx_parity_done (tx_parity_done[c]),
-                .credit_start   (credit_start[c]),
+                .credit_free    (credit_free[9*c+8:9*c]),
                 .need           (need[c]),
                 .holding        (holding),
                 .monitor_write  (monitor_write),
@@ -347,7 +350,7 @@ module utx_ingress #(
                     busy <= 1'b0;
                 end else begin
                     busy <= (level != {COUNT_BITS{1'b0}}) | cut_valid | (credit_deleted[2*c+1:2*c] != 2'd0)
-                            | packer_busy | holding | credit_start[c];
+                            | packer_busy | holding | (credit_free[9*c+8:9*c] != 9'd0);
                 end
             end
         end

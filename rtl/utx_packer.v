@@ -33,6 +33,7 @@ module utx_packer (
     input  wire         write_grant,
 
     output reg  [7:0]   take,
+    output reg          take_last,
     output wire         busy
 );
 
@@ -190,11 +191,13 @@ module utx_packer (
             stall <= 1'b0;
             slot_allowed <= 1'b0;
             take <= 8'd0;
+            take_last <= 1'b0;
         end else begin
             slot_count <= count_after;
             stall <= count_after == 2'd2;
             slot_allowed <= shift ? allowed1 : (~pop & (slot_count != 2'd0) & allowed0);
             take <= (pop & slot_close[0]) ? slot_take[0] : 8'd0;
+            take_last <= pop & slot_close[0] & slot_last[0];
         end
     end
 
@@ -244,6 +247,6 @@ module utx_packer (
     assign close_last = slot_last[0];
     assign close_deadline = slot_deadline[0];
 
-    assign busy = open | place_valid | flush | (slot_count != 2'd0) | (take != 8'd0);
+    assign busy = open | place_valid | flush | (slot_count != 2'd0) | (take != 8'd0) | take_last;
 
 endmodule

@@ -28,7 +28,8 @@ module utx_splitter #(
 
     input  wire [3:0]              credit_deleted,
     input  wire [15:0]             credit_take,
-    input  wire [1:0]              credit_start,
+    input  wire [17:0]             credit_free,
+    input  wire [1:0]              credit_settled,
 
     output wire [1:0]              env_wake
 );
@@ -39,6 +40,20 @@ module utx_splitter #(
     localparam [1:0] GAP     = 2'd3;
 
     localparam [65:0] IDLE_BLOCK = {56'h0, 8'h1E, 2'b01};
+
+    // Bring a place count from -2 to 441 back into 0 to 219
+    function automatic [7:0] used_wrap(input signed [9:0] places);
+        begin
+            if (places < 10'sd0)
+                used_wrap = places[7:0] + 8'd220;
+            else if (places >= 10'sd440)
+                used_wrap = places[7:0] - 8'd184;
+            else if (places >= 10'sd220)
+                used_wrap = places[7:0] - 8'd220;
+            else
+                used_wrap = places[7:0];
+        end
+    endfunction
 
     // envelope sequencing
     reg [1:0]  phase;
@@ -72,7 +87,16 @@ module utx_splitter #(
     reg [15:0] llid [0:1];
     reg [31:0] start [0:1];
     reg signed [11:0] credit [0:1];
-    reg signed [9:0]  credit_return [0:1];
+    reg signed [10:0] credit_return [0:1];
+
+    // places of the open codeword taken, and the part still to come
+    reg [7:0]  codeword_used [0:1];
+    reg signed [9:0] used_return [0:1];
+    wire [8:0] codeword_lack [0:1];
+
+    // grant ends whose closing codeword the credit has not yet been charged for
+    reg [2:0]  unsettled [0:1];
+    reg [1:0]  settle_seen;
 
     // choice pipeline
     reg [1:0]  pick_ready;
@@ -156,7 +180,10 @@ module utx_splitter #(
             choice_ready <= 2'b00;
         end else begin
             for (int i = 0; i < 2; i = i + 1) begin
-                pick_ready[i] <= loaded[i] & (remaining[i] >= 16'd3) & (credit[i] >= 12'sd3);
+                pick_ready[i] <= loaded[i] & (remaining[i] >= 16'd3) & (credit[i] >= 12'sd3) & (unsettled[i] == 3'd0)
+                                 & ((credit[i] >= 12'sd64)
+                                    | ($signed({2'b00, remaining[i]}) <= $signed({{6{credit[i][11]}}, credit[i]}))
+                                    | ($signed({3'b000, codeword_lack[i]}) <= credit[i]));
             end
             choice_ready <= pick_ready;
         end
@@ -344,15 +371,57 @@ module utx_splitter #(
         if (!rst_n) begin
             for (int i = 0; i < 2; i = i + 1) begin
                 credit[i] <= CREDIT_INIT[11:0];
-                credit_return[i] <= 10'sd0;
+                credit_return[i] <= 11'sd0;
             end
         end else begin
             for (int i = 0; i < 2; i = i + 1) begin
-                credit_return[i] <= $signed({8'd0, credit_deleted[2*i+:2]})
-                                    + (credit_start[i] ? 10'sd220 : 10'sd0)
-                                    - $signed({2'b00, credit_take[8*i+:8]});
-                credit[i] <= credit[i] + {{2{credit_return[i][9]}}, credit_return[i]}
+                credit_return[i] <= $signed({9'd0, credit_deleted[2*i+:2]})
+                                    + $signed({2'b00, credit_free[9*i+:9]})
+                                    - $signed({3'b000, credit_take[8*i+:8]});
+                credit[i] <= credit[i] + {credit_return[i][10], credit_return[i]}
                              - ((stage_channel == i[0]) ? {10'd0, stage_charge} : 12'd0);
+            end
+        end
+    end
+
+    // Count the open codeword's places as the credit charges them: blocks and headers
+    // given, less idles deleted, plus the empty places of a closed short codeword, modulo
+    // 220. An envelope may open below the minimum credit when it can close that codeword,
+    // so that a codeword never waits for the next buffer's reads.
+    generate
+        for (c = 0; c < 2; c = c + 1) begin : g_lack
+            assign codeword_lack[c] = 9'd220 - {1'b0, codeword_used[c]};
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            for (int i = 0; i < 2; i = i + 1) begin
+                codeword_used[i] <= 8'd0;
+                used_return[i] <= 10'sd0;
+            end
+        end else begin
+            for (int i = 0; i < 2; i = i + 1) begin
+                used_return[i] <= $signed({2'b00, credit_take[8*i+:8]}) - $signed({8'd0, credit_deleted[2*i+:2]});
+                codeword_used[i] <= used_wrap($signed({2'b00, codeword_used[i]}) + used_return[i]
+                                             + ((stage_channel == i[0]) ? $signed({8'd0, stage_charge}) : 10'sd0));
+            end
+        end
+    end
+
+    // Hold a channel's next envelope until the closing codeword of each ended grant has
+    // been charged. The packer takes its 220 - b empty places only when that codeword
+    // leaves its write queue, and the settle pulse comes with that take, so the credit
+    // holds it two edges later, when the count reaches zero.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            unsettled[0] <= 3'd0;
+            unsettled[1] <= 3'd0;
+            settle_seen <= 2'b00;
+        end else begin
+            settle_seen <= credit_settled;
+            for (int i = 0; i < 2; i = i + 1) begin
+                unsettled[i] <= unsettled[i] + {2'd0, data_done[i]} - {2'd0, settle_seen[i]};
             end
         end
     end
