@@ -11,11 +11,11 @@ if {$sdc_mode ne "shift"} {
     # The FIFO pointers are Gray coded, so their bits must arrive within one write cycle.
     # The words, toggles and held fields that they qualify stay still for longer than that.
 
-    # Bound the FIFO write side to the read side to one core cycle
+    # Bound the FIFO write side and the core reset's view to the read side to one core cycle
     set_max_delay 853.333 -ignore_clock_latency -from [get_clocks core_clk_occ] -to [get_clocks pma_clk_occ]
     # Leave out the hold check of that crossing
     set_false_path -hold -from [get_clocks core_clk_occ] -to [get_clocks pma_clk_occ]
-    # Bound the read pointers and underrun toggles into the core to one core cycle
+    # Bound the read pointers, underrun toggles and the pma reset's view into the core to one core cycle
     set_max_delay 853.333 -ignore_clock_latency -from [get_clocks pma_clk_occ] -to [get_clocks core_clk_occ]
     # Leave out the hold check of that crossing
     set_false_path -hold -from [get_clocks pma_clk_occ] -to [get_clocks core_clk_occ]
@@ -28,6 +28,11 @@ if {$sdc_mode ne "shift"} {
     set_max_delay 853.333 -ignore_clock_latency -from [get_clocks core_clk_occ] -to [get_clocks hclk_occ]
     # Leave out the hold check of that crossing
     set_false_path -hold -from [get_clocks core_clk_occ] -to [get_clocks hclk_occ]
+    # Bound the pma reset's view in the register file to one pma_clk cycle. It clears the
+    # view's own reset synchronizer, which releases it, so only its arrival needs a bound.
+    set_max_delay 1241.212 -ignore_clock_latency -from [get_clocks pma_clk_occ] -to [get_clocks hclk_occ]
+    # Leave out the hold check of that crossing
+    set_false_path -hold -from [get_clocks pma_clk_occ] -to [get_clocks hclk_occ]
 
     # Bound scan_in, which carries no data outside shift, to one shift cycle
     set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_in[*]}]

@@ -151,6 +151,18 @@ modes = ["shift", "capture"]
 reason = "test_mode bypasses the reset synchronizers, and the resets stay still during scan test"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_core_rst_sync.stage*", "u_pma_rst_sync.stage*"]
+modes = ["func"]
+reason = "the core and pma domains' own synchronizers clear the other domains' views of their reset at once, and those views are released through reset synchronizers of their own after the domain has left reset"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core_rst_sync.stage*", "u_pma_rst_sync.stage*"]
+modes = ["shift", "capture"]
+reason = "test_mode passes each reset pin straight to the views, and the resets stay still during scan test"
+
+[[crossing]]
 scheme = "other"
 from = ["u_occ_*"]
 modes = ["shift"]
