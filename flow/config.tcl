@@ -60,8 +60,9 @@ set strap_m7 {-width 0.544 -spacing 0.576 -pitch 10.8 -offset 1.0}
 set mesh_m8 {-width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0}
 set mesh_m9 {-width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0}
 
-# Core reset synchronizer, placed by the floorplan
-set reset_sync_pattern u_core_rst_sync.stage*
+# Core reset synchronizer: its first two stages, placed by the floorplan. The third stage, which
+# drives the core's reset tree, is left to placement.
+set reset_sync_pattern u_core_rst_sync.stage\[12\]*
 set reset_sync_pin core_rst_n
 set reset_sync_ports {mac_ready grant_ready}
 

@@ -218,8 +218,8 @@ source [file join [file dirname [info script]] spares.tcl]
 # Core reset synchronizer
 # Both stages stand in the box spanned by the reset pin and the ready ports, where they add no
 # wire to the path on which core_rst_n clears the ready outputs, at the box's corner nearest the
-# core's centre, so that the reset tree behind the second stage stays short. The specification
-# derives the place.
+# core's centre, so that the third stage and the reset tree behind it stay close. The
+# specification derives the place.
 proc pin_centre {block name} {
     set bterm [$block findBTerm $name]
     if {$bterm eq "NULL"} {
