@@ -151,19 +151,27 @@ module utx_buffer_ctrl (
     // Return a buffer's places as the framer reads past them
     // The packer writes a column only below the framer's read, so a place counts as
     // credit only once write_limit has passed it, and all 220 count once the buffer
-    // has left INFO. The limit drops to 0 in the same edge as returned, at tx_start.
-    wire [7:0] below0 = places_below(write_limit[6:0]);
-    wire [7:0] below1 = places_below(write_limit[13:7]);
+    // has left INFO. The count of whole blocks is registered first, so the limit's drop
+    // to 0 at tx_start reaches it an edge later, and returned clears in that edge.
+    reg [7:0] below [0:1];
+    reg [1:0] start_seen;
 
     always @(posedge clk) begin
         if (!rst_n) begin
+            below[0] <= 8'd220;
+            below[1] <= 8'd220;
             returned[0] <= 8'd220;
             returned[1] <= 8'd220;
+            start_seen <= 2'b00;
             credit_free <= 9'd0;
         end else begin
-            returned[0] <= (tx_start && !send_ptr) ? 8'd0 : below0;
-            returned[1] <= (tx_start && send_ptr) ? 8'd0 : below1;
-            credit_free <= {1'b0, below0 - returned[0]} + {1'b0, below1 - returned[1]};
+            below[0] <= places_below(write_limit[6:0]);
+            below[1] <= places_below(write_limit[13:7]);
+            start_seen <= {tx_start && send_ptr, tx_start && !send_ptr};
+            returned[0] <= start_seen[0] ? 8'd0 : below[0];
+            returned[1] <= start_seen[1] ? 8'd0 : below[1];
+            credit_free <= (start_seen[0] ? 9'd0 : {1'b0, below[0] - returned[0]})
+                         + (start_seen[1] ? 9'd0 : {1'b0, below[1] - returned[1]});
         end
     end
 
@@ -188,7 +196,10 @@ module utx_buffer_ctrl (
     assign may_claim = fill[fill_next] == EMPTY;
     assign need = (fill[0] == FULL) | (fill[0] == ENCODING) | (fill[0] == ENCODED) | (send[0] != IDLE)
                 | (fill[1] == FULL) | (fill[1] == ENCODING) | (fill[1] == ENCODED) | (send[1] != IDLE);
-    assign holding = (fill[0] != EMPTY) | (send[0] != IDLE) | (fill[1] != EMPTY) | (send[1] != IDLE);
+    // Hold the trunk until every place has gone back to the credit, so that no return is
+    // left in the registers of a stopped trunk
+    assign holding = (fill[0] != EMPTY) | (send[0] != IDLE) | (fill[1] != EMPTY) | (send[1] != IDLE)
+                   | (returned[0] != 8'd220) | (returned[1] != 8'd220) | (start_seen != 2'b00);
 
     // A staging column may be written only while its buffer is filling and,
     // if the framer is still reading that buffer, behind the framer.
