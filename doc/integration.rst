@@ -93,6 +93,14 @@ the block's own synchronizer. Hold ``core_rst_n`` low for at least four
 ``pma_rst_n`` low for four ``pma_clk`` cycles and ``hresetn`` for four ``hclk``
 cycles. No port accepts a transfer while the logic behind it is in reset.
 
+Each domain's registers take their reset at the domain's second clock edge
+after the pin falls and leave it three edges after the pin rises. The other
+domains see a core or ``pma`` reset end only three of their own clock edges
+after that domain has left reset. A core reset released while ``core_clk`` is
+stopped therefore keeps the lanes off and ``STATUS`` bit 0 at 1 until
+``core_clk`` has run again, and a ``pma`` reset released while ``pma_clk`` is
+stopped lasts in the same way for the core and the register file.
+
 .. list-table::
    :header-rows: 1
 
@@ -103,21 +111,22 @@ cycles. No port accepts a transfer while the logic behind it is in reset.
      - Grants, envelopes, buffers, the encoder, the framers, the counters, the
        local time and the envelope position count, which restarts at 0, are
        cleared. ``mac_ready`` and ``grant_ready`` fall asynchronously within
-       276.2 ps of the pin's fall and are 0 until two ``core_clk`` edges after
-       the pin rises (`Ready outputs in a core reset`_). The shift table keeps
-       its content.
+       276.2 ps of the pin's fall and are 0 until three ``core_clk`` edges
+       after the pin rises (`Ready outputs in a core reset`_). The shift table
+       keeps its content.
      - A burst on a lane is cut, its ``tx_en`` falling within four ``pma_clk``
-       cycles. Table and counter accesses end in an AHB ERROR. When the reset
-       ends, the register file sends every control field to the core again.
+       cycles. Table and counter accesses end in an AHB ERROR until three
+       ``hclk`` edges after the core has left reset. When the reset ends, the
+       register file sends every control field to the core again.
    * - ``pma_rst_n``
-     - ``lane0_tx_en`` and ``lane1_tx_en`` fall at once, even while ``pma_clk``
-       is stopped, and the lane data are 0 from the first ``pma_clk`` edge.
+     - ``lane0_tx_en``, ``lane1_tx_en`` and the lane data fall to 0 at once,
+       even while ``pma_clk`` is stopped.
      - A burst in progress, or one that starts during the reset, is dropped and
        counted in ``ABORT``. Grants are still taken.
    * - ``hresetn``
      - The registers return to their reset values, and ``hreadyout`` is 1 and
        ``hresp`` 0 from the second ``hclk`` edge after ``hresetn`` falls. Start
-       transfers from the third ``hclk`` cycle after ``hresetn`` rises.
+       transfers from the fourth ``hclk`` cycle after ``hresetn`` rises.
      - The core keeps its control fields during the reset and takes the reset
        values (``ENABLE`` 0) when it ends, so ``grant_ready`` and ``mac_ready``
        then fall.
@@ -206,9 +215,9 @@ at each flip-flop.
 
 The chains are stitched afresh in each full layout. The chain order is written beside the layout as
 ``utx.scan_chains``. The clock
-controllers' registers, the reset synchronizers and the two ``tx_en``
-flip-flops are not on the chains. ``test_mode`` bypasses the reset
-synchronizers, so hold the three reset pins high during scan test.
+controllers' registers, the reset synchronizers and the lane outputs'
+flip-flops (``tx_en`` and data) are not on the chains. ``test_mode`` bypasses
+the reset synchronizers, so hold the three reset pins high during scan test.
 
 Power
 -----

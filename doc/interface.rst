@@ -241,7 +241,7 @@ inside the MAC's setup window for that edge. If your MAC keeps running through
 a core reset, treat the handshake at that one edge as undefined. The MAC may
 or may not count a transfer there, and its register may go metastable. The core
 is in reset at that edge and discards whatever it takes with the queues. After
-the reset ends, both ports stay 0 through the second ``core_clk`` edge.
+``core_rst_n`` rises, both ports stay 0 through the third ``core_clk`` edge.
 
 A block is a 66-bit vector. Bits 1:0 are the sync header (``2'b10`` for a data
 block, ``2'b01`` for a control block) and bits 9:2 of a control block are its
@@ -285,10 +285,10 @@ Lane output
 -----------
 
 Between bursts ``laneN_tx_en`` is 0 and ``laneN_data`` is 0. When ``pma_rst_n``
-falls, ``laneN_tx_en`` falls at once, and ``laneN_data`` is 0 from the first
-``pma_clk`` edge of the reset. A burst is a
-sequence of 64-bit words, each sent as two lane words: bits 31:0 first, then
-bits 63:32. ``laneN_tx_en`` is 1 exactly for the lane words of a burst.
+falls, ``laneN_tx_en`` and ``laneN_data`` fall to 0 at once, with ``pma_clk``
+running or stopped. A burst is a sequence of 64-bit words, each sent as two
+lane words: bits 31:0 first, then bits 63:32. ``laneN_tx_en`` is 1 exactly for
+the lane words of a burst.
 
 .. list-table::
    :header-rows: 1
@@ -384,7 +384,7 @@ are ignored.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5554_5820
+     - 0x5554_5830
      - hclk
      - block identity (bits 31:8 0x555458), layer revision (bits 7:4) and metal revision (bits 3:0)
    * - 0x004
@@ -509,12 +509,14 @@ Bits outside a register's fields read 0 and ignore writes.
 
 Each reset clears its domain's registers at the domain's second clock edge
 after the pin falls. ``mac_ready`` and ``grant_ready`` fall at once on a core
-reset, and ``laneN_tx_en`` on a ``pma`` reset. Each reset ends two edges of the
-domain's clock after its pin rises, because the block releases it through a
-synchronizer. Start AHB transfers no earlier than the third ``hclk`` cycle
-after ``hresetn`` rises. The ``hclk`` domain sees the end of a core reset two
-``hclk`` edges after the core itself, and until then counter and table
-accesses get an ERROR response.
+reset, and ``laneN_tx_en`` and ``laneN_data`` on a ``pma`` reset. Each reset
+ends three edges of the domain's clock after its pin rises, because the block
+releases it through a synchronizer. Start AHB transfers no earlier than the
+fourth ``hclk`` cycle after ``hresetn`` rises. The ``hclk`` domain sees the end
+of a core reset three ``hclk`` edges after the core domain has left reset, so
+with ``core_clk`` stopped only after it has run again. Until then ``STATUS``
+bit 0 reads 1 and counter and table accesses get an ERROR response. ``STATUS``
+bit 1 follows the end of a ``pma`` reset in the same way.
 
 Counters are 16 bits wide, saturate at 0xFFFF and are cleared by the core
 reset. Each control field is sent to the core after every write, after
@@ -607,7 +609,8 @@ Errors seen on the lane
      - no burst for that grant
      - ``LATE0``, ``LATE1``
    * - ``core_rst_n`` during a burst
-     - ``tx_en`` falls within 4 ``pma_clk`` cycles; the burst is dropped
+     - ``tx_en`` falls within 4 ``pma_clk`` cycles and stays 0 until a later
+       grant's burst, also while ``core_clk`` is stopped; the burst is dropped
      - none (cleared)
    * - FIFO underrun in a burst
      - ``tx_en`` falls; the rest of the burst is dropped

@@ -450,25 +450,35 @@ eight-word FIFO lets it run ahead of the lane. The encoder may first finish a
 codeword of the other channel, so the buffer must be full
 85 - 640 = -555 cycles from the start. Taking 220 blocks from the MAC at two
 blocks a cycle, through the splitter, queue and packer, takes about 122 cycles.
-The derived minimum of the window is therefore 677 core cycles, rounded up to
-768, which is the register's floor. A write of ``LEAD_WINDOW`` below 768 stores
-768.
 
-A MAC that delivers only the two lanes' line rate, two blocks per three core
-cycles, needs more. The 220 blocks then take 330 cycles, and the MAC may first
-finish an envelope of the other channel of up to ``ENV_QUEUE_BLOCKS + 439``
-blocks (449 at the default), which takes 674 cycles. The window must then be
-555 + 342 + 674 = 1,571 cycles, and the default is 2,048.
+Before that, an envelope of the other channel may hold the MAC stream. It never
+waits for a framer or for a later burst (`Envelopes`_), so it holds the stream
+only for its own ``n + 1`` blocks at the MAC's rate, plus the packer's pace.
+The credit is at most 440, so ``n`` is at most 438, which is 219 transfers. The
+envelope holds the stream from the cycle in which it opens, through one more
+cycle before ``mac_ready`` rises, its transfers and three cycles before the
+next envelope can open, 2 + 219 + 3 = 224 cycles with the MAC at its port
+rate. The window must therefore be at least 555 + 122 + 224 = 901 core cycles,
+rounded up to 1,024, which is the register's floor. A write of
+``LEAD_WINDOW`` below 1,024 stores 1,024.
+
+A MAC that delivers only the two lanes' line rate, at most one transfer of two
+blocks in three core cycles, needs more. The 220 blocks then take 330 cycles,
+342 through the splitter, queue and packer. The other channel's 219 transfers
+span 655 cycles, so its envelope holds the stream for 2 + 655 + 3 = 660
+cycles. The window must then be 555 + 342 + 660 = 1,557 cycles, and the
+default is 2,048.
 
 Envelopes
 ~~~~~~~~~
 
 Among the channels that have an open window, remaining capacity ``R`` of at
-least 3 blocks, credit of at least ``min(R, 64)`` blocks and a free entry in
-their envelope queue, the splitter gives the next envelope to the one whose
-next block is due first. A channel's due time is its grant's start plus three
-cycles for each block already taken for that grant, headers included. Ties go
-to channel 0.
+least 3 blocks, credit of at least 3 blocks and a free entry in their envelope
+queue, the splitter gives the next envelope to the one whose next block is due
+first. The credit must also reach ``min(R, 64)``, or else cover the places that
+the channel's open codeword still lacks. A channel's due time is its grant's
+start plus three cycles for each block already taken for that grant, headers
+included. Ties go to channel 0.
 
 The envelope's length ``n`` (MAC blocks, not counting the header) is the
 largest even number not above ``min(R, credit) - 1``. It is fixed when the
@@ -477,18 +487,35 @@ Because ``n`` is even, every transfer of two blocks belongs wholly to one
 envelope. If fewer than 3 blocks of capacity would remain after it, the
 envelope is the grant's last and its last block is marked last of burst.
 
-A channel's credit starts at ``ENV_QUEUE_BLOCKS + 440``. Each block given to the
-channel, header included, takes one, and one returns for each idle block
-deleted. A codeword of ``b < 220`` blocks also takes the ``220 - b`` places of
-its buffer that stay empty when it closes, and all 220 places of a buffer return
-when the framer takes its codeword, to send it or to discard it. An end marker
-takes nothing. A header or an end marker waits for a free queue entry, as a MAC
-transfer does. When
-no codeword is open, an end marker closes an empty codeword (``b`` = 0, ``m`` =
-0) marked last of burst, so the framer's discard always ends. Credit ensures that every block of an
-envelope has a place in the queue or the buffers without waiting for a later
-grant. The MAC transfer still waits while the queue holds fewer than two free
-entries, which can happen while the packer fills a buffer behind the framer.
+A channel's credit counts the places of its two staging buffers that can be
+written now, so an envelope never waits for a framer or for a later burst. It
+starts at 440. Each block given to the channel, header included, takes one,
+and one returns for each idle block deleted. A codeword of ``b < 220`` blocks
+also takes the ``220 - b`` places of its buffer that stay empty when it closes.
+A buffer's places return as the framer reads it. Once the framer has read
+``r`` of its information columns, the ``floor(256 r / 66)`` places that lie
+wholly in columns below ``r`` have returned, and all 220 have returned once its
+information has been read or the codeword has been discarded. After a grant's
+last block or its end marker, the channel opens no envelope until the packer
+has closed that codeword and its ``220 - b`` places have been taken. An end
+marker takes nothing. A header or an end marker waits for a free queue entry,
+as a MAC transfer does. When no codeword is open, an end marker closes an empty
+codeword (``b`` = 0, ``m`` = 0) marked last of burst, so the framer's discard
+always ends. A MAC transfer waits for room for its two blocks in the queue, so
+the packer's pace can slow an envelope.
+
+The minimum credit of ``min(R, 64)`` keeps envelopes long while the framer
+returns places a few at a time. An envelope that opens at the minimum holds at
+least 63 blocks, so it spends at most one block in 63 on its header. Shorter
+envelopes open only to end a grant or to close a codeword, whose last places
+would otherwise wait for the columns of the channel's next codeword, and at most
+two close each codeword. When the framer has read a buffer's information, the
+minimum has held back at most 63 of its places, and its last column returns 3
+more. With the MAC stream free, these 66 blocks take 99 cycles at the line rate,
+111 through the splitter, queue and packer, within the 122 core cycles of parity
+that the lane sends before the encoder may take that buffer. Where an even
+length leaves one or two places of a codeword, fewer than the 3 blocks of the
+smallest envelope, they wait for the first column of the next codeword.
 
 Idle deletion
 ~~~~~~~~~~~~~
@@ -574,16 +601,21 @@ Back-to-back grants
 ~~~~~~~~~~~~~~~~~~~
 
 A burst's first codeword goes into the buffer after the one that holds the
-previous burst's last codeword, so its slot frees only when the codeword before
-that last one has sent its parity, which is when the last codeword starts on
-the lane. The encoder may then need 640 cycles, and the first codeword must be
-complete about 85 cycles after the start. A burst is therefore on time only if
-its start is at least 555 core cycles after the previous burst's last codeword
-starts on the lane. After a full last codeword (785 cycles on the lane) any gap
-serves. After a shortened one of ``m`` columns, the next start must be at
-least ``555 - (4m + 43) x 32 / 11`` cycles after the previous burst ends on the
-lane, 419 cycles after a one-column codeword. A closer grant can give a late first codeword, which is counted in
-``LATE``.
+previous burst's last codeword. Its slot frees only when the codeword before
+that last one has sent its parity, which is when the last codeword starts on the
+lane. That buffer's places return as the framer reads the codeword before the
+last one, and the envelopes that fill them open only after the previous grant's
+last codeword has closed and been charged. As `Envelopes`_ derives, the buffer
+is full when its slot frees, except for one or two places that an even length
+can leave to wait for the first column of the last codeword. The encoder may
+then need 640 cycles, and the first codeword must be complete about 85 cycles
+after the start. A burst is therefore on time only if its start is at least 555
+core cycles after the previous burst's last codeword starts on the lane. After a
+full last codeword (785 cycles on the lane) any gap serves. After a shortened
+one of ``m`` columns, the next start must be at least
+``555 - (4m + 43) x 32 / 11`` cycles after the previous burst ends on the lane,
+419 cycles after a one-column codeword. A closer grant can give a late first codeword, which is
+counted in ``LATE``.
 
 Starting a burst
 ~~~~~~~~~~~~~~~~
@@ -756,19 +788,41 @@ Resets
 
 There are three resets, ``core_rst_n``, ``pma_rst_n`` and ``hresetn``. Each is
 asserted asynchronously and released through a reset synchronizer, which
-``test_mode`` bypasses. Control registers use a synchronous reset from the
-synchronizer, and datapath registers have no reset. The trunk gates are open
-while their domain's reset is asserted. ``lane0_tx_en`` and ``lane1_tx_en`` come
-from flip-flops with an asynchronous clear from the ``pma`` reset, kept off the
-scan chains, so they fall at once even while ``pma_clk`` is stopped.
+``test_mode`` bypasses. The pin clears the synchronizer's first two stages at
+once, and they release it at the second clock edge after the pin rises. A
+third stage without a clear follows them, and control registers read the reset
+through it as a synchronous reset. The reset therefore reaches every register
+of the domain at the same clock edge, even when the pin falls inside the spread
+of the registers' clock arrival. A domain's registers reset at its second clock
+edge after the pin falls and leave reset at the third edge after the pin rises.
+Datapath registers have no reset. The trunk gates are open while their
+domain's reset is asserted.
+
+The ready and lane outputs follow the pin at once, with the clock running or
+stopped.
+``mac_ready`` and ``grant_ready`` are gated with the core synchronizer's second
+stage (`Ready outputs in a core reset`_). ``lane0_tx_en``, ``lane1_tx_en`` and
+the lane data come from flip-flops with an asynchronous clear from the ``pma``
+synchronizer, which its pin clears at once. These flip-flops are kept off the
+scan chains.
+
+Each domain sees the core and ``pma`` resets of the other domains through reset
+synchronizers of its own, whose third stage its registers read as they read
+their own reset. Such a synchronizer is cleared by the other domain's
+synchronizer, not by the pin. Its view therefore starts at once when that
+domain's pin falls, and ends only after that domain itself has left reset,
+three edges of the viewing clock later. A core reset released while
+``core_clk`` is stopped thus lasts in the ``pma`` and ``hclk`` domains until
+``core_clk`` has run its edges. Until then ``tx_en`` stays 0, ``STATUS`` bit 0
+reads 1, and counter and table accesses get an ERROR response. A ``pma`` reset
+released while ``pma_clk`` is stopped lasts in the same way in the core and
+``hclk`` domains.
 
 Each side of each asynchronous FIFO clears its pointers while its own reset or
-the other side's reset is asserted, the other side's reset being seen through a
-reset synchronizer of its own (asserted asynchronously, released on this
-side's clock). Both sides stay clear until both resets have ended. The channel
-trunk gates are open while the ``pma`` reset is seen in the core domain, and the
-lane trunk gates while the core reset is seen in the ``pma`` domain, so the
-pointers clear even on a trunk that was gated.
+the other side's reset is seen, so both sides stay clear until both domains
+have left reset. The channel trunk gates are open while the ``pma`` reset is
+seen in the core domain, and the lane trunk gates while the core reset is seen
+in the ``pma`` domain, so the pointers clear even on a trunk that was gated.
 
 .. list-table::
    :header-rows: 1
@@ -785,12 +839,12 @@ pointers clear even on a trunk that was gated.
        content.
      - Both FIFOs are cleared on both sides. A burst on a lane is cut: its
        ``tx_en`` falls within 4 ``pma_clk`` cycles. Table and counter accesses on
-       AHB end with an ERROR response. When the reset ends, every control field
-       is sent to the core again.
+       AHB end with an ERROR response until three ``hclk`` edges after the core
+       domain has left reset. When the reset ends, every control field is sent
+       to the core again.
    * - ``pma_rst_n``
-     - ``lane*_tx_en`` fall at once. ``lane*_data`` are 0 from the first
-       ``pma_clk`` edge of the reset. Gearboxes and FIFO read sides are
-       cleared.
+     - ``lane*_tx_en`` and ``lane*_data`` fall to 0 at once. Gearboxes and
+       FIFO read sides are cleared.
      - The FIFO write sides are cleared. A burst in progress is dropped and
        counted in ``ABORT`` of its channel. A burst that starts while the reset
        is seen is dropped and counted the same way, and its codewords are
@@ -810,13 +864,13 @@ Ready outputs in a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``mac_ready`` and ``grant_ready`` are registers with a synchronous reset, so on
-their own they keep their value from the fall of ``core_rst_n`` to the next
-``core_clk`` edge, and through the whole reset if the clock stops in it (a PLL
-relocking under reset, say). At the first edge after a restart the MAC or the
-grant source would then count a transfer that the core, in reset, drops. Each
-port is therefore its register ANDed with the second stage of the core reset
-synchronizer (output ``released`` of the wrapper), which the reset clears at
-once. The gate takes the stage itself and not the synchronizer's output,
+their own they keep their value from the fall of ``core_rst_n`` to the second
+``core_clk`` edge after it, and through the whole reset if the clock stops in it
+(a PLL relocking under reset, say). At the first edge after a restart the MAC or
+the grant source would then count a transfer that the core, in reset, drops.
+Each port is therefore its register ANDed with the second stage of the core
+reset synchronizer (output ``released`` of the wrapper), which the reset clears
+at once. The gate takes the stage itself and not the synchronizer's output,
 because ``test_mode`` ORs the raw pin into that output, which would give
 ``core_rst_n`` a path through gates alone to the west edge in shift and capture.
 
@@ -912,11 +966,18 @@ Crossings
    * - lane underrun events to the core
      - toggle through a two-stage synchronizer
    * - control fields, register file to the core
-     - held values qualified by a toggle handshake (request and acknowledge)
+     - held values qualified by a toggle handshake (request and acknowledge),
+       loaded under exactly the condition that flips the request toggle
    * - shift-table and counter window
-     - request and acknowledge toggles with held address and data
-   * - each reset into the other domains
-     - reset synchronizers
+     - request and acknowledge toggles with held address and data, loaded
+       under exactly the condition that flips the request toggle
+   * - each reset to its own domain's registers
+     - the synchronizer's third stage, so that the reset asserts at a clock
+       edge
+   * - core and ``pma`` resets into the other domains
+     - reset synchronizers cleared by the source domain's synchronizer and
+       read through their third stage, so that each view ends three edges
+       after the source domain has left reset
    * - ``scan_en`` into each controller
      - two-stage synchronizer
 
@@ -930,8 +991,9 @@ Scan uses 16 chains, ``scan_in[15:0]`` to ``scan_out[15:0]``, each within one
 clock domain, so no chain needs a lockup latch. Flip-flops are swapped for scan
 flip-flops after the floorplan and stitched by placement after a first global
 placement. No chain ends on a synchronizer's first stage. The controllers'
-registers, the reset synchronizers and the two ``tx_en`` flip-flops stay off the
-chains. In the RTL, the scan ports exist and ``scan_out`` is tied low.
+registers, the reset synchronizers and the lane outputs' flip-flops (``tx_en``
+and data), which have an asynchronous clear, stay off the chains. In the RTL,
+the scan ports exist and ``scan_out`` is tied low.
 
 In ``capture``, ``scan_en`` is left free and bounded by a maximum delay of the
 controller's wait before its first pulse (eight functional cycles, from the
@@ -946,7 +1008,8 @@ The ``ID`` register (:doc:`interface`) reads 0x555458 in bits 31:8, the layer
 revision in bits 7:4 and the metal revision in bits 3:0. Release 1.3 reads
 0x5554_5810, and release 1.3.1, whose change is metal-only, 0x5554_5811.
 Release 1.4 changes every layer and reads 0x5554_5820 (layer revision 2,
-metal revision 0).
+metal revision 0), and release 1.5 changes every layer again and reads
+0x5554_5830 (layer revision 3, metal revision 0).
 
 .. list-table::
    :header-rows: 1
@@ -1111,19 +1174,19 @@ pins and leakage, and 0.05 mW of standard-cell leakage (run records, release
 Core reset synchronizer
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The two stages of the core reset synchronizer are placed by the floorplan.
+The first two stages of the core reset synchronizer are placed by the floorplan.
 The second stage starts the path on which ``core_rst_n`` clears the ready
-outputs (`Ready outputs in a core reset`_), and through the synchronizer's
-output it drives the reset tree of every core register. The floorplan script
-finds the reset pin and the two ready ports by query. ``core_rst_n`` stands on
-the south edge at x 177.3 um, and the ready ports on the west edge,
-``grant_ready`` at y 53.6 um and ``mac_ready`` at y 80.2 um. Every point of the
-box spanned by the pin and the lower port (x 0 to 177.3 um, y 0 to 53.6 um)
-lies on a shortest path from the pin to both ports, so a stage there adds no
-wire to the entry path, which is 231 um to ``grant_ready`` and 258 um to
-``mac_ready``. Within the box, the target is the point nearest the core's
-centre (107.0, 71.8 um), because the reset tree behind the second stage then
-stays short. That gives (107.0, 53.6) um.
+outputs (`Ready outputs in a core reset`_), and it drives the third stage, which
+drives the reset tree of every core register and is left to placement. The
+floorplan script finds the reset pin and the two ready ports by query.
+``core_rst_n`` stands on the south edge at x 177.3 um, and the ready ports on
+the west edge, ``grant_ready`` at y 53.6 um and ``mac_ready`` at y 80.2 um.
+Every point of the box spanned by the pin and the lower port (x 0 to 177.3 um,
+y 0 to 53.6 um) lies on a shortest path from the pin to both ports, so a stage
+there adds no wire to the entry path, which is 231 um to ``grant_ready`` and
+258 um to ``mac_ready``. Within the box, the target is the point nearest the
+core's centre (107.0, 71.8 um), because the third stage and the reset tree
+behind it then stay close. That gives (107.0, 53.6) um.
 
 The stages take the free row span nearest the target. The second stage stands
 at (105.6, 53.5) um and the first beside it at (107.0, 53.5) um, in the channel
@@ -1155,15 +1218,22 @@ Sizes and margins
    * - encoder wait, worst
      - one codeword of the other channel and its own
      - 640 cycles
-   * - channel storage
-     - queue + two buffers of 220 blocks
-     - ``ENV_QUEUE_BLOCKS`` + 440 blocks
+   * - channel credit
+     - two buffers of 220 places, the queue not counted
+     - 440 blocks
+   * - minimum envelope
+     - at least 63 blocks each, the last 66 places of a buffer in 111 of the
+       parity's 122 cycles at the line rate
+     - credit of ``min(R, 64)``
+   * - envelope holding the MAC stream
+     - 2 + 219 + 3 at the port rate, 2 + 655 + 3 at the line rate
+     - 224 and 660 cycles
    * - lead window minimum
-     - 640 - 85 + 122, MAC at its port rate
-     - 768 cycles (677 rounded up)
+     - 555 + 122 + 224, MAC at its port rate
+     - 1,024 cycles (901 rounded up)
    * - lead window default
-     - 555 + 342 + 674, MAC at the lanes' line rate
-     - 2,048 cycles (1,571 rounded up)
+     - 555 + 342 + 660, MAC at the lanes' line rate
+     - 2,048 cycles (1,557 rounded up)
    * - grant latency
      - 3 core + 5 ``pma_clk`` cycles
      - 8.8 ns (limit 16 ns)
