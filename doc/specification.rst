@@ -751,7 +751,8 @@ Wake control
    * - channel ``c``
      - a grant of channel ``c`` is in its lead window or its burst runs; its
        queue holds a block; a buffer of the channel is not ``EMPTY`` and
-       ``IDLE``; its framer is busy or its FIFO is not empty
+       ``IDLE``, or has places not yet returned to the credit; its framer is
+       busy or its FIFO is not empty
    * - encoder
      - a buffer is ``FULL`` or ``ENCODING``; a slot is held; a shift-table access
        is pending; the encoder is busy
