@@ -614,6 +614,105 @@ checked against the scripts and the constraints, and the plan was changed.
        views, and the entry check walks back from each port to find its gate.
      - ``make -n signoff`` naming no ECO target; the clean release run
 
+Release 1.5 review
+------------------
+
+The release 1.5 change (credit that counts only places that can be written now,
+returned as the framer reads each column, an envelope minimum of ``min(R, 64)``
+credit, the next envelope held until a closing codeword's empty places are
+charged, a third stage in every reset synchronizer, and each domain's view of
+another domain's reset released by that domain's own synchronizer) was reviewed
+from the requirements, the plan and the change, by working cases in cycles from
+the specification's timings, before the layout. The review found nine faults.
+It worked the column return, the buffer order, the floor and default of
+``LEAD_WINDOW``, the line-rate throughput with 63-place envelopes, the encoder
+budget, and both stopped-clock resets, and found them to hold. It did not
+simulate. Each finding was checked against the RTL, and the plan was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - With a minimum of ``min(R, 64)`` alone, a codeword that lacks a few
+       places waits until 63 places of the next buffer return. An idle
+       channel's first envelope of 438 blocks leaves its second codeword one
+       place short until about 17 columns of the first have been read, and in
+       a running burst a codeword can be full only about 309 cycles after the
+       framer has read the previous one's information. Both make codewords
+       late by 11 to 150 cycles.
+     - high
+     - An envelope also opens when the credit covers the places that the
+       channel's open codeword still lacks, which the splitter counts modulo
+       220 as the credit charges them.
+     - ``line_rate`` and ``workload`` (both lanes at full rate, every burst on
+       time and whole, at the default and the floor, MAC at its port and line
+       rate)
+   * - U2
+     - The 555-cycle rule for back-to-back grants fails for the same cause: the
+       new burst's first codeword waits for 16 columns of the previous burst's
+       last codeword, so it must start 742 cycles after that codeword starts.
+     - high
+     - The fix of U1, which brings the rule back.
+     - the testbench's back-to-back placement of grants in every run
+   * - U3
+     - With the gearbox reading the ``pma`` reset through the third stage,
+       ``lane*_data`` load one more word at the first ``pma_clk`` edge of the
+       reset while ``lane*_tx_en`` is already 0.
+     - medium
+     - The lane data flip-flops clear asynchronously with ``tx_en``.
+     - ``pma_reset`` (lane data 0 between bursts)
+   * - U4
+     - The register file takes an address phase at the first ``hclk`` edge
+       after ``hresetn`` falls, which the interface said could not happen.
+     - medium
+     - The interface states that ``hresetn`` acts at the second edge, and that
+       a transfer taken at the first ends at the second with OKAY, undefined
+       read data and a write that may or may not be done.
+     - ``ahb_reset``
+   * - U5
+     - Registers leave reset one edge later than the documents said, so an
+       access at the third edge after a release is dropped.
+     - low
+     - The documents give the edges: in reset through the third edge after the
+       pin rises, transfers from the fourth.
+     - ``ahb_reset`` and ``core_reset`` (access in the first cycle after each
+       reset ends)
+   * - U6
+     - The change did not say which signal drives another domain's view of a
+       reset. Taken from the third stage alone it never asserts with the clock
+       stopped, and from the second alone it ends before the domain has left
+       reset.
+     - low
+     - The view is the AND of the second and third stages, asserted at once
+       and released by the third.
+     - ``core_reset`` (stopped-clock cases)
+   * - U7
+     - A table write waiting in the core when ``core_rst_n`` falls can still
+       be written at the first core edge, while the bus answers ERROR.
+     - low
+     - The interface states it: write the word again after the reset.
+     - the interface's table of requests that meet
+   * - U8
+     - Credit can go below zero, down to -220, when a short codeword's empty
+       places are taken before the framer has returned them.
+     - low
+     - The specification states that credit is a signed count of 12 bits.
+     - ``short_bursts`` and ``grant_errors``
+   * - U9
+     - The lead-window sums leave out idle deletion at its limit, which adds
+       40 blocks to the first codeword and lets the other channel open one
+       more envelope of up to 80 places.
+     - low
+     - The derivations include it: 965 cycles against the floor of 1,024 and
+       1,737 against the default of 2,048.
+     - ``line_rate`` and ``workload``
+
 The controller netlist simulations and the insertion and skew script run on
 the routed design. Their results, with those of every other test named here,
 are in the run records.

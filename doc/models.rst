@@ -8,6 +8,14 @@ splitter through the queues, packers, staging buffers, encoder and framers. The
 pipeline model, ``model/murphi/encoder_pipeline.m``, follows one codeword
 through the encoder cycle by cycle. Both model the specification, not the RTL.
 
+The message model keeps the credit rule that the specification had before
+release 1.5: credit that also counts the envelope queue, and a buffer's places
+returned all at once when the framer takes its codeword. The present rule, with
+places returned column by column, the envelope minimum and the hold until a
+closing codeword's empty places are charged, is not modelled. The testbench
+cases listed in the design review's release 1.5 section cover it instead, and
+no model was run on it.
+
 You run them with ``make model``. It generates C with rumur (Debian package
 ``rumur``), compiles it with ``cc -O2 -mcx16``, runs each verifier with four
 threads and a time-out of 300 s, and writes the logs under ``build/model/``.

@@ -458,16 +458,20 @@ The credit is at most 440, so ``n`` is at most 438, which is 219 transfers. The
 envelope holds the stream from the cycle in which it opens, through one more
 cycle before ``mac_ready`` rises, its transfers and three cycles before the
 next envelope can open, 2 + 219 + 3 = 224 cycles with the MAC at its port
-rate. The window must therefore be at least 555 + 122 + 224 = 901 core cycles,
-rounded up to 1,024, which is the register's floor. A write of
+rate. Idle deletion at its limit adds to both sides. The first codeword then
+takes 260 MAC blocks, 142 cycles, and the other channel's envelope, which can
+span two codewords, gets back up to 80 places for deleted idles, enough for one
+more envelope of 78 blocks that is due before this channel's, 2 + 39 + 3 = 44
+cycles. The window must therefore be at least 555 + 142 + 224 + 44 = 965 core
+cycles, rounded up to 1,024, which is the register's floor. A write of
 ``LEAD_WINDOW`` below 1,024 stores 1,024.
 
 A MAC that delivers only the two lanes' line rate, at most one transfer of two
-blocks in three core cycles, needs more. The 220 blocks then take 330 cycles,
-342 through the splitter, queue and packer. The other channel's 219 transfers
-span 655 cycles, so its envelope holds the stream for 2 + 655 + 3 = 660
-cycles. The window must then be 555 + 342 + 660 = 1,557 cycles, and the
-default is 2,048.
+blocks in three core cycles, needs more. The 260 blocks then take 390 cycles,
+402 through the splitter, queue and packer. The other channel's 219 transfers
+span 655 cycles, so its first envelope holds the stream for 2 + 655 + 3 = 660
+cycles, and its second, of 39 transfers, for 2 + 115 + 3 = 120. The window must
+then be 555 + 402 + 660 + 120 = 1,737 cycles, and the default is 2,048.
 
 Envelopes
 ~~~~~~~~~
@@ -489,7 +493,8 @@ envelope is the grant's last and its last block is marked last of burst.
 
 A channel's credit counts the places of its two staging buffers that can be
 written now, so an envelope never waits for a framer or for a later burst. It
-starts at 440. Each block given to the channel, header included, takes one,
+starts at 440, and it is a signed count of 12 bits, since a short codeword's
+empty places can be taken before the framer has returned them (down to -220). Each block given to the channel, header included, takes one,
 and one returns for each idle block deleted. A codeword of ``b < 220`` blocks
 also takes the ``220 - b`` places of its buffer that stay empty when it closes.
 A buffer's places return as the framer reads it. Once the framer has read
@@ -1226,15 +1231,15 @@ Sizes and margins
      - at least 63 blocks each, the last 66 places of a buffer in 111 of the
        parity's 122 cycles at the line rate
      - credit of ``min(R, 64)``
-   * - envelope holding the MAC stream
-     - 2 + 219 + 3 at the port rate, 2 + 655 + 3 at the line rate
-     - 224 and 660 cycles
+   * - envelopes holding the MAC stream
+     - (2 + 219 + 3) + (2 + 39 + 3) at the port rate, (2 + 655 + 3) + (2 + 115 + 3) at the line rate
+     - 268 and 780 cycles
    * - lead window minimum
-     - 555 + 122 + 224, MAC at its port rate
-     - 1,024 cycles (901 rounded up)
+     - 555 + 142 + 268, MAC at its port rate, idle deletion at its limit
+     - 1,024 cycles (965 rounded up)
    * - lead window default
-     - 555 + 342 + 660, MAC at the lanes' line rate
-     - 2,048 cycles (1,557 rounded up)
+     - 555 + 402 + 780, MAC at the lanes' line rate, idle deletion at its limit
+     - 2,048 cycles (1,737 rounded up)
    * - grant latency
      - 3 core + 5 ``pma_clk`` cycles
      - 8.8 ns (limit 16 ns)
