@@ -68,11 +68,12 @@ module grant_lockstep_tb;
     );
 
     utx_reset_sync u_rst_sync (
-        .clk      (clk_aon),
-        .arst_n   (core_rst_n),
-        .test_mode(1'b0),
-        .rst_n    (rst_n),
-        .released ()
+        .clk       (clk_aon),
+        .arst_n    (core_rst_n),
+        .test_mode (1'b0),
+        .rst_n     (),
+        .sync_rst_n(rst_n),
+        .released  ()
     );
 
     // Wake the grant trunk from the gated copy
@@ -473,8 +474,10 @@ module grant_lockstep_tb;
         $display("grant_lockstep_tb: seed %0d, %0d cycles, LEAD_WINDOW %0d, SP_WORDS %0d",
                  seed, cycles, cfg_lead_window, cfg_sp_words);
 
-        // Wait for the first reset to end
+        // Wait for the first reset to take effect and end
+        // The synchronizer's third stage has no clear, so it starts at a random value.
         wait (powered_up);
+        wait (rst_n === 1'b0);
         wait (rst_n === 1'b1);
         @(negedge clk);
         comparing = 1'b1;

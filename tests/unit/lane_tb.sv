@@ -58,10 +58,14 @@ module lane_tb;
     wire pma_rst_in_core = !pma_rst_n_in_core;
     wire core_rst_in_pma = !core_rst_n_in_pma;
 
-    utx_reset_sync u_core_reset (.clk(clk_core), .arst_n(core_rst_n), .test_mode(1'b0), .rst_n(rst_n_core), .released());
-    utx_reset_sync u_pma_reset (.clk(clk_pma), .arst_n(pma_rst_n), .test_mode(1'b0), .rst_n(rst_n_pma), .released());
-    utx_reset_sync u_pma_in_core (.clk(clk_core), .arst_n(pma_rst_n), .test_mode(1'b0), .rst_n(pma_rst_n_in_core), .released());
-    utx_reset_sync u_core_in_pma (.clk(clk_pma), .arst_n(core_rst_n), .test_mode(1'b0), .rst_n(core_rst_n_in_pma), .released());
+    wire core_domain_rst_n;
+    wire pma_domain_rst_n;
+
+    // Wire the synchronizers as the top does
+    utx_reset_sync u_core_reset (.clk(clk_core), .arst_n(core_rst_n), .test_mode(1'b0), .rst_n(core_domain_rst_n), .sync_rst_n(rst_n_core), .released());
+    utx_reset_sync u_pma_reset (.clk(clk_pma), .arst_n(pma_rst_n), .test_mode(1'b0), .rst_n(pma_domain_rst_n), .sync_rst_n(rst_n_pma), .released());
+    utx_reset_sync u_pma_in_core (.clk(clk_core), .arst_n(pma_domain_rst_n), .test_mode(1'b0), .rst_n(), .sync_rst_n(pma_rst_n_in_core), .released());
+    utx_reset_sync u_core_in_pma (.clk(clk_pma), .arst_n(core_domain_rst_n), .test_mode(1'b0), .rst_n(), .sync_rst_n(core_rst_n_in_pma), .released());
 
     // Device under test, channel 1
     logic [7:0]   cfg_sp_words = 8'd32;
@@ -134,7 +138,7 @@ module lane_tb;
         .ev_underrun(ev_underrun),
         .clk_pma(clk_pma),
         .rst_n_pma(rst_n_pma),
-        .arst_n_pma(pma_rst_n),
+        .arst_n_pma(pma_domain_rst_n),
         .core_rst_in_pma(core_rst_in_pma),
         .lane_data(lane_data),
         .lane_tx_en(lane_tx_en),

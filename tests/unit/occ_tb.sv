@@ -79,36 +79,44 @@ module occ_tb;
         .clk_trunk({clk_lane, clk_pma_aon})
     );
 
+    wire core_domain_rst_n;
+    wire pma_domain_rst_n;
+
+    // Wire the synchronizers as the top does
     utx_reset_sync u_core_rst_sync (
-        .clk      (clk_core_aon),
-        .arst_n   (core_rst_n),
-        .test_mode(test_mode),
-        .rst_n    (rst_n_core),
-        .released ()
+        .clk       (clk_core_aon),
+        .arst_n    (core_rst_n),
+        .test_mode (test_mode),
+        .rst_n     (core_domain_rst_n),
+        .sync_rst_n(rst_n_core),
+        .released  ()
     );
 
     utx_reset_sync u_pma_rst_core_sync (
-        .clk      (clk_core_aon),
-        .arst_n   (pma_rst_n),
-        .test_mode(test_mode),
-        .rst_n    (pma_rst_n_core),
-        .released ()
+        .clk       (clk_core_aon),
+        .arst_n    (pma_domain_rst_n),
+        .test_mode (test_mode),
+        .rst_n     (),
+        .sync_rst_n(pma_rst_n_core),
+        .released  ()
     );
 
     utx_reset_sync u_pma_rst_sync (
-        .clk      (clk_pma_aon),
-        .arst_n   (pma_rst_n),
-        .test_mode(test_mode),
-        .rst_n    (rst_n_pma),
-        .released ()
+        .clk       (clk_pma_aon),
+        .arst_n    (pma_rst_n),
+        .test_mode (test_mode),
+        .rst_n     (pma_domain_rst_n),
+        .sync_rst_n(rst_n_pma),
+        .released  ()
     );
 
     utx_reset_sync u_core_rst_pma_sync (
-        .clk      (clk_pma_aon),
-        .arst_n   (core_rst_n),
-        .test_mode(test_mode),
-        .rst_n    (core_rst_n_pma),
-        .released ()
+        .clk       (clk_pma_aon),
+        .arst_n    (core_domain_rst_n),
+        .test_mode (test_mode),
+        .rst_n     (),
+        .sync_rst_n(core_rst_n_pma),
+        .released  ()
     );
 
     utx_wake u_wake (

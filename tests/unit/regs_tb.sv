@@ -28,6 +28,7 @@ module regs_tb;
     wire        core_rst_n_h;
     wire        pma_rst_n_h;
     wire        rst_n_core;
+    wire        core_domain_rst_n;
 
     wire        ctl_req;
     wire        ctl_enable;
@@ -72,19 +73,19 @@ module regs_tb;
     always #0.6205 pma_clk = !pma_clk;
 
     utx_reset_sync u_h_rst_sync (
-        .clk(hclk), .arst_n(hresetn), .test_mode(1'b0), .rst_n(rst_n_h), .released()
+        .clk(hclk), .arst_n(hresetn), .test_mode(1'b0), .rst_n(), .sync_rst_n(rst_n_h), .released()
     );
 
     utx_reset_sync u_core_rst_h_sync (
-        .clk(hclk), .arst_n(core_rst_n), .test_mode(1'b0), .rst_n(core_rst_n_h), .released()
+        .clk(hclk), .arst_n(core_domain_rst_n), .test_mode(1'b0), .rst_n(), .sync_rst_n(core_rst_n_h), .released()
     );
 
     utx_reset_sync u_pma_rst_h_sync (
-        .clk(hclk), .arst_n(pma_rst_n), .test_mode(1'b0), .rst_n(pma_rst_n_h), .released()
+        .clk(hclk), .arst_n(pma_rst_n), .test_mode(1'b0), .rst_n(), .sync_rst_n(pma_rst_n_h), .released()
     );
 
     utx_reset_sync u_core_rst_sync (
-        .clk(core_clk), .arst_n(core_rst_n), .test_mode(1'b0), .rst_n(rst_n_core), .released()
+        .clk(core_clk), .arst_n(core_rst_n), .test_mode(1'b0), .rst_n(core_domain_rst_n), .sync_rst_n(rst_n_core), .released()
     );
 
     utx_ahb_regs u_ahb_regs (
@@ -418,8 +419,8 @@ module regs_tb;
             $display("ERROR ID revision: read of 0x000 gave response %0b", error);
             errors = errors + 1;
         end
-        if (read_data[7:4] !== 4'd2) begin
-            $display("ERROR ID layer revision: read %0d, expected 2", read_data[7:4]);
+        if (read_data[7:4] !== 4'd3) begin
+            $display("ERROR ID layer revision: read %0d, expected 3", read_data[7:4]);
             errors = errors + 1;
         end
         if (read_data[3:0] !== 4'd0) begin
@@ -432,22 +433,22 @@ module regs_tb;
         write_word(12'h004, 32'hFFFF_FFFF, 1'b0, "CONTROL");
         write_then_read(12'h004, 32'd0, 32'd0, "CONTROL in the write's data phase");
         write_then_read(12'h004, 32'd1, 32'd1, "CONTROL in the write's data phase");
-        write_then_read(12'h008, 32'd5, 32'd768, "LEAD_WINDOW in the write's data phase");
+        write_then_read(12'h008, 32'd5, 32'd1024, "LEAD_WINDOW in the write's data phase");
         write_then_read(12'h00C, 32'd9, 32'd9, "SP_WORDS in the write's data phase");
         write_word(12'h008, 32'd100, 1'b0, "LEAD_WINDOW below floor");
-        read_word(12'h008, 32'd768, 1'b0, "LEAD_WINDOW floor");
-        write_word(12'h008, 32'd767, 1'b0, "LEAD_WINDOW one below floor");
-        read_word(12'h008, 32'd768, 1'b0, "LEAD_WINDOW floor");
-        write_word(12'h008, 32'h0001_0300, 1'b0, "LEAD_WINDOW upper bits");
-        read_word(12'h008, 32'd768, 1'b0, "LEAD_WINDOW upper bits ignored");
-        write_word(12'h008, 32'd769, 1'b0, "LEAD_WINDOW");
-        read_word(12'h008, 32'd769, 1'b0, "LEAD_WINDOW above floor");
+        read_word(12'h008, 32'd1024, 1'b0, "LEAD_WINDOW floor");
+        write_word(12'h008, 32'd1023, 1'b0, "LEAD_WINDOW one below floor");
+        read_word(12'h008, 32'd1024, 1'b0, "LEAD_WINDOW floor");
+        write_word(12'h008, 32'h0001_0400, 1'b0, "LEAD_WINDOW upper bits");
+        read_word(12'h008, 32'd1024, 1'b0, "LEAD_WINDOW upper bits ignored");
+        write_word(12'h008, 32'd1025, 1'b0, "LEAD_WINDOW");
+        read_word(12'h008, 32'd1025, 1'b0, "LEAD_WINDOW above floor");
         write_word(12'h00C, 32'd3, 1'b0, "SP_WORDS below floor");
         read_word(12'h00C, 32'd4, 1'b0, "SP_WORDS floor");
         write_word(12'h00C, 32'd5, 1'b0, "SP_WORDS");
         read_word(12'h00C, 32'd5, 1'b0, "SP_WORDS above floor");
         settle("writes");
-        expect_fields(1'b1, 16'd769, 8'd5, "written values in the core");
+        expect_fields(1'b1, 16'd1025, 8'd5, "written values in the core");
         write_word(12'h008, 32'd2000, 1'b0, "LEAD_WINDOW");
         write_word(12'h00C, 32'd200, 1'b0, "SP_WORDS");
         write_word(12'h004, 32'd0, 1'b0, "CONTROL");
