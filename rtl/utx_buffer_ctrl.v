@@ -66,17 +66,11 @@ module utx_buffer_ctrl (
     reg [2:0] fill_new [0:1];
     reg [1:0] send_new [0:1];
 
-    // places of each buffer given back to the credit
-    reg [7:0] returned [0:1];
+    // steps of each buffer's places given back to the credit
+    reg [1:0] steps [0:1];
+    reg [1:0] all_returned;
 
-    // Whole blocks below a column: floor(256 c / 66), at most 220
-    function automatic [7:0] places_below(input [6:0] read_columns);
-        reg [13:0] blocks;
-        begin
-            blocks = {read_columns, 7'd0} / 14'd33;
-            places_below = (blocks > 14'd220) ? 8'd220 : blocks[7:0];
-        end
-    endfunction
+
 
 
     // state after this cycle's events
@@ -150,28 +144,72 @@ module utx_buffer_ctrl (
 
     // Return a buffer's places as the framer reads past them
     // The packer writes a column only below the framer's read, so a place counts as
-    // credit only once write_limit has passed it, and all 220 count once the buffer
-    // has left INFO. The count of whole blocks is registered first, so the limit's drop
-    // to 0 at tx_start reaches it an edge later, and returned clears in that edge.
-    reg [7:0] below [0:1];
-    reg [1:0] start_seen;
+    // credit only once write_limit has passed it. The places come back in steps at 15, 29
+    // and 43 columns read, the whole blocks below each (floor(256 c / 66): 58, 112, 166),
+    // and the rest of the 220 once the buffer has left INFO or was discarded.
+    function automatic [6:0] step_column(input [1:0] step);
+        case (step)
+            2'd0: step_column = 7'd15;
+            2'd1: step_column = 7'd29;
+            default: step_column = 7'd43;
+        endcase
+    endfunction
+
+    function automatic [7:0] step_places(input [1:0] step);
+        case (step)
+            2'd0: step_places = 8'd58;
+            default: step_places = 8'd54;
+        endcase
+    endfunction
+
+    function automatic [7:0] rest_places(input [1:0] step);
+        case (step)
+            2'd0: rest_places = 8'd220;
+            2'd1: rest_places = 8'd162;
+            2'd2: rest_places = 8'd108;
+            default: rest_places = 8'd54;
+        endcase
+    endfunction
+
+    reg [1:0] step_now;
+    reg [1:0] rest_now;
+    reg [8:0] free_next;
+
+    always @(*) begin
+        free_next = 9'd0;
+        for (int b = 0; b < 2; b = b + 1) begin
+            step_now[b] = 1'b0;
+            rest_now[b] = 1'b0;
+            if (!(tx_start && (send_ptr == b[0]))) begin
+                if ((send[b] != INFO) && !all_returned[b]) begin
+                    rest_now[b] = 1'b1;
+                    free_next = free_next + {1'b0, rest_places(steps[b])};
+                end else if ((send[b] == INFO) && (steps[b] != 2'd3) && (write_limit[7*b+:7] >= step_column(steps[b]))) begin
+                    step_now[b] = 1'b1;
+                    free_next = free_next + {1'b0, step_places(steps[b])};
+                end
+            end
+        end
+    end
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            below[0] <= 8'd220;
-            below[1] <= 8'd220;
-            returned[0] <= 8'd220;
-            returned[1] <= 8'd220;
-            start_seen <= 2'b00;
+            steps[0] <= 2'd0;
+            steps[1] <= 2'd0;
+            all_returned <= 2'b11;
             credit_free <= 9'd0;
         end else begin
-            below[0] <= places_below(write_limit[6:0]);
-            below[1] <= places_below(write_limit[13:7]);
-            start_seen <= {tx_start && send_ptr, tx_start && !send_ptr};
-            returned[0] <= start_seen[0] ? 8'd0 : below[0];
-            returned[1] <= start_seen[1] ? 8'd0 : below[1];
-            credit_free <= (start_seen[0] ? 9'd0 : {1'b0, below[0] - returned[0]})
-                         + (start_seen[1] ? 9'd0 : {1'b0, below[1] - returned[1]});
+            credit_free <= free_next;
+            for (int b = 0; b < 2; b = b + 1) begin
+                if (tx_start && (send_ptr == b[0])) begin
+                    steps[b] <= 2'd0;
+                    all_returned[b] <= 1'b0;
+                end else if (rest_now[b]) begin
+                    all_returned[b] <= 1'b1;
+                end else if (step_now[b]) begin
+                    steps[b] <= steps[b] + 2'd1;
+                end
+            end
         end
     end
 
@@ -199,7 +237,7 @@ module utx_buffer_ctrl (
     // Hold the trunk until every place has gone back to the credit, so that no return is
     // left in the registers of a stopped trunk
     assign holding = (fill[0] != EMPTY) | (send[0] != IDLE) | (fill[1] != EMPTY) | (send[1] != IDLE)
-                   | (returned[0] != 8'd220) | (returned[1] != 8'd220) | (start_seen != 2'b00);
+                   | (all_returned != 2'b11) | (credit_free != 9'd0);
 
     // A staging column may be written only while its buffer is filling and,
     // if the framer is still reading that buffer, behind the framer.

@@ -69,7 +69,9 @@ module utx_ingress #(
 );
 
     localparam COUNT_BITS = 5;
-    localparam CREDIT_INIT = 440;
+    // The two buffers' places and one queue entry, so that a header and an even number of
+    // blocks can fill both buffers
+    localparam CREDIT_INIT = 441;
 
     wire [31:0]  now;
 

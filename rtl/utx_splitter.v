@@ -91,7 +91,6 @@ module utx_splitter #(
 
     // places of the open codeword taken, and the part still to come
     reg [7:0]  codeword_used [0:1];
-    reg signed [9:0] used_return [0:1];
     wire [8:0] codeword_lack [0:1];
 
     // grant ends whose closing codeword the credit has not yet been charged for
@@ -398,12 +397,11 @@ module utx_splitter #(
         if (!rst_n) begin
             for (int i = 0; i < 2; i = i + 1) begin
                 codeword_used[i] <= 8'd0;
-                used_return[i] <= 10'sd0;
             end
         end else begin
             for (int i = 0; i < 2; i = i + 1) begin
-                used_return[i] <= $signed({2'b00, credit_take[8*i+:8]}) - $signed({8'd0, credit_deleted[2*i+:2]});
-                codeword_used[i] <= used_wrap($signed({2'b00, codeword_used[i]}) + used_return[i]
+                codeword_used[i] <= used_wrap($signed({2'b00, codeword_used[i]}) + $signed({2'b00, credit_take[8*i+:8]})
+                                             - $signed({8'd0, credit_deleted[2*i+:2]})
                                              + ((stage_channel == i[0]) ? $signed({8'd0, stage_charge}) : 10'sd0));
             end
         end
