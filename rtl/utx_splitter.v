@@ -180,7 +180,7 @@ module utx_splitter #(
         end else begin
             for (int i = 0; i < 2; i = i + 1) begin
                 pick_ready[i] <= loaded[i] & (remaining[i] >= 16'd3) & (credit[i] >= 12'sd3) & (unsettled[i] == 3'd0)
-                                 & ((credit[i] >= 12'sd64)
+                                 & ((credit[i] >= 12'sd48)
                                     | ($signed({2'b00, remaining[i]}) <= $signed({{6{credit[i][11]}}, credit[i]}))
                                     | ($signed({3'b000, codeword_lack[i]}) <= credit[i]));
             end
