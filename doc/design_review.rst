@@ -617,17 +617,22 @@ checked against the scripts and the constraints, and the plan was changed.
 Release 1.5 review
 ------------------
 
-The release 1.5 change (credit that counts only places that can be written now,
-returned as the framer reads each column, an envelope minimum of ``min(R, 64)``
-credit, the next envelope held until a closing codeword's empty places are
-charged, a third stage in every reset synchronizer, and each domain's view of
-another domain's reset released by that domain's own synchronizer) was reviewed
-from the requirements, the plan and the change, by working cases in cycles from
-the specification's timings, before the layout. The review found nine faults.
-It worked the column return, the buffer order, the floor and default of
-``LEAD_WINDOW``, the line-rate throughput with 63-place envelopes, the encoder
-budget, and both stopped-clock resets, and found them to hold. It did not
-simulate. Each finding was checked against the RTL, and the plan was changed.
+The release 1.5 change, as first proposed (credit that counts only places that
+can be written now, returned as the framer reads each column, an envelope
+minimum of ``min(R, 64)`` credit, the next envelope held until a closing
+codeword's empty places are charged, a third stage in every reset synchronizer,
+and each domain's view of another domain's reset released by that domain's own
+synchronizer), was reviewed from the requirements, the plan and the change, by
+working cases in cycles from the specification's timings, before the layout.
+The review found nine faults. It worked the column return, the buffer order,
+the floor and default of ``LEAD_WINDOW``, the line-rate throughput with
+63-place envelopes, the encoder budget, and both stopped-clock resets, and found
+them to hold. It did not simulate. Each finding was checked against the RTL,
+and the plan was changed. The first layout of the change then missed the
+utilization and standard-cell power targets, so the column return gave way to
+four steps, the credit gained one queue entry and the minimum fell to
+``min(R, 48)`` (specification, "Envelopes"). That final form was not reviewed
+again. It was checked by the testbench runs and the derivations alone.
 
 .. list-table::
    :header-rows: 1
@@ -649,7 +654,8 @@ simulate. Each finding was checked against the RTL, and the plan was changed.
      - high
      - An envelope also opens when the credit covers the places that the
        channel's open codeword still lacks, which the splitter counts modulo
-       220 as the credit charges them.
+       220 as the credit charges them. One queue entry in the credit (441)
+       lets a header and an even number of blocks fill both buffers.
      - ``line_rate`` and ``workload`` (both lanes at full rate, every burst on
        time and whole, at the default and the floor, MAC at its port and line
        rate)
@@ -709,8 +715,8 @@ simulate. Each finding was checked against the RTL, and the plan was changed.
        40 blocks to the first codeword and lets the other channel open one
        more envelope of up to 80 places.
      - low
-     - The derivations include it: 965 cycles against the floor of 1,024 and
-       1,737 against the default of 2,048.
+     - The derivations include it: 966 cycles against the floor of 1,024 and
+       1,740 against the default of 2,048.
      - ``line_rate`` and ``workload``
 
 The controller netlist simulations and the insertion and skew script run on

@@ -454,24 +454,24 @@ blocks a cycle, through the splitter, queue and packer, takes about 122 cycles.
 Before that, an envelope of the other channel may hold the MAC stream. It never
 waits for a framer or for a later burst (`Envelopes`_), so it holds the stream
 only for its own ``n + 1`` blocks at the MAC's rate, plus the packer's pace.
-The credit is at most 440, so ``n`` is at most 438, which is 219 transfers. The
+The credit is at most 441, so ``n`` is at most 440, which is 220 transfers. The
 envelope holds the stream from the cycle in which it opens, through one more
 cycle before ``mac_ready`` rises, its transfers and three cycles before the
-next envelope can open, 2 + 219 + 3 = 224 cycles with the MAC at its port
+next envelope can open, 2 + 220 + 3 = 225 cycles with the MAC at its port
 rate. Idle deletion at its limit adds to both sides. The first codeword then
 takes 260 MAC blocks, 142 cycles, and the other channel's envelope, which can
 span two codewords, gets back up to 80 places for deleted idles, enough for one
 more envelope of 78 blocks that is due before this channel's, 2 + 39 + 3 = 44
-cycles. The window must therefore be at least 555 + 142 + 224 + 44 = 965 core
+cycles. The window must therefore be at least 555 + 142 + 225 + 44 = 966 core
 cycles, rounded up to 1,024, which is the register's floor. A write of
 ``LEAD_WINDOW`` below 1,024 stores 1,024.
 
 A MAC that delivers only the two lanes' line rate, at most one transfer of two
 blocks in three core cycles, needs more. The 260 blocks then take 390 cycles,
-402 through the splitter, queue and packer. The other channel's 219 transfers
-span 655 cycles, so its first envelope holds the stream for 2 + 655 + 3 = 660
+402 through the splitter, queue and packer. The other channel's 220 transfers
+span 658 cycles, so its first envelope holds the stream for 2 + 658 + 3 = 663
 cycles, and its second, of 39 transfers, for 2 + 115 + 3 = 120. The window must
-then be 555 + 402 + 660 + 120 = 1,737 cycles, and the default is 2,048.
+then be 555 + 402 + 663 + 120 = 1,740 cycles, and the default is 2,048.
 
 Envelopes
 ~~~~~~~~~
@@ -479,7 +479,7 @@ Envelopes
 Among the channels that have an open window, remaining capacity ``R`` of at
 least 3 blocks, credit of at least 3 blocks and a free entry in their envelope
 queue, the splitter gives the next envelope to the one whose next block is due
-first. The credit must also reach ``min(R, 64)``, or else cover the places that
+first. The credit must also reach ``min(R, 48)``, or else cover the places that
 the channel's open codeword still lacks. A channel's due time is its grant's
 start plus three cycles for each block already taken for that grant, headers
 included. Ties go to channel 0.
@@ -492,14 +492,18 @@ envelope. If fewer than 3 blocks of capacity would remain after it, the
 envelope is the grant's last and its last block is marked last of burst.
 
 A channel's credit counts the places of its two staging buffers that can be
-written now, so an envelope never waits for a framer or for a later burst. It
-starts at 440, and it is a signed count of 12 bits, since a short codeword's
-empty places can be taken before the framer has returned them (down to -220). Each block given to the channel, header included, takes one,
-and one returns for each idle block deleted. A codeword of ``b < 220`` blocks
-also takes the ``220 - b`` places of its buffer that stay empty when it closes.
-A buffer's places return as the framer reads it. Once the framer has read
-``r`` of its information columns, the ``floor(256 r / 66)`` places that lie
-wholly in columns below ``r`` have returned, and all 220 have returned once its
+written now, and one entry of its envelope queue, so that a header and an even
+number of blocks can fill both buffers. An envelope therefore never waits for a
+framer or for a later burst: at most one of its blocks waits in the queue for a
+place, which leaves the queue room for every transfer. The credit starts at
+441, and it is a signed count of 12 bits, since a short codeword's empty places
+can be taken before the framer has returned them (down to -220). Each block
+given to the channel, header included, takes one, and one returns for each idle
+block deleted. A codeword of ``b < 220`` blocks also takes the ``220 - b``
+places of its buffer that stay empty when it closes. A buffer's places return
+in four steps as the framer reads it: 58 once it has read 15 of the buffer's
+information columns, 112 at 29 columns and 166 at 43 (the blocks that lie
+wholly below the column, ``floor(256 c / 66)``), and all 220 once its
 information has been read or the codeword has been discarded. After a grant's
 last block or its end marker, the channel opens no envelope until the packer
 has closed that codeword and its ``220 - b`` places have been taken. An end
@@ -509,18 +513,22 @@ codeword (``b`` = 0, ``m`` = 0) marked last of burst, so the framer's discard
 always ends. A MAC transfer waits for room for its two blocks in the queue, so
 the packer's pace can slow an envelope.
 
-The minimum credit of ``min(R, 64)`` keeps envelopes long while the framer
-returns places a few at a time. An envelope that opens at the minimum holds at
-least 63 blocks, so it spends at most one block in 63 on its header. Shorter
-envelopes open only to end a grant or to close a codeword, whose last places
-would otherwise wait for the columns of the channel's next codeword, and at most
-two close each codeword. When the framer has read a buffer's information, the
-minimum has held back at most 63 of its places, and its last column returns 3
-more. With the MAC stream free, these 66 blocks take 99 cycles at the line rate,
-111 through the splitter, queue and packer, within the 122 core cycles of parity
-that the lane sends before the encoder may take that buffer. Where an even
-length leaves one or two places of a codeword, fewer than the 3 blocks of the
-smallest envelope, they wait for the first column of the next codeword.
+The minimum credit of ``min(R, 48)`` keeps envelopes long while idle blocks
+return their places one or two at a time. An envelope that opens at the minimum
+holds at least 47 places, so it spends at most one in 47 on its header. The
+minimum lies below the smallest step of 54 places, so each step opens an
+envelope as soon as the MAC stream is free, and shorter envelopes open only to
+end a grant or to close a codeword. When the framer has read a buffer's
+information, its last step returns at most 54 places, and fewer than 48 can
+wait beside them from idle returns. These 101 places take at most 151 cycles at
+the line rate, 163 through the splitter, queue and packer, and one envelope of
+the other channel of at most one step and 47 places, 105 in all, can come first
+(159 cycles). The codeword is then full 322 cycles after the buffer's
+information has been read. Its deadline is 122 + 785 = 907 cycles after that
+point, and the encoder needs at most 576 cycles (288 for a full table, and one
+codeword of the other channel first), so 331 cycles are left. The queue entry in the
+credit closes a codeword whose last places are even in number, which a header
+and an even number of blocks cannot fill exactly.
 
 Idle deletion
 ~~~~~~~~~~~~~
@@ -1225,21 +1233,21 @@ Sizes and margins
      - one codeword of the other channel and its own
      - 640 cycles
    * - channel credit
-     - two buffers of 220 places, the queue not counted
-     - 440 blocks
+     - two buffers of 220 places and one queue entry
+     - 441 blocks
    * - minimum envelope
-     - at least 63 blocks each, the last 66 places of a buffer in 111 of the
-       parity's 122 cycles at the line rate
-     - credit of ``min(R, 64)``
+     - at least 47 places each, a buffer's last places full 322 of the 331
+       cycles that the deadline leaves at the line rate
+     - credit of ``min(R, 48)``
    * - envelopes holding the MAC stream
-     - (2 + 219 + 3) + (2 + 39 + 3) at the port rate, (2 + 655 + 3) + (2 + 115 + 3) at the line rate
-     - 268 and 780 cycles
+     - (2 + 220 + 3) + (2 + 39 + 3) at the port rate, (2 + 658 + 3) + (2 + 115 + 3) at the line rate
+     - 269 and 783 cycles
    * - lead window minimum
-     - 555 + 142 + 268, MAC at its port rate, idle deletion at its limit
-     - 1,024 cycles (965 rounded up)
+     - 555 + 142 + 269, MAC at its port rate, idle deletion at its limit
+     - 1,024 cycles (966 rounded up)
    * - lead window default
-     - 555 + 402 + 780, MAC at the lanes' line rate, idle deletion at its limit
-     - 2,048 cycles (1,737 rounded up)
+     - 555 + 402 + 783, MAC at the lanes' line rate, idle deletion at its limit
+     - 2,048 cycles (1,740 rounded up)
    * - grant latency
      - 3 core + 5 ``pma_clk`` cycles
      - 8.8 ns (limit 16 ns)
