@@ -89,3 +89,77 @@ unit-grant-lockstep-selftest: $(LOCKSTEP_BUILD)/broken/grant_lockstep_tb
 	  END { if (NR == 0 || passed) { printf "lockstep: %d of %d seeds did not fail on the broken wake\n", passed, NR; exit 1 } \
 	        print "lockstep: every seed fails on the broken wake, as it must" }' \
 	  $(LOCKSTEP_BUILD)/broken/totals
+
+# Reset race bench: two copies of the block see the race's reset just before and just
+# after one clock edge, and copies whose registers are mixed from the two must end as one
+RACE_BUILD   ?= $(BUILD)/reset_race
+RACE_MIXES   := 8
+RACE_JOBS    ?= 4
+RACE_RANDOM  ?= 16
+RACE_SEED    ?= 1
+RACE_RELEASE := 037169f
+RACE_BENCH   := tests/unit/reset_race_tb.sv tb/utx_tb_pkg.sv
+RACE_TOOLS   := tests/unit/race_registers.py tests/unit/reset_race_run.py
+RACE_SOURCES := design.json $(wildcard rtl/*.v) $(wildcard sim/models/*.v)
+
+.PHONY: unit-reset-race unit-reset-race-commit unit-reset-race-selftest
+
+# List the registers of the tree in folder $(1), then build the bench on it in folder $(2)
+define race_build
+	@mkdir -p $(2)
+	cd $(1) && python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $(abspath $(2))/files.txt
+	@test -s $(2)/files.txt || { echo "reset race: no RTL files in $(1)/design.json"; exit 1; }
+	@echo "reset race: listing the registers of $(1)"
+	cd $(1) && yosys -q -m slang -p "read_slang $$(tr '\n' ' ' < $(abspath $(2))/files.txt) sim/models/*.v --top utx; proc; \
+	  write_json $(abspath $(2))/registers.json" > $(abspath $(2))/yosys.log 2>&1 || { tail -20 $(abspath $(2))/yosys.log; exit 1; }
+	python3 tests/unit/race_registers.py --netlist $(2)/registers.json --out $(2)/race_registers.svh \
+	  $$(sed 's|^|$(1)/|' $(2)/files.txt) $(1)/sim/models/*.v
+	@echo "reset race: building $(2)/reset_race_tb"
+	verilator --binary --timing -j $(RACE_JOBS) --top-module reset_race_tb -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial 0 --x-assign 0 --timescale 1ns/1ps -GMIXES=$(RACE_MIXES) -I$(2) --Mdir $(2)/obj -o reset_race_tb \
+	  tb/utx_tb_pkg.sv tests/unit/reset_race_tb.sv $$(sed 's|^|$(1)/|' $(2)/files.txt) $(1)/sim/models/*.v \
+	  > $(2)/build.log 2>&1 || { tail -20 $(2)/build.log; exit 1; }
+	cp $(2)/obj/reset_race_tb $(2)/reset_race_tb
+endef
+
+# Run every race case on the bench in folder $(1)
+race_run = python3 tests/unit/reset_race_run.py --bench $(1)/reset_race_tb --log-dir $(1)/runs --jobs $(RACE_JOBS) \
+  --random $(RACE_RANDOM) --seed $(RACE_SEED) --mixes $(RACE_MIXES)
+
+$(RACE_BUILD)/current/reset_race_tb: $(RACE_SOURCES) $(RACE_BENCH) $(RACE_TOOLS)
+	$(call race_build,.,$(RACE_BUILD)/current)
+
+# Take release 1.4's RTL and models from its release commit
+$(RACE_BUILD)/release-1.4/tree/design.json:
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	git archive $(RACE_RELEASE) rtl sim design.json | tar -x -C $(@D)
+
+$(RACE_BUILD)/release-1.4/reset_race_tb: $(RACE_BUILD)/release-1.4/tree/design.json $(RACE_BENCH) $(RACE_TOOLS)
+	$(call race_build,$(RACE_BUILD)/release-1.4/tree,$(RACE_BUILD)/release-1.4)
+
+# Present the asserted pma and bus resets to the framer and the register file at the edges of the race
+unit-reset-race: $(RACE_BUILD)/current/reset_race_tb
+	$(call race_run,$(RACE_BUILD)/current)
+
+# Do the same on the RTL of a commit, RACE_COMMIT, rather than on the working tree's
+RACE_COMMIT ?= HEAD
+
+unit-reset-race-commit: $(RACE_BENCH) $(RACE_TOOLS)
+	rm -rf $(RACE_BUILD)/commit
+	mkdir -p $(RACE_BUILD)/commit/tree
+	git archive $(RACE_COMMIT) rtl sim design.json | tar -x -C $(RACE_BUILD)/commit/tree
+	@echo "reset race: RTL of commit $$(git rev-parse --short $(RACE_COMMIT))"
+	$(call race_build,$(RACE_BUILD)/commit/tree,$(RACE_BUILD)/commit)
+	$(call race_run,$(RACE_BUILD)/commit)
+
+# Show that the bench fails on release 1.4's RTL, in each of the three kinds of case, and runs every case
+unit-reset-race-selftest: $(RACE_BUILD)/release-1.4/reset_race_tb
+	set -o pipefail; ! $(call race_run,$(RACE_BUILD)/release-1.4) | tee $(RACE_BUILD)/release-1.4/summary.log
+	@grep -qE '^reset race: [0-9]+ cases, [1-9][0-9]* failed, 0 not run' $(RACE_BUILD)/release-1.4/summary.log \
+	  || { echo "reset race: the bench did not run every case on release 1.4, or found no failure"; exit 1; }
+	@for kind in framer table control; do \
+	  grep -qE "^$$kind .* FAIL$$" $(RACE_BUILD)/release-1.4/summary.log \
+	    || { echo "reset race: no $$kind case fails on release 1.4"; exit 1; }; \
+	done
+	@echo "reset race: the bench fails on release 1.4 in framer, table and control cases, as it must"
