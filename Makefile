@@ -90,12 +90,13 @@ lef-check:
 
 # The project's own checks of the targets that sign-off does not measure
 own-checks: cell-mix clock-insertion clock-audit occ-netlist-sim scan-flush idle-power reset-xcheck \
-    unit-grant-lockstep check-floorplan-final revision-check revision-read entry-check
+    unit-grant-lockstep unit-reset-race check-floorplan-final revision-check revision-read entry-check
 
 # Show that each of them fails on a bad input, that the floorplan stops on a moved pin, and that
 # the floorplan, unread register, revision, spare table and entry checks fail on bad inputs
 own-selftests: cell-mix-selftest clock-insertion-selftest clock-audit-selftest occ-netlist-sim-selftest \
     scan-flush-selftest idle-power-selftest reset-xcheck-selftest unit-grant-lockstep-selftest \
+    unit-reset-race-selftest \
     signoff-views-selftest power-breakdown-selftest pin-table-selftest check-floorplan-bad \
     equivalence-selftest revision-check-selftest revision-read-selftest spare-table-selftest \
     entry-check-selftest
