@@ -656,9 +656,9 @@ again. It was checked by the testbench runs and the derivations alone.
        channel's open codeword still lacks, which the splitter counts modulo
        220 as the credit charges them. One queue entry in the credit (441)
        lets a header and an even number of blocks fill both buffers.
-     - ``line_rate`` and ``workload`` (both lanes at full rate, every burst on
-       time and whole, at the default and the floor, MAC at its port and line
-       rate)
+     - ``line_rate``, cases ``busy_default``, ``busy_floor`` and ``busy_line``
+       (both lanes busy, every burst on time and whole, at the default and the
+       floor, MAC at its port and line rate)
    * - U2
      - The 555-cycle rule for back-to-back grants fails for the same cause: the
        new burst's first codeword waits for 16 columns of the previous burst's
@@ -717,7 +717,8 @@ again. It was checked by the testbench runs and the derivations alone.
      - low
      - The derivations include it: 966 cycles against the floor of 1,024 and
        1,740 against the default of 2,048.
-     - ``line_rate`` and ``workload``
+     - the derivation alone; the ``line_rate`` cases run with the idle blocks
+       of the MAC model, not at the deletion limit
 
 The controller netlist simulations and the insertion and skew script run on
 the routed design. Their results, with those of every other test named here,

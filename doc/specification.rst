@@ -1352,6 +1352,18 @@ the reset pin, so release 1.4 is laid out afresh by the ordinary flow, with
 release 1.3's pins and outline and the synchronizer placed where the entry path
 adds no wire (`Core reset synchronizer`_).
 
+Release 1.5 changes the envelope splitter, the packer, buffer control, the
+reset synchronizers and their wiring, the register file's window request and
+the gearbox's lane data, and sets ``LAYER_REVISION`` to 3 (``ID`` reads
+0x5554_5830). The reason is four failing bench cases on release 1.4's RTL: an
+envelope that held the MAC stream behind its own framer, one sized before the
+previous short codeword had closed, a core reset released with ``core_clk``
+stopped that turned a laser on, and a reset sampled as data at one edge (run
+records, release 1.5). The credit, the envelope minimum and the lead window's
+floor are as `Envelopes`_ and `Lead window`_ give them, and the resets as
+`Resets`_ gives them. Release 1.5 is laid out afresh with the pins, pin order
+and outline of releases 1.3 and 1.4.
+
 
 Departures from the standard
 ----------------------------
