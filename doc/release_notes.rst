@@ -1,6 +1,105 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 of ``utx`` is a base-layer revision that mends four faults of
+release 1.4's RTL, laid out afresh by the ordinary flow with the pins, pin order,
+outline and abstract of releases 1.3 and 1.4, and built by ``make -k signoff``
+from a clean checkout (run release-15, which rebuilt layout-15's final DEF byte
+for byte). You receive a new netlist, new timing views, new parasitics and a
+new GDS, and the same abstract, pins and outline. It is not signed off: the
+mutant draw stays below its bar, and the placed utilization is 55.02%, 0.02
+point above the target. Both stand in ``signoff/pending``.
+
+Changes since 1.4
+~~~~~~~~~~~~~~~~~
+
+* Both lanes keep every burst on time and whole with the MAC at its port rate
+  and at the lanes' line rate. A channel's credit counts only the staging
+  places that can be written now and one queue entry (441), a buffer's places
+  return in four steps as the framer reads it, and an envelope opens at a
+  credit of ``min(R, 48)`` or at one that closes the open codeword
+  (:doc:`specification`, "Envelopes"). Headers now take up to one place in 47 of
+  a grant, where release 1.4's envelopes were up to 449 places long.
+* The next grant's envelope on a channel waits until the packer has charged the
+  empty places of the previous grant's last codeword.
+* ``LEAD_WINDOW``'s floor is 1,024 cycles (768 in release 1.4). A write below
+  1,024 stores 1,024. The default stays 2,048.
+* A core reset released while ``core_clk`` is stopped keeps the lanes off, the
+  FIFOs clear, ``STATUS`` bit 0 at 1 and counter and table accesses at ERROR
+  until the core has run its edges and left reset. The same holds for a ``pma``
+  reset with ``pma_clk`` stopped.
+* Every register reads its reset through a third synchronizer stage, so each
+  domain's registers reset at the second edge of its clock after the pin falls
+  and leave reset at the third edge after it rises (the second and the second
+  in release 1.4). An AHB access taken at the first ``hclk`` edge after
+  ``hresetn`` falls ends at the second with OKAY. Transfers are taken from the
+  fourth ``hclk`` edge after ``hresetn`` rises. ``mac_ready``, ``grant_ready``
+  and ``laneN_tx_en`` still fall at once.
+* ``laneN_data`` fall to 0 at once with ``laneN_tx_en`` on a ``pma`` reset. Their
+  64 flip-flops leave the scan chains.
+* ``ID`` reads 0x5554_5830 (layer revision 3, metal revision 0).
+* The testbench gains the busy-lane cases of ``line_rate``, ``short_then_next``
+  of ``short_bursts`` and ``stop_after_start`` of ``core_reset``, and the unit
+  benches gain ``make unit-reset-race``. Each fails on release 1.4's RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.4
+     - Release 1.5
+   * - every burst on time and whole, both lanes busy, MAC at its port and
+       line rate, default and floor ``LEAD_WINDOW``
+     - no late or cut burst
+     - late bursts (bench-r14)
+     - passes (``line_rate``)
+   * - ``laneN_tx_en`` after a core reset released with ``core_clk`` stopped
+     - 0 until a later grant's burst
+     - 1 again while the core is still in reset (bench-r14)
+     - 0 (``core_reset``)
+   * - setup at SS; hold at FF, every mode
+     - 0 ps
+     - +36.1 ps; +9.7 ps
+     - +21.3 ps; +12.2 ps (estimates)
+   * - ready outputs' entry latency at SS
+     - at most 447.7 ps
+     - 275.5 ps, 276.2 ps
+     - 339.1 ps, 337.7 ps
+   * - standard-cell power at full load, SS and TT
+     - not above 13.85 and 16.84 mW
+     - 13.57 and 16.52 mW
+     - 13.68 and 16.62 mW
+   * - placed utilization
+     - 54%, within one point
+     - 54.59%
+     - 55.02% (open)
+   * - mutants caught
+     - 26 of 30
+     - 23 of 30
+     - 23 of 30 (open)
+
+Release 1.5's figures come from release-15 and layout-15. The other targets of
+release 1.4's table keep within their limits: power at full load 53.15 mW,
+idle share 12.50% at SS and 10.59% at TT, clock insertion 275.4 ps and skew
+66.9 ps at worst, static drop 1.64%, SLVT share 3.76%, and coverage 99.9% of
+lines and 99.5% of branches.
+
+Open items
+~~~~~~~~~~
+
+* The mutant draw catches 23 of 30 over all modules, against a bar of 26.
+* The placed utilization is 55.02%, 0.02 point above 54% within one point.
+* The run at the release bars was not run in release-15.
+* The final form of the envelope sizing was not reviewed again, and the
+  protocol models keep release 1.4's credit rule.
+* As in release 1.4: no sign-off check through clear arcs, the SRAMs'
+  typical-only views, DRC on 66 of 330 windows, LVS without devices, and
+  gate-level runs without cell delays.
+
 Release 1.4
 -----------
 

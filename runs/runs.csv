@@ -37,3 +37,7 @@ layout-14,final,27.6,0.0,10.2,,,16621,59541,release_1_4.rst
 timing-14,final,36.1,0.0,9.7,,,16621,59541,release_1_4.rst
 signoff-14,GDS,36.1,0.0,9.7,,0,16621,59541,release_1_4.rst
 release-14,GDS,36.1,0.0,9.7,,0,16621,59541,release_1_4.rst
+layout-15a,final,16.0,0.0,32.8,,,,,release_1_5.rst
+ws15,GDS,30.4,0.0,12.3,,0,,,release_1_5.rst
+layout-15,final,14.8,0.0,29.9,,,16814,60950,release_1_5.rst
+release-15,GDS,21.3,0.0,12.2,,0,16814,60950,release_1_5.rst
