@@ -11,7 +11,7 @@ RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("
 SDC_FUNC     := constraints/utx_func.sdc
 SDC_MODES    := func shift capture
 SDC_FILES    := $(wildcard constraints/*.sdc constraints/*.tcl)
-FLOW_CONFIG  := flow/config.tcl flow/read_design.tcl
+FLOW_CONFIG  := flow/config.tcl flow/read_design.tcl tools/layout_hooks.tcl
 ENV_QUEUE_BLOCKS ?=
 SYNTH_PARAMETERS := $(if $(ENV_QUEUE_BLOCKS),ENV_QUEUE_BLOCKS=$(ENV_QUEUE_BLOCKS))
 
