@@ -61,7 +61,10 @@ set_dont_touch [get_nets scan_en]
 set_dont_touch [get_nets test_clk]
 
 # Place again with the chains and timing
-global_placement -incremental -timing_driven -density $place_density
+# The timing-driven passes buffer and size at overflows of 0.3 and 0.18 to weight the nets, and
+# keep none of it: repair_design buffers once, on the cells' final places. Kept, those passes
+# left 302 um2 of buffers sized for wires of the half-spread placement.
+global_placement -incremental -timing_driven -density $place_density -keep_resize_below_overflow 0
 write_db $::env(RESULT).global.odb
 
 # Repair slew, load and fanout, then setup
