@@ -720,6 +720,86 @@ again. It was checked by the testbench runs and the derivations alone.
      - the derivation alone; the ``line_rate`` cases run with the idle blocks
        of the MAC model, not at the deletion limit
 
+Release 1.5 review of the final form
+------------------------------------
+
+The final form of the release 1.5 envelope sizing (credit 441, places returned
+in four steps, a minimum of ``min(R, 48)`` or the open codeword's lack, the
+settle hold after a grant's end) was reviewed from the requirements, the
+specification and the RTL of commit 492817e, by working cases in cycles and
+checking each with short simulator runs of a copy of the testbench with three
+added cases. It found three faults that lose data, all with the MAC at the
+lanes' line rate, and two statements of the specification that are wrong. None
+is mended in release 1.5, and no case of the project's testbench covers them
+yet: they stand open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 42
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix proposed
+   * - R1
+     - MAC at the line rate, both lanes in 40,000-slot bursts, both streams at
+       the idle-deletion limit of 40 a codeword. After an envelope's last
+       transfer the next envelope's first transfer comes six cycles later, so
+       each envelope boundary loses one of the MAC's transfer slots. At 2.47
+       envelopes a codeword the two lanes need 787.4 cycles of MAC time for
+       every 785.45 cycles of lane time. Lane 0 goes late after 89 codewords
+       and 13,988 of 33,568 blocks are dropped.
+     - high
+     - Charge an envelope's places when it opens, so that the next envelope
+       can open at the edge after the last transfer and no slot is lost.
+   * - R2
+     - MAC at the line rate, channel 1 in a 15,000-slot burst, channel 0 with
+       back-to-back grants placed by the 555-cycle rule. When channel 0 gets a
+       whole buffer back at once (after a short last codeword, a discard, or
+       idle at 441), its next grant, due earlier, opens an envelope of 221 to
+       441 places and holds the stream for 333 to 663 cycles, where
+       "Envelopes" allows the running burst's codeword 331 cycles and bounds
+       the other channel's envelope at 105 places. Channel 1 goes late after
+       4 codewords and 11,660 of 12,540 blocks are dropped.
+     - high
+     - Cap an envelope at 104 blocks, and choose a channel whose grant has
+       started before one whose grant has not; derive the lead window again.
+   * - R3
+     - Idle blocks deleted in a codeword's closing envelope can leave the
+       codeword one or two places short with a credit of 2 (the lack plus the
+       queue entry), below the credit of 3 that an envelope needs. The
+       codeword then waits for the next buffer's first step, about 300 cycles.
+       At the port rate this closed 29 of 104 codewords 300 to 309 cycles
+       after the last return, within the 331-cycle budget. At the line rate a
+       burst went late after 8 codewords (10,780 blocks dropped).
+     - high
+     - Count two queue entries in the credit (442), so that the lack plus the
+       credit always reaches 3.
+   * - R4
+     - "Back-to-back grants" takes the new burst's buffer to be full when its
+       slot frees. At the line rate "Envelopes" gives it full 200 cycles
+       later, so the rule needs 755 cycles, not 555. Derived only.
+     - medium
+     - Derive the rule again after the fixes of R1 to R3, for the MAC at its
+       port rate and at the line rate.
+   * - R5
+     - "Throughput" gives the MAC's demand as 0.56 blocks a cycle, which
+       leaves out the deleted idles (0.66 at the deletion limit, 99.3% of the
+       line rate). "Back-to-back grants" speaks of one or two places left
+       waiting where "Envelopes" says one block.
+     - low
+     - Correct both statements.
+
+The review found these to hold: the credit of 441 and the step sums (every
+remainder completes 220), short last codewords of 1 to 219 blocks and empty
+end-marker codewords, the count modulo 220 over its whole range, the settle
+and choice timing, the widths of the credit and its returns, discards, each
+reset alone, the lead-window sums of 966 and 1,740 cycles for a new grant's
+first codeword, the encoder's 288 cycles, the 331-cycle budget (343 from the
+return), the header overhead, and back-to-back grants at the port rate. It ran
+only the ``line_rate``, ``short_bursts``, ``pma_reset`` and ``core_reset``
+runs, and no flow, gate-level or sign-off run.
+
 The controller netlist simulations and the insertion and skew script run on
 the routed design. Their results, with those of every other test named here,
 are in the run records.

@@ -265,7 +265,16 @@ A full codeword carries 220 blocks (14,520 bits) and 72 zero bits as 57
 information columns of 256 bits, and 2,688 parity bits. It occupies 17,280 bits,
 270 words of 64 bits, 670.25 ns or 785.45 core cycles on its lane. Both lanes at
 full rate need one codeword every 392.7 core cycles, and 0.56 blocks per core
-cycle from the MAC, which can deliver two blocks per cycle.
+cycle from the MAC, or 0.66 when 40 idle blocks are deleted from each codeword,
+99.3% of the lanes' line rate. The MAC can deliver two blocks per cycle.
+
+With the MAC at the lanes' line rate, this release does not keep every burst on
+time in three cases that the design review's "Release 1.5 review of the final
+form" works out (R1 to R3): each envelope boundary costs one of the MAC's
+transfer slots, which idle deletion at its limit cannot spare; an envelope of
+the other channel can hold up to 441 places where the budget of "Envelopes"
+allows 105; and idle deletion in a closing envelope can leave a codeword one or
+two places short with a credit of 2, until the next buffer's first step.
 
 The encoder processes one shift-table entry per cycle. A codeword takes at most
 the number of entries it processes, plus 10 cycles of pipeline fill and drain,
@@ -619,8 +628,11 @@ that last one has sent its parity, which is when the last codeword starts on the
 lane. That buffer's places return as the framer reads the codeword before the
 last one, and the envelopes that fill them open only after the previous grant's
 last codeword has closed and been charged. As `Envelopes`_ derives, the buffer
-is full when its slot frees, except for one or two places that an even length
-can leave to wait for the first column of the last codeword. The encoder may
+is full when its slot frees, except for one block that an even length can
+leave to wait for the first column of the last codeword. With the MAC at the
+lanes' line rate the buffer is full only 200 cycles after its slot frees,
+which makes the 555 cycles of the rule that follows 755 (design review, R4,
+derived only). The encoder may
 then need 640 cycles, and the first codeword must be complete about 85 cycles
 after the start. A burst is therefore on time only if its start is at least 555
 core cycles after the previous burst's last codeword starts on the lane. After a
