@@ -631,8 +631,8 @@ them to hold. It did not simulate. Each finding was checked against the RTL,
 and the plan was changed. The first layout of the change then missed the
 utilization and standard-cell power targets, so the column return gave way to
 four steps, the credit gained one queue entry and the minimum fell to
-``min(R, 48)`` (specification, "Envelopes"). That final form was not reviewed
-again. It was checked by the testbench runs and the derivations alone.
+``min(R, 48)`` (specification, "Envelopes"). That final form was reviewed
+afterwards (`Release 1.5 review of the final form`_).
 
 .. list-table::
    :header-rows: 1

@@ -7,21 +7,21 @@ Release 1.5
 Release 1.5 of ``utx`` is a base-layer revision that mends four faults of
 release 1.4's RTL, laid out afresh by the ordinary flow with the pins, pin order,
 outline and abstract of releases 1.3 and 1.4, and built by ``make -k signoff``
-from a clean checkout (run release-15, which rebuilt layout-15's final DEF byte
-for byte). You receive a new netlist, new timing views, new parasitics and a
-new GDS, and the same abstract, pins and outline. It is not signed off: the
-mutant draw stays below its bar, and the placed utilization is 55.02%, 0.02
-point above the target. Both stand in ``signoff/pending``.
+from a clean checkout (run release-15b, which rebuilt layout-15b's final DEF
+byte for byte). You receive a new netlist, new timing views, new parasitics and
+a new GDS, and the same abstract, pins and outline. It is not signed off: the
+mutant draw stays below its bar, which stands in ``signoff/pending``, and with
+the MAC at the lanes' line rate three cases still lose data (see Open items).
 
 Changes since 1.4
 ~~~~~~~~~~~~~~~~~
 
-* Both lanes keep every burst on time and whole with the MAC at its port rate
-  and at the lanes' line rate. A channel's credit counts only the staging
-  places that can be written now and one queue entry (441), a buffer's places
-  return in four steps as the framer reads it, and an envelope opens at a
-  credit of ``min(R, 48)`` or at one that closes the open codeword
-  (:doc:`specification`, "Envelopes"). Headers now take up to one place in 47 of
+* Both lanes keep every burst on time and whole with the MAC at its port rate,
+  and in the bench's busy-lane cases at the lanes' line rate. A channel's
+  credit counts only the staging places that can be written now and one queue
+  entry (441), a buffer's places return in four steps as the framer reads it,
+  and an envelope opens at a credit of ``min(R, 48)`` or at one that closes the
+  open codeword (:doc:`specification`, "Envelopes"). Headers now take up to one place in 47 of
   a grant, where release 1.4's envelopes were up to 449 places long.
 * The next grant's envelope on a channel waits until the packer has charged the
   empty places of the previous grant's last codeword.
@@ -56,7 +56,7 @@ Changes since 1.4
        line rate, default and floor ``LEAD_WINDOW``
      - no late or cut burst
      - late bursts (bench-r14)
-     - passes (``line_rate``)
+     - passes (``line_rate``); three other line-rate cases fail (open)
    * - ``laneN_tx_en`` after a core reset released with ``core_clk`` stopped
      - 0 until a later grant's burst
      - 1 again while the core is still in reset (bench-r14)
@@ -64,38 +64,46 @@ Changes since 1.4
    * - setup at SS; hold at FF, every mode
      - 0 ps
      - +36.1 ps; +9.7 ps
-     - +21.3 ps; +12.2 ps (estimates)
+     - +24.3 ps; +12.4 ps (estimates)
    * - ready outputs' entry latency at SS
      - at most 447.7 ps
      - 275.5 ps, 276.2 ps
-     - 339.1 ps, 337.7 ps
+     - 355.9 ps, 356.3 ps
    * - standard-cell power at full load, SS and TT
      - not above 13.85 and 16.84 mW
      - 13.57 and 16.52 mW
-     - 13.68 and 16.62 mW
+     - 13.59 and 16.55 mW
    * - placed utilization
      - 54%, within one point
      - 54.59%
-     - 55.02% (open)
+     - 54.81%
    * - mutants caught
      - 26 of 30
      - 23 of 30
      - 23 of 30 (open)
 
-Release 1.5's figures come from release-15 and layout-15. The other targets of
-release 1.4's table keep within their limits: power at full load 53.15 mW,
-idle share 12.50% at SS and 10.59% at TT, clock insertion 275.4 ps and skew
-66.9 ps at worst, static drop 1.64%, SLVT share 3.76%, and coverage 99.9% of
-lines and 99.5% of branches.
+Release 1.5's figures come from release-15b and layout-15b. The other targets
+of release 1.4's table keep within their limits: power at full load 53.08 mW,
+idle share 12.21% at SS and 10.45% at TT, clock insertion 277.5 ps and skew
+71.1 ps at worst, static drop 1.65%, SLVT share 2.60%, and coverage 99.9% of
+lines and 99.5% of branches. Release-15, the first clean build of release 1.5,
+placed at 55.02%, over the utilization target; layout-15b places without
+keeping the timing-driven placement's own repairs.
 
 Open items
 ~~~~~~~~~~
 
+* With the MAC at the lanes' line rate three cases lose data
+  (:doc:`design_review`, "Release 1.5 review of the final form", R1 to R3):
+  an envelope boundary costs a MAC transfer slot, which idle deletion at its
+  limit cannot spare, so both lanes' long bursts go late; a channel that gets a
+  whole buffer back opens an envelope of up to 441 places and holds the stream
+  past the other lane's running codeword's budget; and a closing codeword left
+  one or two places short by idle deletion waits for the next buffer. The
+  back-to-back spacing of 555 cycles does not hold at the line rate (R4).
 * The mutant draw catches 23 of 30 over all modules, against a bar of 26.
-* The placed utilization is 55.02%, 0.02 point above 54% within one point.
-* The run at the release bars was not run in release-15.
-* The final form of the envelope sizing was not reviewed again, and the
-  protocol models keep release 1.4's credit rule.
+* The run at the release bars (release-15b) fails on the mutant draw alone.
+* The protocol models keep release 1.4's credit rule.
 * As in release 1.4: no sign-off check through clear arcs, the SRAMs'
   typical-only views, DRC on 66 of 330 windows, LVS without devices, and
   gate-level runs without cell delays.

@@ -900,14 +900,15 @@ at once. The gate takes the stage itself and not the synchronizer's output,
 because ``test_mode`` ORs the raw pin into that output, which would give
 ``core_rst_n`` a path through gates alone to the west edge in shift and capture.
 
-Each gate is a NOR2 of the stage's QN and the ready register's QN, which is the
-AND of the two. It drives the port's existing buffer.
+Synthesis maps each gate to one two-input cell on the stage's and the ready
+register's outputs: an AND2 in layout-15b (a NOR2 of their QN outputs in
+layout-14). It drives the port's existing buffer.
 
 The entry latency is the time from the fall of ``core_rst_n`` to both ports at
 0, through the stage's clear arc. Its bound is 447.7 ps, the core period less
 the 25.6 ps setup uncertainty and the west edge's 380 ps budget. At the slow
 corner with the 5% derate, the final layout gives the figures below (entry
-check, layout-14). Each part is rounded on its own.
+check, layout-15b). Each part is rounded on its own.
 
 .. list-table::
    :header-rows: 1
@@ -916,30 +917,30 @@ check, layout-14). Each part is rounded on its own.
      - ``mac_ready``
      - ``grant_ready``
    * - ``core_rst_n`` to the stage's clear pin
-     - 116.2 ps
-     - 116.2 ps
+     - 149.8 ps
+     - 149.8 ps
    * - the stage's clear arc
-     - 72.8 ps
-     - 72.8 ps
+     - 103.8 ps
+     - 103.8 ps
    * - branch from the stage to the gate
-     - 48.9 ps
-     - 48.8 ps
+     - 56.7 ps
+     - 56.7 ps
    * - gate
-     - 11.7 ps (NOR2x2, SLVT)
-     - 12.2 ps (NOR2x1, SLVT)
+     - 23.0 ps (AND2x4, SLVT)
+     - 23.9 ps (AND2x2, SLVT)
    * - port buffer
-     - 26.0 ps
-     - 26.2 ps
+     - 22.6 ps
+     - 22.2 ps
    * - entry latency
-     - 275.5 ps
-     - 276.2 ps
+     - 355.9 ps
+     - 356.3 ps
 
 Both ready outputs therefore fall asynchronously, within the entry latency of
 the fall of ``core_rst_n``, whatever ``core_clk`` does. A fall that comes
-681.8 ps (276.2 + 380 + 25.6) or more before a ``core_clk`` edge gives both
+761.9 ps (356.3 + 380 + 25.6) or more before a ``core_clk`` edge gives both
 ports 0 at that edge. That is less than one period, so both read 0 at every
 edge from the second after the fall, with the clock running, stopped or
-restarted. A fall less than 681.8 ps before the first edge can change a ready
+restarted. A fall less than 761.9 ps before the first edge can change a ready
 output inside the source's setup window for that edge. A source that keeps
 running through a core reset must treat its handshake at that one edge as
 undefined. It may or may not count a transfer, and its register may go
@@ -947,12 +948,13 @@ metastable. The core is in reset at that edge and drops whatever it takes
 there with its queues.
 
 The second stage's clock-to-port path is timed as a one-cycle path, like any
-port register's. At SS in ``func`` its setup slack is +126.7 ps to
-``mac_ready`` and +126.0 ps to ``grant_ready`` on the final layout (the
-project's timing of the final database with its parasitics, layout-14), and
-+126.3 ps and +125.7 ps with sign-off's parasitics (signoff-14), whose slack
-check passes in every mode with +36.1 ps at worst. The stage's clock arrives at 244.8 ps, within the
-port registers' window (the ``mac_ready`` register's arrives at 251.1 ps). Release
+port register's. At SS in ``func`` its setup slack is +232.8 ps to
+``mac_ready`` and +232.1 ps to ``grant_ready`` on the final layout (the
+project's timing of the final database with its parasitics, timing-15b), and
++231.0 ps and +230.4 ps with sign-off's parasitics (release-15b), whose slack
+check passes in every mode with +24.3 ps at worst. With those parasitics the
+stage's clock arrives at 241.0 ps, within the port registers' window (the
+``mac_ready`` register's arrives at 243.9 ps). Release
 1.3.1 left out setup on this path, because the stage's clock edge moves a port
 only as the reset ends, while the ready registers hold 0. Its stage stood by
 the reset pin, 165 um from the gates. Release 1.4 needs no such exception. Hold
@@ -1135,7 +1137,8 @@ nearest the sample farthest from any group, until every sample lies within
 (Manhattan, cell centre to group centre) of a complete group, the rows of the
 channels between the macros included. Release 1.3 has 76 groups, 42 on grid
 points and 34 added, 988 cells and 110.8 um2, which is 0.37% of the core.
-Release 1.4 places the same count (floorplan, layout-14) and uses none. They
+Releases 1.4 and 1.5 place the same count (floorplan, layout-14 and
+layout-15b) and use none. They
 are placed FIXED at the floorplan stage after the scan swap, whose skip list
 holds their names (``spare_*``), and no later stage moves, sizes, buffers,
 stitches or removes them: the gates, the tie cells and the tie nets are
@@ -1219,11 +1222,11 @@ at (105.6, 53.5) um and the first beside it at (107.0, 53.5) um, in the channel
 between the two south staging SRAMs (x 98.0 to 122.0 um), above their top
 edge at y 48.2 um and below the accumulators' bottom edge at y 57.7 um. Both
 are FIRM from the floorplan on. At placement, before routing, the entry check
-estimates the entry path at 314.5 ps to ``mac_ready`` and 309.9 ps to
-``grant_ready`` (placed database, wires estimated, layout-14). The reset tree
-from the second stage to its registers closes in one cycle, with a worst slack
-of 88.1 ps at placement and 106.7 ps after detailed routing (the flow's stage
-reports, layout-14).
+estimates the entry path at 365.7 ps to ``mac_ready`` and 361.0 ps to
+``grant_ready`` (placed database, wires estimated, layout-15b). The second
+stage's paths to the registers that it feeds, the third stage and the other
+domains' views, close in one cycle, with a worst slack of 656.1 ps at placement
+and 637.3 ps after detailed routing (the flow's stage reports, layout-15b).
 
 
 Sizes and margins

@@ -41,3 +41,6 @@ layout-15a,final,16.0,0.0,32.8,,,,,release_1_5.rst
 ws15,GDS,30.4,0.0,12.3,,0,,,release_1_5.rst
 layout-15,final,14.8,0.0,29.9,,,16814,60950,release_1_5.rst
 release-15,GDS,21.3,0.0,12.2,,0,16814,60950,release_1_5.rst
+layout-15b,final,13.5,0.0,26.0,,,16824,59694,release_1_5.rst
+ws15b,GDS,24.3,0.0,12.4,,,16824,59694,release_1_5.rst
+release-15b,GDS,24.3,0.0,12.4,,0,16824,59694,release_1_5.rst
