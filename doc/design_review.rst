@@ -729,9 +729,9 @@ settle hold after a grant's end) was reviewed from the requirements, the
 specification and the RTL of commit 492817e, by working cases in cycles and
 checking each with short simulator runs of a copy of the testbench with three
 added cases. It found three faults that lose data, all with the MAC at the
-lanes' line rate, and two statements of the specification that are wrong. None
-is mended in release 1.5, and no case of the project's testbench covers them
-yet: they stand open.
+lanes' line rate, and two statements of the specification that are wrong. All
+five are mended in release 1.5's second form, which the next section reviews,
+and the cases named below cover them.
 
 .. list-table::
    :header-rows: 1
@@ -790,6 +790,13 @@ yet: they stand open.
      - low
      - Correct both statements.
 
+Each of R1 to R3 has a case of ``line_rate`` that fails on the first form
+and passes on the second (run records, release 1.5): ``idle_limit_line`` (R1,
+both lanes in 40,000-slot bursts at the idle-deletion limit), ``refill_line``
+(R2, back-to-back grants with short last codewords beside an idle-heavy
+15,000-slot burst) and ``closing_line`` (R3, the same beside a default
+stream). ``spacing_line`` places such grants at the restated spacing of R4.
+
 The review found these to hold: the credit of 441 and the step sums (every
 remainder completes 220), short last codewords of 1 to 219 blocks and empty
 end-marker codewords, the count modulo 220 over its whole range, the settle
@@ -799,6 +806,91 @@ first codeword, the encoder's 288 cycles, the 331-cycle budget (343 from the
 return), the header overhead, and back-to-back grants at the port rate. It ran
 only the ``line_rate``, ``short_bursts``, ``pma_reset`` and ``core_reset``
 runs, and no flow, gate-level or sign-off run.
+
+Release 1.5 review of the envelope mend
+---------------------------------------
+
+The mend of R1 to R5 was reviewed twice from the requirements, the
+specification and the RTL, by working cases in cycles and running short
+simulations of a copy of the testbench. The first form charged an envelope
+whole at its open and let the next one open at the edge after the last
+transfer, counted two queue entries in the credit, chose a started grant
+first, and capped an envelope at 104 blocks while the other channel's burst
+ran. The second form caps it while the other channel holds places, restates
+the spacing of back-to-back grants, derives the lead window again and sets
+``ENV_QUEUE_BLOCKS`` to 9. The second review found no fault that loses data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - MAC at the line rate. Channel 1 ends a grant of four codewords and its
+       next grant starts right after it on the lane; channel 0 is drained and
+       its new grant's window opens 167 cycles before channel 1's last
+       codeword starts. Channel 1's next grant has not started, so the cap of
+       the first form does not apply, and channel 0's envelope of 441 places
+       holds the stream for 658 cycles. Channel 1's next burst has no
+       codeword.
+     - high
+     - The cap applies while the other channel holds places (credit below
+       442).
+     - ``line_rate``, case ``between_line``
+   * - F2
+     - MAC at the line rate, back-to-back grants on channel 0 placed by the
+       555-cycle rule beside an idle-heavy running burst on channel 1: the
+       running channel, chosen first, takes the envelope before the new
+       grant's and the one between its two closing envelopes, and grant 6 is
+       late (9 of 144 combinations).
+     - high
+     - The spacing is derived again: 606 cycles at the port rate and 914 at
+       the line rate; the bench places grants by it.
+     - ``line_rate``, case ``spacing_line``, and every run's placement
+   * - F3
+     - The bench's envelope model still expected a credit of 441 and no cap.
+     - low
+     - The model takes the cap and the credit of 442.
+     - every run's envelope checks
+   * - D1
+     - The floor's sums left out that this channel is capped: 148 cycles, not
+       142 (967 and 976 in place of 961 and 970).
+     - low
+     - Corrected; the floor of 1,024 stands.
+     - the derivation
+   * - D2
+     - The default's running case spread the other channel's returns evenly;
+       counted as whole steps it is 1,879 to 1,923, not 1,839.
+     - low
+     - Corrected; the default of 2,048 stands.
+     - the derivation
+   * - D3
+     - The length, cap and last flag come from the state three edges before
+       the open, which the specification did not say.
+     - low
+     - The specification states it; it only ever shortens an envelope.
+     - the bench's window of either length
+   * - D4
+     - The splitter's own default of ``CREDIT_INIT`` was 456.
+     - low
+     - Its default is 442.
+     - the RTL
+
+The second review found these to hold: no slot lost at an envelope boundary
+at the line rate, and both lanes on time at the idle-deletion limit over 18
+phases; the charge one edge after the open and the choice four edges after it;
+the settle hold; refunds of cut envelopes; the count modulo 220 on every
+reachable input; the credit of 442 with the lack rule; the cap's last flag;
+the header's position; the queue of 9 (level at most 6 in six whole runs); the
+cap switching, which a channel's credit leaves only at its own open or an end
+marker's empty codeword; back-to-back grants at exactly 914 cycles (196 runs)
+and 606 (20 runs), all on time. It ran no flow, synthesis or sign-off, and
+the encoder took 264 to 281 cycles in its runs, not the 320 that the spacings
+allow for.
 
 The controller netlist simulations and the insertion and skew script run on
 the routed design. Their results, with those of every other test named here,

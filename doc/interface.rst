@@ -553,10 +553,12 @@ Where requests meet
        core takes there is discarded with the queues; at a later edge both
        ready outputs read 0, with ``core_clk`` running or stopped
    * - two channels' envelopes competing for the MAC stream
-     - the envelope goes to the channel whose next block is due first among
-       those with a free envelope-queue entry and credit for an envelope,
-       channel 0 on a tie. An envelope, once open, is finished before the next
-       opens.
+     - among the channels with a free envelope-queue entry and credit for an
+       envelope, the envelope goes to one whose burst has begun before one
+       whose grant has not started, and otherwise to the one whose next block
+       is due first, channel 0 on a tie. While the other channel holds staging
+       places an envelope has at most 104 blocks. An envelope, once open, is
+       finished before the next opens.
    * - two framers reading the accumulator in one cycle
      - they alternate; both go ahead of the encoder, which waits a cycle
    * - a framer and a packer on one staging macro

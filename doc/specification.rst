@@ -218,7 +218,7 @@ are listed in data-flow order.
    * - envelope queue
      - 2
      - channel
-     - ``ENV_QUEUE_BLOCKS`` entries (default 10, 8 to 24), flip-flops
+     - ``ENV_QUEUE_BLOCKS`` entries (default 9, 8 to 24), flip-flops
    * - idle deletion
      - 2
      - channel
@@ -266,15 +266,10 @@ information columns of 256 bits, and 2,688 parity bits. It occupies 17,280 bits,
 270 words of 64 bits, 670.25 ns or 785.45 core cycles on its lane. Both lanes at
 full rate need one codeword every 392.7 core cycles, and 0.56 blocks per core
 cycle from the MAC, or 0.66 when 40 idle blocks are deleted from each codeword,
-99.3% of the lanes' line rate. The MAC can deliver two blocks per cycle.
-
-With the MAC at the lanes' line rate, this release does not keep every burst on
-time in three cases that the design review's "Release 1.5 review of the final
-form" works out (R1 to R3): each envelope boundary costs one of the MAC's
-transfer slots, which idle deletion at its limit cannot spare; an envelope of
-the other channel can hold up to 441 places where the budget of "Envelopes"
-allows 105; and idle deletion in a closing envelope can leave a codeword one or
-two places short with a credit of 2, until the next buffer's first step.
+99.3% of the lanes' line rate. The MAC can deliver two blocks per cycle. With
+the MAC at the lanes' line rate no envelope boundary costs a transfer slot
+(`Envelopes`_), so the two lanes need 780 of every 785.45 cycles of the MAC's
+time at the deletion limit, whatever the number of envelopes.
 
 The encoder processes one shift-table entry per cycle. A codeword takes at most
 the number of entries it processes, plus 10 cycles of pipeline fill and drain,
@@ -460,67 +455,105 @@ codeword of the other channel, so the buffer must be full
 85 - 640 = -555 cycles from the start. Taking 220 blocks from the MAC at two
 blocks a cycle, through the splitter, queue and packer, takes about 122 cycles.
 
-Before that, an envelope of the other channel may hold the MAC stream. It never
-waits for a framer or for a later burst (`Envelopes`_), so it holds the stream
-only for its own ``n + 1`` blocks at the MAC's rate, plus the packer's pace.
-The credit is at most 441, so ``n`` is at most 440, which is 220 transfers. The
-envelope holds the stream from the cycle in which it opens, through one more
-cycle before ``mac_ready`` rises, its transfers and three cycles before the
-next envelope can open, 2 + 220 + 3 = 225 cycles with the MAC at its port
-rate. Idle deletion at its limit adds to both sides. The first codeword then
-takes 260 MAC blocks, 142 cycles, and the other channel's envelope, which can
-span two codewords, gets back up to 80 places for deleted idles, enough for one
-more envelope of 78 blocks that is due before this channel's, 2 + 39 + 3 = 44
-cycles. The window must therefore be at least 555 + 142 + 225 + 44 = 966 core
-cycles, rounded up to 1,024, which is the register's floor. A write of
-``LEAD_WINDOW`` below 1,024 stores 1,024.
+Before that, envelopes of the other channel may hold the MAC stream. None
+waits for a framer or for a later burst (`Envelopes`_), so each holds the
+stream only for its own ``n + 1`` places at the MAC's rate, plus the packer's
+pace. An envelope holds the stream from the edge at which it opens to the next
+open: ``2 + n/2`` cycles with the MAC at its port rate (the open, the cycle
+before ``mac_ready`` rises and one cycle a transfer) and ``3 n/2`` at the
+lanes' line rate. The window must cover the longest of three cases, with idle
+deletion at its limit, so that the first codeword takes 260 MAC blocks, 130
+transfers and 12 cycles through the queue and packer (142 cycles at the port
+rate, 402 at the line rate).
 
-A MAC that delivers only the two lanes' line rate, at most one transfer of two
-blocks in three core cycles, needs more. The 260 blocks then take 390 cycles,
-402 through the splitter, queue and packer. The other channel's 220 transfers
-span 658 cycles, so its first envelope holds the stream for 2 + 658 + 3 = 663
-cycles, and its second, of 39 transfers, for 2 + 115 + 3 = 120. The window must
-then be 555 + 402 + 663 + 120 = 1,740 cycles, and the default is 2,048.
+* The other channel is drained when the window opens, so its first envelope is
+  not capped: the credit is at most 442, ``n`` at most 440, which holds the
+  stream for 222 cycles (port rate) or 660 (line rate). That envelope, which can
+  span two codewords, gets back up to 80 places for deleted idles, enough for
+  one more envelope of 80 blocks, 42 or 120 cycles. This channel is then capped,
+  so its first codeword takes three envelopes, 148 cycles at the port rate. The
+  sums are 555 + 148 + 222 + 42 = 967 and 555 + 402 + 660 + 120 = 1,737.
+* The other channel is between two grants, with its next grant not started
+  and this channel drained: it can be given at most 442 + 80 = 522 places
+  before that grant starts, 261 transfers and about six opens, 273 cycles at
+  the port rate and 783 at the line rate. The sums are 555 + 148 + 273 = 976
+  and 555 + 402 + 783 = 1,740.
+* The other channel's burst runs: it is chosen first, and this channel's
+  envelopes are capped at 105 places. At the port rate its envelopes, one step
+  and fewer than 48 returns each, take 54 cycles, and at most two fall in the
+  window since its steps come at least 163 cycles apart: 555 + 148 + 108 = 811.
+  At the line rate this channel gets only the MAC time that the running
+  channel leaves: its 163 places held at the start, with idle deletion at its
+  limit, and the steps that return in whole in a span of ``T`` (382 places in
+  1,284 cycles), at 1.5 cycles a place. Counted so, ``T`` is 1,324 to 1,368
+  cycles, and the sum is at most 555 + 1,368 = 1,923.
+
+With the MAC at its port rate the window must be at least 976 core cycles,
+rounded up to 1,024, which is the register's floor. A write of
+``LEAD_WINDOW`` below 1,024 stores 1,024. A MAC that delivers only the two
+lanes' line rate, at most one transfer of two blocks in three core cycles,
+needs 1,923 cycles, and the default is 2,048.
 
 Envelopes
 ~~~~~~~~~
 
 Among the channels that have an open window, remaining capacity ``R`` of at
 least 3 blocks, credit of at least 3 blocks and a free entry in their envelope
-queue, the splitter gives the next envelope to the one whose next block is due
-first. The credit must also reach ``min(R, 48)``, or else cover the places that
-the channel's open codeword still lacks. A channel's due time is its grant's
-start plus three cycles for each block already taken for that grant, headers
-included. Ties go to channel 0.
+queue, the splitter gives the next envelope to a channel whose burst has begun
+(its grant's start has passed) before one whose grant has not started, and
+between two of the same kind to the one whose next block is due first. The
+credit must also reach ``min(R, 48)``, or else cover the places that the
+channel's open codeword still lacks. A channel's due time is its grant's start
+plus three cycles for each block of that grant already given to an envelope,
+headers included. Ties go to channel 0.
 
 The envelope's length ``n`` (MAC blocks, not counting the header) is the
-largest even number not above ``min(R, credit) - 1``. It is fixed when the
-envelope opens, and the envelope is never interrupted by the other channel.
-Because ``n`` is even, every transfer of two blocks belongs wholly to one
-envelope. If fewer than 3 blocks of capacity would remain after it, the
-envelope is the grant's last and its last block is marked last of burst.
+largest even number not above ``min(R, credit) - 1``, and while the other
+channel holds places (its credit is below 442: it has codewords that a burst
+still sends or fills), not above ``min(R, credit, 105) - 1``, so that the
+envelope holds at most 104 blocks and its header. The length, the cap and the
+last flag are taken from the channels' state three edges before the open,
+where the choice pipeline forms them, so returns and a cap that ends in those
+edges are left out: an envelope can only come out shorter than the state at
+its open allows. The length is fixed when the envelope opens, and the envelope
+is never interrupted by the other channel. Because ``n`` is even, every transfer of two
+blocks belongs wholly to one envelope. If fewer than 3 blocks of capacity would
+remain after it, the envelope is the grant's last and its last block is marked
+last of burst.
+
+An envelope is charged whole when it opens: its ``n + 1`` places (header and
+blocks) leave the credit, the remaining capacity and the open codeword's count,
+and its ``3 (n + 1)`` cycles are added to the due time, at the edge after the
+open. An envelope cut by an abort gives back the blocks that it did not take.
+The next envelope can therefore open at the edge after the last transfer of the
+one before, and no earlier than the fourth edge after that one opened, when the
+choice has seen its charge. A MAC at the lanes' line rate, which has a transfer
+to offer every third cycle, then loses no transfer at an envelope boundary: the
+new envelope's first transfer can come three cycles after the last one. An end
+marker is followed by two idle cycles before the next choice.
 
 A channel's credit counts the places of its two staging buffers that can be
-written now, and one entry of its envelope queue, so that a header and an even
-number of blocks can fill both buffers. An envelope therefore never waits for a
-framer or for a later burst: at most one of its blocks waits in the queue for a
-place, which leaves the queue room for every transfer. The credit starts at
-441, and it is a signed count of 12 bits, since a short codeword's empty places
-can be taken before the framer has returned them (down to -220). Each block
-given to the channel, header included, takes one, and one returns for each idle
-block deleted. A codeword of ``b < 220`` blocks also takes the ``220 - b``
-places of its buffer that stay empty when it closes. A buffer's places return
-in four steps as the framer reads it: 58 once it has read 15 of the buffer's
+written now, and two entries of its envelope queue, so that a header and an
+even number of blocks can fill both buffers and can always close an open
+codeword. An envelope therefore never waits for a framer or for a later burst:
+at most two of its blocks wait in the queue for a place, which leaves the queue
+room for every transfer. The credit starts at 442, and it is a signed count of
+12 bits, since a short codeword's empty places can be taken before the framer
+has returned them (down to -220). One place returns for each idle block
+deleted. A codeword of ``b < 220`` blocks also takes the ``220 - b`` places of
+its buffer that stay empty when it closes. A buffer's places return in four
+steps as the framer reads it: 58 once it has read 15 of the buffer's
 information columns, 112 at 29 columns and 166 at 43 (the blocks that lie
 wholly below the column, ``floor(256 c / 66)``), and all 220 once its
 information has been read or the codeword has been discarded. After a grant's
 last block or its end marker, the channel opens no envelope until the packer
 has closed that codeword and its ``220 - b`` places have been taken. An end
 marker takes nothing. A header or an end marker waits for a free queue entry,
-as a MAC transfer does. When no codeword is open, an end marker closes an empty
-codeword (``b`` = 0, ``m`` = 0) marked last of burst, so the framer's discard
-always ends. A MAC transfer waits for room for its two blocks in the queue, so
-the packer's pace can slow an envelope.
+counting the entries given to the queue and not yet written, as a MAC transfer
+does. When no codeword is open, an end marker closes an empty codeword
+(``b`` = 0, ``m`` = 0) marked last of burst, so the framer's discard always
+ends. A MAC transfer waits for room for its two blocks in the queue, so the
+packer's pace can slow an envelope.
 
 The minimum credit of ``min(R, 48)`` keeps envelopes long while idle blocks
 return their places one or two at a time. An envelope that opens at the minimum
@@ -531,13 +564,15 @@ end a grant or to close a codeword. When the framer has read a buffer's
 information, its last step returns at most 54 places, and fewer than 48 can
 wait beside them from idle returns. These 101 places take at most 151 cycles at
 the line rate, 163 through the splitter, queue and packer, and one envelope of
-the other channel of at most one step and 47 places, 105 in all, can come first
-(159 cycles). The codeword is then full 322 cycles after the buffer's
+the other channel of at most 105 places, which the cap bounds while this
+channel holds places, can come first (159 cycles). The codeword is then full 322 cycles after the buffer's
 information has been read. Its deadline is 122 + 785 = 907 cycles after that
 point, and the encoder needs at most 576 cycles (288 for a full table, and one
-codeword of the other channel first), so 331 cycles are left. The queue entry in the
-credit closes a codeword whose last places are even in number, which a header
-and an even number of blocks cannot fill exactly.
+codeword of the other channel first), so 331 cycles are left. The two queue
+entries in the credit close a codeword whose last places are even in number,
+which a header and an even number of blocks cannot fill exactly, and one that
+lacks one or two places when idle blocks of its closing envelope were deleted,
+since the credit is then the lack plus two, at least 3.
 
 Idle deletion
 ~~~~~~~~~~~~~
@@ -625,22 +660,26 @@ Back-to-back grants
 A burst's first codeword goes into the buffer after the one that holds the
 previous burst's last codeword. Its slot frees only when the codeword before
 that last one has sent its parity, which is when the last codeword starts on the
-lane. That buffer's places return as the framer reads the codeword before the
-last one, and the envelopes that fill them open only after the previous grant's
-last codeword has closed and been charged. As `Envelopes`_ derives, the buffer
-is full when its slot frees, except for one block that an even length can
-leave to wait for the first column of the last codeword. With the MAC at the
-lanes' line rate the buffer is full only 200 cycles after its slot frees,
-which makes the 555 cycles of the rule that follows 755 (design review, R4,
-derived only). The encoder may
-then need 640 cycles, and the first codeword must be complete about 85 cycles
-after the start. A burst is therefore on time only if its start is at least 555
-core cycles after the previous burst's last codeword starts on the lane. After a
-full last codeword (785 cycles on the lane) any gap serves. After a shortened
-one of ``m`` columns, the next start must be at least
-``555 - (4m + 43) x 32 / 11`` cycles after the previous burst ends on the lane,
-419 cycles after a one-column codeword. A closer grant can give a late first codeword, which is
-counted in ``LATE``.
+lane. That buffer's last step returns about 122 cycles before that point, and
+the envelopes that fill it open only after the previous grant's last codeword
+has closed and been charged. After the last step the codeword still needs at
+most 54 + 47 = 101 places (`Envelopes`_), 53 cycles through the splitter, queue
+and packer with the MAC at its port rate and 163 at the lanes' line rate. The
+other channel holds places, so this channel's envelopes are capped, and if its
+burst runs it is chosen first: one of its envelopes (54 or 159 cycles) can come
+before the codeword's envelope, and a second before the closing envelope that
+idle deletion can leave. The encoder may then need 640 cycles, and the first
+codeword must be complete about 85 cycles after the start. A burst is therefore
+on time only if its start is at least ``-122 + 2 x 54 + 53 + 12 + 640 - 85`` =
+606 core cycles after the previous burst's last codeword starts on the lane
+with the MAC at its port rate, and ``-122 + 2 x 159 + 163 + 640 - 85`` = 914
+with the MAC at the lanes' line rate. After a full last codeword (785 cycles on
+the lane) any gap serves at the port rate, and at the line rate the gap must be
+129 cycles. After a shortened one of ``m`` columns, the next start must be at
+least ``606 - (4m + 43) x 32 / 11`` cycles after the previous burst ends on the
+lane at the port rate (470 after a one-column codeword), and
+``914 - (4m + 43) x 32 / 11`` at the line rate (778). A closer grant can give a
+late first codeword, which is counted in ``LATE``.
 
 Starting a burst
 ~~~~~~~~~~~~~~~~
@@ -1248,21 +1287,29 @@ Sizes and margins
      - one codeword of the other channel and its own
      - 640 cycles
    * - channel credit
-     - two buffers of 220 places and one queue entry
-     - 441 blocks
+     - two buffers of 220 places and two queue entries
+     - 442 blocks
+   * - envelope cap
+     - the other channel's running codeword's budget: 105 places at the line
+       rate take 159 cycles
+     - 104 blocks and the header, while the other channel holds places
    * - minimum envelope
      - at least 47 places each, a buffer's last places full 322 of the 331
        cycles that the deadline leaves at the line rate
      - credit of ``min(R, 48)``
-   * - envelopes holding the MAC stream
-     - (2 + 220 + 3) + (2 + 39 + 3) at the port rate, (2 + 658 + 3) + (2 + 115 + 3) at the line rate
-     - 269 and 783 cycles
+   * - envelopes holding the MAC stream ahead of a first codeword
+     - 522 places of the other channel between its grants: 273 cycles at the
+       port rate; a running channel chosen first at the line rate
+     - 273 cycles; up to 1,368 cycles for the first codeword with it
    * - lead window minimum
-     - 555 + 142 + 269, MAC at its port rate, idle deletion at its limit
-     - 1,024 cycles (966 rounded up)
+     - 555 + 148 + 273, MAC at its port rate, idle deletion at its limit
+     - 1,024 cycles (976 rounded up)
    * - lead window default
-     - 555 + 402 + 783, MAC at the lanes' line rate, idle deletion at its limit
-     - 2,048 cycles (1,740 rounded up)
+     - 555 + 1,368, MAC at the lanes' line rate, idle deletion at its limit
+     - 2,048 cycles (1,923 rounded up)
+   * - back-to-back grants
+     - from the previous burst's last codeword's start on the lane
+     - 606 cycles (port rate), 914 (line rate)
    * - grant latency
      - 3 core + 5 ``pma_clk`` cycles
      - 8.8 ns (limit 16 ns)
@@ -1288,9 +1335,16 @@ Sizes and margins
        (about 10 ps)
      - about 380 ps, about 70 ps left for routing
 
-``ENV_QUEUE_BLOCKS`` is set to 10, which comes nearest the planned 50,000
-instances. The first syntheses at 853.333 ps gave 48,202 cells at 8, 50,563 at
-10 and 55,430 at 16 (run records, queue size). The core is 211.36 um by
+``ENV_QUEUE_BLOCKS`` is set to 9. The credit lets at most two blocks of a
+channel wait in its queue for a place, and a transfer is taken only with room
+for its two blocks and those of the transfer before it (four) beside the
+staged entries (up to two), so eight entries are the least with which a
+transfer can be taken while two blocks wait; the ninth leaves room for a
+header beside them. The first syntheses at 853.333 ps gave 48,202 cells at
+8, 50,563 at 10 and 55,430 at 16 (run records, queue size). With the envelope
+rules of release 1.5 (credit of two entries, whole-envelope charge, cap and
+order) the queue of 9 comes nearest the planned 50,000 instances (50,767 cells
+and 14,687.7 um2, against 51,952 and 14,837.6 at 10). The core is 211.36 um by
 140.67 um, which gives 54.3% utilization on the placed, scan-stitched design
 of that netlist (run records, placement trial), and 54.2% with the grant trunk
 of the frozen RTL (run records, first full pass).
@@ -1378,6 +1432,18 @@ records, release 1.5). The credit, the envelope minimum and the lead window's
 floor are as `Envelopes`_ and `Lead window`_ give them, and the resets as
 `Resets`_ gives them. Release 1.5 is laid out afresh with the pins, pin order
 and outline of releases 1.3 and 1.4.
+
+Release 1.5 changes the splitter and ``ENV_QUEUE_BLOCKS`` again before its
+hand-off, with the layer revision unchanged. The reason is three cases with
+the MAC at the lanes' line rate in which the first form lost data, worked out
+by a design review and shown by bench cases that fail on it (design review,
+"Release 1.5 review of the final form"): a MAC slot lost at each envelope
+boundary, an envelope of up to 441 places ahead of a running burst, and a
+closing codeword left one or two places short at a credit of 2. The charge,
+the cap, the order and the credit are as `Envelopes`_ gives them, the lead
+window and the spacing of back-to-back grants as `Lead window`_ and
+`Back-to-back grants`_ derive them, and the queue of 9 entries as
+`Sizes and margins`_ gives it.
 
 
 Departures from the standard

@@ -1,7 +1,7 @@
 // Pamir-UTX upstream transmitter
 
 module utx #(
-    parameter ENV_QUEUE_BLOCKS = 10
+    parameter ENV_QUEUE_BLOCKS = 9
 ) (
     // clocks and resets
     input  wire         core_clk,

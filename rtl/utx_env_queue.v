@@ -1,7 +1,7 @@
 // Envelope queue
 
 module utx_env_queue #(
-    parameter ENV_QUEUE_BLOCKS = 10,
+    parameter ENV_QUEUE_BLOCKS = 9,
     parameter WIDTH            = 103,
     parameter COUNT_BITS       = 5
 ) (

@@ -1,7 +1,7 @@
 // Ingress group
 
 module utx_ingress #(
-    parameter ENV_QUEUE_BLOCKS = 10
+    parameter ENV_QUEUE_BLOCKS = 9
 ) (
     input  wire         clk_aon,
     input  wire [1:0]   clk_ch,
@@ -69,9 +69,9 @@ module utx_ingress #(
 );
 
     localparam COUNT_BITS = 5;
-    // The two buffers' places and one queue entry, so that a header and an even number of
-    // blocks can fill both buffers
-    localparam CREDIT_INIT = 441;
+    // The two buffers' places and two queue entries, so that a header and an even number of
+    // blocks can always close the open codeword
+    localparam CREDIT_INIT = 442;
 
     wire [31:0]  now;
 
@@ -145,6 +145,7 @@ module utx_ingress #(
         .clk            (clk_aon),
         .rst_n          (rst_n),
         .cfg_enable     (cfg_enable),
+        .now            (now),
         .mac_valid      (mac_valid),
         .mac_data       (mac_data),
         .mac_ready      (mac_ready),

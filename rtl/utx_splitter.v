@@ -2,11 +2,12 @@
 
 module utx_splitter #(
     parameter QUEUE_BITS  = 5,
-    parameter CREDIT_INIT = 456
+    parameter CREDIT_INIT = 442
 ) (
     input  wire                    clk,
     input  wire                    rst_n,
     input  wire                    cfg_enable,
+    input  wire [31:0]             now,
 
     input  wire                    mac_valid,
     input  wire [131:0]            mac_data,
@@ -41,17 +42,23 @@ module utx_splitter #(
 
     localparam [65:0] IDLE_BLOCK = {56'h0, 8'h1E, 2'b01};
 
-    // Bring a place count from -2 to 441 back into 0 to 219
-    function automatic [7:0] used_wrap(input signed [9:0] places);
+    // Bring a place count from -443 to 880 back into 0 to 219
+    function automatic [7:0] used_wrap(input signed [11:0] places);
+        reg signed [11:0] wrapped;
         begin
-            if (places < 10'sd0)
-                used_wrap = places[7:0] + 8'd220;
-            else if (places >= 10'sd440)
-                used_wrap = places[7:0] - 8'd184;
-            else if (places >= 10'sd220)
-                used_wrap = places[7:0] - 8'd220;
+            if (places < -12'sd220)
+                wrapped = places + 12'sd440;
+            else if (places < 12'sd0)
+                wrapped = places + 12'sd220;
+            else if (places >= 12'sd660)
+                wrapped = places - 12'sd660;
+            else if (places >= 12'sd440)
+                wrapped = places - 12'sd440;
+            else if (places >= 12'sd220)
+                wrapped = places - 12'sd220;
             else
-                used_wrap = places[7:0];
+                wrapped = places;
+            used_wrap = wrapped[7:0];
         end
     endfunction
 
@@ -61,11 +68,17 @@ module utx_splitter #(
     reg        env_channel;
     reg [9:0]  env_left;
     reg        env_last;
+    reg [1:0]  open_wait;
+
+    // whole-envelope charge, applied at the edge after the open or the cut
+    reg        reserve_channel;
+    reg [9:0]  reserve_places;
+    reg [9:0]  refund_places;
 
     // write stage into the queue
     reg        stage_channel;
     reg [1:0]  stage_count;
-    reg [1:0]  stage_charge;
+    reg [1:0]  stage_written;
     reg        stage_mac;
     reg [65:0] stage_block0;
     reg [65:0] stage_block1;
@@ -101,7 +114,7 @@ module utx_splitter #(
     reg [1:0]  pick_ready;
     reg [9:0]  pick_min [0:1];
     reg [17:0] pick_surplus [0:1];
-    reg        pick_later0;
+    reg        pick_prefer1;
     reg [1:0]  choice_ready;
     reg [9:0]  choice_length [0:1];
     reg [1:0]  choice_last;
@@ -128,40 +141,75 @@ module utx_splitter #(
     wire [1:0] abort_pending = loaded & data_abort;
     wire [1:0] room_header;
     wire [1:0] candidate;
+    wire [1:0] cap_on;
+    wire [1:0] started;
     wire       chosen = candidate[1] & (~candidate[0] | choice_prefer1);
     wire       marker_channel = ~abort_pending[0];
     wire       gap_done = gap_count == 2'd0;
+    wire       open_done = open_wait == 2'd0;
 
     genvar c;
     generate
         for (c = 0; c < 2; c = c + 1) begin : g_pick
-            assign room_header[c] = queue_free[QUEUE_BITS*c+QUEUE_BITS-1:QUEUE_BITS*c] != {QUEUE_BITS{1'b0}};
+            wire [2:0] staged = (stage_channel == c) ? {1'b0, stage_count} : 3'd0;
+            assign room_header[c] = {1'b0, queue_free[QUEUE_BITS*c+QUEUE_BITS-1:QUEUE_BITS*c]} >= ({{(QUEUE_BITS-2){1'b0}}, staged} + 'd1);
             assign candidate[c] = choice_ready[c] & loaded[c] & ~data_abort[c] & data_open[c] & room_header[c];
         end
     endgenerate
 
-    // Keep a channel's trunk awake from the cycle of its envelope's choice to the end of the envelope
+    // Cap an envelope at 105 places (104 blocks and the header) while the other channel holds
+    // places (its credit is below CREDIT_INIT), that is while it has codewords that a burst
+    // still sends or fills, so that the envelope cannot hold the MAC stream long enough to
+    // make such a codeword late. A channel whose other channel is drained fills a first
+    // codeword in one envelope.
+    generate
+        for (c = 0; c < 2; c = c + 1) begin : g_cap
+            assign cap_on[c] = (credit[1-c] < $signed(CREDIT_INIT[11:0])) & (credit[c] > 12'sd105);
+        end
+    endgenerate
+
+    // Give a channel whose burst has begun the next envelope ahead of one whose grant is
+    // still in its lead window, since its open codeword is already due on the lane.
+    generate
+        for (c = 0; c < 2; c = c + 1) begin : g_started
+            assign started[c] = $signed(start[c] - now) <= 32'sd0;
+        end
+    endgenerate
+
+    // Keep a channel's trunk awake from the cycle of its envelope's choice until its queue level holds the wake
     // A time load can close the lead window, and with it the grant's own wake, after the choice
     // has been taken from the window's history. The queue runs on the channel trunk, so it would
-    // then miss the envelope's first entries.
+    // then miss the envelope's first entries. The wake covers the two cycles after the last
+    // staged entries, since the next envelope can open in the cycle after the last transfer.
     generate
         for (c = 0; c < 2; c = c + 1) begin : g_wake
-            assign env_wake[c] = candidate[c] | abort_pending[c] | ((phase != IDLE) & (env_channel == c));
+            assign env_wake[c] = candidate[c] | abort_pending[c] | ((phase != IDLE) & (env_channel == c))
+                                 | ((stage_count != 2'd0) & (stage_channel == c)) | stage_written[c];
         end
     endgenerate
 
     // envelope header block
+    // The position adds the non-idle blocks of the last two transfers, which it does not yet hold
+    // when an envelope opens in the cycle after the previous one's last transfer.
     wire [9:0]  header_length = choice_length[chosen];
-    wire [65:0] header_block = {position, header_length, llid[chosen], 8'hC3, 2'b01};
+    wire [29:0] header_position = position + {28'd0, stage_nonidle} + {29'd0, stage_mac & ~idle0} + {29'd0, stage_mac & ~idle1};
+    wire [65:0] header_block = {header_position, header_length, llid[chosen], 8'hC3, 2'b01};
 
 
-    // stage A: bounds per channel, and which is due first
+    // stage A: bounds per channel, and which goes first
     always @(posedge clk) begin
         for (int i = 0; i < 2; i = i + 1) begin
-            pick_min[i] <= ($signed({2'b00, remaining[i]}) < $signed({{6{credit[i][11]}}, credit[i]})) ? remaining[i][9:0] : credit[i][9:0];
-            pick_surplus[i] <= {2'b00, remaining[i]} - {{6{credit[i][11]}}, credit[i]};
+            // both bounds are formed beside each other and the cap selects one, so that the
+            // cap's compares do not stand in front of the subtraction
+            if (cap_on[i]) begin
+                pick_min[i] <= (remaining[i] < 16'd105) ? remaining[i][9:0] : 10'd105;
+                pick_surplus[i] <= {2'b00, remaining[i]} - 18'd105;
+            end else begin
+                pick_min[i] <= ($signed({2'b00, remaining[i]}) < $signed({{6{credit[i][11]}}, credit[i]})) ? remaining[i][9:0] : credit[i][9:0];
+                pick_surplus[i] <= {2'b00, remaining[i]} - {{6{credit[i][11]}}, credit[i]};
+            end
         end
-        pick_later0 <= $signed(due[1] - due[0]) < 32'sd0;
+        pick_prefer1 <= (started[1] & ~started[0]) | ((started[1] == started[0]) & ($signed(due[1] - due[0]) < 32'sd0));
     end
 
     // stage B: envelope length and last flag
@@ -170,7 +218,7 @@ module utx_splitter #(
             choice_length[i] <= (pick_min[i] - 10'd1) & 10'h3FE;
             choice_last[i] <= $signed(pick_surplus[i]) <= (pick_min[i][0] ? 18'sd2 : 18'sd1);
         end
-        choice_prefer1 <= pick_later0;
+        choice_prefer1 <= pick_prefer1;
     end
 
     always @(posedge clk) begin
@@ -198,8 +246,10 @@ module utx_splitter #(
             env_channel <= 1'b0;
             env_left <= 10'd0;
             env_last <= 1'b0;
+            open_wait <= 2'd0;
+            reserve_places <= 10'd0;
+            refund_places <= 10'd0;
             stage_count <= 2'd0;
-            stage_charge <= 2'd0;
             stage_mac <= 1'b0;
             write_count <= 4'd0;
             data_done <= 2'b00;
@@ -207,11 +257,17 @@ module utx_splitter #(
             first <= 2'b00;
         end else begin
             stage_count <= 2'd0;
-            stage_charge <= 2'd0;
             stage_mac <= 1'b0;
+            reserve_places <= 10'd0;
+            refund_places <= 10'd0;
             write_count <= 4'd0;
             data_done <= 2'b00;
             mac_ready <= 1'b0;
+
+            // Open no envelope before the fourth edge after the last open, when the choice
+            // pipeline has seen that envelope's charge.
+            if (!open_done)
+                open_wait <= open_wait - 2'd1;
 
             // load a new data grant
             for (int i = 0; i < 2; i = i + 1) begin
@@ -226,7 +282,7 @@ module utx_splitter #(
             case (phase)
                 IDLE: begin
                     if (abort_pending != 2'b00) begin
-                        if (queue_free[QUEUE_BITS*marker_channel+:QUEUE_BITS] != {QUEUE_BITS{1'b0}}) begin
+                        if (room_header[marker_channel]) begin
                             stage_channel <= marker_channel;
                             stage_count <= 2'd1;
                             if (marker_channel)
@@ -238,14 +294,16 @@ module utx_splitter #(
                             phase <= GAP;
                             gap_count <= 2'd2;
                         end
-                    end else if (cfg_enable & gap_done & (candidate != 2'b00)) begin
+                    end else if (cfg_enable & gap_done & open_done & (candidate != 2'b00)) begin
                         env_channel <= chosen;
                         env_left <= choice_length[chosen];
                         env_last <= choice_last[chosen];
                         mac_llid <= llid[chosen];
+                        reserve_channel <= chosen;
+                        reserve_places <= choice_length[chosen] + 10'd1;
+                        open_wait <= 2'd3;
                         stage_channel <= chosen;
                         stage_count <= 2'd1;
-                        stage_charge <= 2'd1;
                         if (chosen)
                             write_count[3:2] <= 2'd1;
                         else
@@ -258,7 +316,6 @@ module utx_splitter #(
                     if (transfer) begin
                         stage_channel <= env_channel;
                         stage_count <= 2'd2;
-                        stage_charge <= 2'd2;
                         stage_mac <= 1'b1;
                         if (env_channel)
                             write_count[3:2] <= 2'd2;
@@ -266,8 +323,7 @@ module utx_splitter #(
                             write_count[1:0] <= 2'd2;
                         env_left <= env_left - 10'd2;
                         if (env_left == 10'd2) begin
-                            phase <= GAP;
-                            gap_count <= 2'd2;
+                            phase <= IDLE;
                             if (env_last) begin
                                 data_done[env_channel] <= 1'b1;
                                 loaded[env_channel] <= 1'b0;
@@ -276,6 +332,8 @@ module utx_splitter #(
                             mac_ready <= cfg_enable & ~env_abort & room_transfer;
                         end
                     end else if (env_abort) begin
+                        reserve_channel <= env_channel;
+                        refund_places <= env_left;
                         phase <= ENDMARK;
                     end else begin
                         mac_ready <= cfg_enable & room_idle;
@@ -339,6 +397,17 @@ module utx_splitter #(
         endcase
     end
 
+    // entries written into each queue at the last edge
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            stage_written <= 2'b00;
+        end else begin
+            for (int i = 0; i < 2; i = i + 1) begin
+                stage_written[i] <= (stage_count != 2'd0) & (stage_channel == i[0]);
+            end
+        end
+    end
+
     // position counts the non-idle MAC blocks taken
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -350,7 +419,7 @@ module utx_splitter #(
         end
     end
 
-    // per-channel grant state, charged from the stage
+    // per-channel grant state, charged with each envelope after its open
     always @(posedge clk) begin
         for (int i = 0; i < 2; i = i + 1) begin
             if (data_valid[i] & ~loaded[i] & ~data_done[i]) begin
@@ -358,14 +427,14 @@ module utx_splitter #(
                 due[i] <= data_start[32*i+:32];
                 llid[i] <= data_llid[16*i+:16];
                 start[i] <= data_start[32*i+:32];
-            end else if (stage_channel == i[0]) begin
-                remaining[i] <= remaining[i] - {14'd0, stage_charge};
-                due[i] <= due[i] + {30'd0, stage_charge} + {29'd0, stage_charge, 1'b0};
+            end else if (reserve_channel == i[0]) begin
+                remaining[i] <= remaining[i] - {6'd0, reserve_places};
+                due[i] <= due[i] + {22'd0, reserve_places} + {21'd0, reserve_places, 1'b0};
             end
         end
     end
 
-    // credit: returns summed a cycle ahead of the charge
+    // credit: returns summed a cycle ahead, envelopes charged whole and cut ones refunded
     always @(posedge clk) begin
         if (!rst_n) begin
             for (int i = 0; i < 2; i = i + 1) begin
@@ -378,15 +447,17 @@ module utx_splitter #(
                                     + $signed({2'b00, credit_free[9*i+:9]})
                                     - $signed({3'b000, credit_take[8*i+:8]});
                 credit[i] <= credit[i] + {credit_return[i][10], credit_return[i]}
-                             - ((stage_channel == i[0]) ? {10'd0, stage_charge} : 12'd0);
+                             - ((reserve_channel == i[0]) ? {2'd0, reserve_places} : 12'd0)
+                             + ((reserve_channel == i[0]) ? {2'd0, refund_places} : 12'd0);
             end
         end
     end
 
-    // Count the open codeword's places as the credit charges them: blocks and headers
-    // given, less idles deleted, plus the empty places of a closed short codeword, modulo
-    // 220. An envelope may open below the minimum credit when it can close that codeword,
-    // so that a codeword never waits for the next buffer's reads.
+    // Count the open codeword's places as the credit charges them: each envelope's header and
+    // blocks from its open, less idles deleted and the blocks that a cut envelope did not take,
+    // plus the empty places of a closed short codeword, modulo 220. An envelope may open below
+    // the minimum credit when it can close that codeword, so that a codeword never waits for
+    // the next buffer's reads.
     generate
         for (c = 0; c < 2; c = c + 1) begin : g_lack
             assign codeword_lack[c] = 9'd220 - {1'b0, codeword_used[c]};
@@ -400,9 +471,10 @@ module utx_splitter #(
             end
         end else begin
             for (int i = 0; i < 2; i = i + 1) begin
-                codeword_used[i] <= used_wrap($signed({2'b00, codeword_used[i]}) + $signed({2'b00, credit_take[8*i+:8]})
-                                             - $signed({8'd0, credit_deleted[2*i+:2]})
-                                             + ((stage_channel == i[0]) ? $signed({8'd0, stage_charge}) : 10'sd0));
+                codeword_used[i] <= used_wrap($signed({4'b0000, codeword_used[i]}) + $signed({4'b0000, credit_take[8*i+:8]})
+                                             - $signed({10'd0, credit_deleted[2*i+:2]})
+                                             + ((reserve_channel == i[0]) ? $signed({2'd0, reserve_places}) : 12'sd0)
+                                             - ((reserve_channel == i[0]) ? $signed({2'd0, refund_places}) : 12'sd0));
             end
         end
     end

@@ -10,3 +10,5 @@ rtl/utx_buffer_ctrl.v
 rtl/utx_stage_port.v
 rtl/utx_stage_ram.v
 sim/models/fakeram7_64x256.v
+rtl/utx_macro_clock_gate.v
+sim/models/ICGx5_ASAP7_75t_SL.v

@@ -4,7 +4,8 @@
 module ingress_tb;
 
     parameter int QUEUE = 16;
-    localparam int CREDIT_INIT = QUEUE + 440;
+    // two staging buffers and two queue entries, whatever the queue's depth
+    localparam int CREDIT_INIT = 442;
     localparam int SP_WORDS = 32;
     localparam int LEAD = 1024;
     localparam int MAX_TAKEN = 32768;
@@ -192,6 +193,7 @@ module ingress_tb;
     int          g_verdict [MAX_GRANTS];
     bit          g_aborted [MAX_GRANTS];
     bit          g_exact [MAX_GRANTS];
+    int          g_credit [MAX_GRANTS];
     int          channel_grants [2][MAX_GRANTS];
     int          channel_grant_count [2] = '{0, 0};
     logic [31:0] last_end [2];
@@ -219,6 +221,7 @@ module ingress_tb;
         g_capacity[id] = capacity_of(length, SP_WORDS);
         g_aborted[id] = 1'b0;
         g_exact[id] = exact;
+        g_credit[id] = CREDIT_INIT;
         @(negedge clk);
         grant_valid = 1'b1;
         grant_channel = channel[0];
@@ -530,7 +533,11 @@ module ingress_tb;
                     fail($sformatf("grant %0d envelope length %0d with %0d left", id, length, g_capacity[id] - model_given[c]));
                 end
                 if (g_exact[id]) begin
-                    expected = ((g_capacity[id] - model_given[c]) - 1) & ~1;
+                    expected = g_capacity[id] - model_given[c];
+                    if (model_given[c] == 0 && g_credit[id] < expected) begin
+                        expected = g_credit[id];
+                    end
+                    expected = (expected - 1) & ~1;
                     if (length != expected) begin
                         fail($sformatf("grant %0d envelope length %0d, expected %0d", id, length, expected));
                     end
@@ -891,6 +898,10 @@ module ingress_tb;
         offer_grant(0, now + 1200, length_odd, 1'b1, id);
         offer_grant(1, now + 1200, length_even, 1'b1, id);
         offer_grant(0, now + 1200 + 3 * length_odd + 100, length_for(223), 1'b1, id);
+
+        // The odd grant's short codeword holds its whole buffer until the framer reads it at
+        // its start, which comes after this grant's window opens.
+        g_credit[id] = CREDIT_INIT - 220;
         count_queued();
         wait_bursts(queued_bursts, 20000);
         check_credit("envelope lengths");
