@@ -26,6 +26,15 @@ reset-xcheck-selftest:
 	    > $(RESET_DIR)/bad/reset_xcheck.log 2>&1
 	grep -q 'FAIL lane0_tx_en' $(RESET_DIR)/bad/reset_xcheck.log
 	@echo "reset check fails on the broken copy, as it must"
+	rm -rf $(RESET_DIR)/enabled
+	mkdir -p $(RESET_DIR)/enabled
+	cp $(RESET_RTL) $(RESET_MODELS) $(RESET_DIR)/enabled/
+	sed -i 's/reg_enable      <= 1'"'"'b0;/reg_enable      <= 1'"'"'b1;/' $(RESET_DIR)/enabled/utx_ahb_regs.v
+	! $(POPPY) sim --timescale 1ns/1ps --top reset_xcheck_tb --seed 1 \
+	    tests/reset/reset_xcheck_tb.sv $(addprefix $(RESET_DIR)/enabled/,$(notdir $(RESET_RTL) $(RESET_MODELS))) $(KIT_CELLS) \
+	    > $(RESET_DIR)/enabled/reset_xcheck.log 2>&1
+	grep -q 'FAIL grant_ready is 1' $(RESET_DIR)/enabled/reset_xcheck.log
+	@echo "reset check fails on a copy whose ENABLE resets to 1, as it must"
 
 # Run one simulation: file list, top, seed, plusargs, log
 SIMULATOR ?= $(POPPY)
