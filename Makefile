@@ -22,6 +22,7 @@ THREADS ?= 8
 -include tests/power/power.mk
 -include tests/unit/unit.mk
 -include tests/revision/revision.mk
+-include tests/reset/power_up.mk
 
 .PHONY: check model-test signoff-function signoff-mutants signoff-coverage signoff signoff-run signoff-release signoff-views signoff-views-selftest \
     lef-check own-checks own-selftests
@@ -43,8 +44,8 @@ signoff-coverage:
 	signoff run signoff/utx.toml --only coverage -j $(THREADS) --out $(BUILD)/signoff/coverage
 
 # Run what every landing must pass: the model's tests, the testbench, its coverage and mutants,
-# the flow to placement with its checks, and equivalence
-check: model-test signoff-function signoff-coverage signoff-mutants ci-flow equivalence
+# the power-up check, the flow to placement with its checks, and equivalence
+check: model-test signoff-function signoff-coverage signoff-mutants power-up-check ci-flow equivalence
 
 # Build release 1.3 from its own release commit and check it against its sum, since the pin
 # table and sign-off's frozen check compare this release with its layout; then lay out the RTL
@@ -90,7 +91,8 @@ lef-check:
 
 # The project's own checks of the targets that sign-off does not measure
 own-checks: cell-mix clock-insertion clock-audit occ-netlist-sim scan-flush idle-power reset-xcheck \
-    unit-grant-lockstep unit-reset-race check-floorplan-final revision-check revision-read entry-check
+    unit-grant-lockstep unit-reset-race check-floorplan-final revision-check revision-read entry-check \
+    power-up-check
 
 # Show that each of them fails on a bad input, that the floorplan stops on a moved pin, and that
 # the floorplan, unread register, revision, spare table and entry checks fail on bad inputs
@@ -99,4 +101,4 @@ own-selftests: cell-mix-selftest clock-insertion-selftest clock-audit-selftest o
     unit-reset-race-selftest \
     signoff-views-selftest power-breakdown-selftest pin-table-selftest check-floorplan-bad \
     equivalence-selftest revision-check-selftest revision-read-selftest spare-table-selftest \
-    entry-check-selftest
+    entry-check-selftest power-up-check-selftest

@@ -883,6 +883,30 @@ reads 1, and counter and table accesses get an ERROR response. A ``pma`` reset
 released while ``pma_clk`` is stopped lasts in the same way in the core and
 ``hclk`` domains.
 
+The control fields and the table window cross from the register file to the
+core by request and acknowledge toggles. The register file clears its request
+toggles in its own reset, and the core sees that reset through a synchronizer
+of its own, as it sees the ``pma`` reset. While the core is in reset or sees
+the register file's reset, each acknowledge follows its synchronized request,
+and no field or window request is taken. The core sees the register file's
+reset from its second ``core_clk`` edge after ``hresetn`` falls, while a
+cleared toggle reaches it no earlier than its third edge after the register
+file's second ``hclk`` edge. The view ends four ``core_clk`` edges (3.4 ns)
+after the register file has left reset, and the register file's first send
+reaches the core no earlier than one ``hclk`` period and two ``core_clk`` edges
+(5.7 ns) after that. The core therefore takes only fields and requests that the
+register file sent after both had left reset, whatever the order and length of
+the resets and whatever state the registers powered up in. It holds the reset
+values (``ENABLE`` = 0) until the register file's send after its reset, and
+``grant_ready`` and ``mac_ready`` stay 0 until software sets ``ENABLE``.
+
+At power-up a domain's first clock edge, before its third stage has taken the
+reset, works from the registers' power-up state. Whatever that edge sends to
+another domain arrives there no earlier than that domain's third edge, when it
+already sees the sending domain's reset through the view's third stage. The
+receiving side then ignores it: a request or a lane event is followed and not
+taken, and a FIFO side is held clear.
+
 Each side of each asynchronous FIFO clears its pointers while its own reset or
 the other side's reset is seen, so both sides stay clear until both domains
 have left reset. The channel trunk gates are open while the ``pma`` reset is
@@ -1041,7 +1065,8 @@ Crossings
    * - each reset to its own domain's registers
      - the synchronizer's third stage, so that the reset asserts at a clock
        edge
-   * - core and ``pma`` resets into the other domains
+   * - core and ``pma`` resets into the other domains, the ``hclk`` domain's
+       reset into the core
      - reset synchronizers cleared by the source domain's synchronizer and
        read through their third stage, so that each view ends three edges
        after the source domain has left reset
@@ -1075,8 +1100,9 @@ The ``ID`` register (:doc:`interface`) reads 0x555458 in bits 31:8, the layer
 revision in bits 7:4 and the metal revision in bits 3:0. Release 1.3 reads
 0x5554_5810, and release 1.3.1, whose change is metal-only, 0x5554_5811.
 Release 1.4 changes every layer and reads 0x5554_5820 (layer revision 2,
-metal revision 0), and release 1.5 changes every layer again and reads
-0x5554_5830 (layer revision 3, metal revision 0).
+metal revision 0), release 1.5 changes every layer again and reads
+0x5554_5830 (layer revision 3, metal revision 0), and release 1.6, which also
+changes every layer, reads 0x5554_5840 (layer revision 4, metal revision 0).
 
 .. list-table::
    :header-rows: 1
@@ -1433,17 +1459,23 @@ floor are as `Envelopes`_ and `Lead window`_ give them, and the resets as
 `Resets`_ gives them. Release 1.5 is laid out afresh with the pins, pin order
 and outline of releases 1.3 and 1.4.
 
-Release 1.5 changes the splitter and ``ENV_QUEUE_BLOCKS`` again before its
-hand-off, with the layer revision unchanged. The reason is three cases with
-the MAC at the lanes' line rate in which the first form lost data, worked out
-by a design review and shown by bench cases that fail on it (design review,
-"Release 1.5 review of the final form"): a MAC slot lost at each envelope
-boundary, an envelope of up to 441 places ahead of a running burst, and a
-closing codeword left one or two places short at a credit of 2. The charge,
+Release 1.6 changes the splitter, the ingress, the envelope queue and
+``ENV_QUEUE_BLOCKS``, the register handshakes and their reset views, and sets
+``LAYER_REVISION`` to 4 (``ID`` reads 0x5554_5840). The reason is cases in
+which release 1.5 lost data or enabled the core with fields nobody wrote,
+worked out by design reviews and shown by bench cases that fail on release
+1.5's RTL (design review, "Release 1.5 review of the final form" and
+"Release 1.6 review"): a MAC slot lost at each envelope boundary, an envelope
+of up to 441 places ahead of a running burst, a closing codeword left one or
+two places short at a credit of 2, the last two also at the MAC's port rate,
+and a power-up in which the core left reset before the register file had
+cleared its request toggle. The charge,
 the cap, the order and the credit are as `Envelopes`_ gives them, the lead
 window and the spacing of back-to-back grants as `Lead window`_ and
-`Back-to-back grants`_ derive them, and the queue of 9 entries as
-`Sizes and margins`_ gives it.
+`Back-to-back grants`_ derive them, the queue of 9 entries as
+`Sizes and margins`_ gives it, and the handshakes as `Resets`_ gives them.
+Release 1.6 is laid out afresh with the pins, pin order and outline of
+releases 1.3 to 1.5.
 
 
 Departures from the standard

@@ -85,6 +85,8 @@ module utx #(
     wire         rst_n_h;
     wire         core_rst_n_h;
     wire         pma_rst_n_h;
+    wire         h_domain_rst_n;
+    wire         h_rst_n_core;
 
     // wake
     wire [1:0]   wake_ch;
@@ -265,7 +267,7 @@ module utx #(
         .clk       (clk_h),
         .arst_n    (hresetn),
         .test_mode (test_mode),
-        .rst_n     (),
+        .rst_n     (h_domain_rst_n),
         .sync_rst_n(rst_n_h),
         .released  ()
     );
@@ -285,6 +287,16 @@ module utx #(
         .test_mode (test_mode),
         .rst_n     (),
         .sync_rst_n(pma_rst_n_h),
+        .released  ()
+    );
+
+    // See the bus reset in the core until the register file has left it
+    utx_reset_sync u_h_rst_core_sync (
+        .clk       (clk_core_aon),
+        .arst_n    (h_domain_rst_n),
+        .test_mode (test_mode),
+        .rst_n     (),
+        .sync_rst_n(h_rst_n_core),
         .released  ()
     );
 
@@ -346,6 +358,7 @@ module utx #(
     utx_core_regs u_core_regs (
         .clk            (clk_core_aon),
         .rst_n          (rst_n_core),
+        .bus_rst_in     (!h_rst_n_core),
         .ctl_req        (ctl_req),
         .ctl_enable     (ctl_enable),
         .ctl_lead_window(ctl_lead_window),

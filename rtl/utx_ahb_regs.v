@@ -37,7 +37,7 @@ module utx_ahb_regs (
 
     // Identity: bits 7:4 are the layer revision, bits 3:0 the metal revision
     localparam [23:0] ID_BASE        = 24'h5554_58;
-    localparam [3:0]  LAYER_REVISION = 4'd3;
+    localparam [3:0]  LAYER_REVISION = 4'd4;
     localparam [3:0]  METAL_REVISION = 4'd0;
 
     localparam [1:0] NONSEQ = 2'b10;
@@ -212,14 +212,13 @@ module utx_ahb_regs (
     end
 
     // Issue a window request once the previous one has been answered
-    // A request cut by a reset is still answered by the core, so the toggles
-    // end equal and the next request waits for that.
+    // A request cut by a reset is still answered by the core, and the core then
+    // follows the cleared toggle, so the toggles end equal.
     assign win_issue = (state == WINDOW) && !core_rst_in && !issued && (win_ack_sync == win_req);
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            if (core_rst_in)
-                win_req <= 1'b0;
+            win_req <= 1'b0;
         end else if (win_issue) begin
             win_req <= !win_req;
         end
@@ -258,12 +257,10 @@ module utx_ahb_regs (
             pending <= 1'b0;
     end
 
-    // Keep the request toggle through hresetn alone, so the core keeps its
-    // fields and the toggles stay equal; clear it only with the core reset.
+    // Clear the request toggle in this side's reset, which the core sees first
     always @(posedge clk) begin
         if (!rst_n) begin
-            if (core_rst_in)
-                ctl_req <= 1'b0;
+            ctl_req <= 1'b0;
         end else if (send) begin
             ctl_req <= !ctl_req;
         end

@@ -3,6 +3,7 @@
 module utx_core_regs (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        bus_rst_in,
 
     // control fields from the bus side
     input  wire        ctl_req,
@@ -68,14 +69,18 @@ module utx_core_regs (
     );
 
     // Take the held control fields when the request toggles
-    // In reset the acknowledge follows the request, so the toggles are equal
-    // when the reset ends and the bus side then sends every field again.
+    // While either side is in reset the acknowledge follows the request, so that
+    // no toggle made by a reset or from power-up state is taken. The bus side
+    // clears its toggle only in its own reset, which this side sees before the
+    // cleared toggle arrives, and it sends every field again once both are out.
     always @(posedge clk) begin
         if (!rst_n) begin
             ctl_ack         <= ctl_req_sync;
             cfg_enable      <= 1'b0;
             cfg_lead_window <= 16'd2048;
             cfg_sp_words    <= 8'd32;
+        end else if (bus_rst_in) begin
+            ctl_ack         <= ctl_req_sync;
         end else if (ctl_req_sync != ctl_ack) begin
             ctl_ack         <= ctl_req_sync;
             cfg_enable      <= ctl_enable;
@@ -93,7 +98,9 @@ module utx_core_regs (
         end else begin
             case (state)
                 IDLE: begin
-                    if (win_req_sync != win_ack) begin
+                    if (bus_rst_in) begin
+                        win_ack <= win_req_sync;
+                    end else if (win_req_sync != win_ack) begin
                         tbl_req <= win_table;
                         if (win_table)
                             state <= TABLE;

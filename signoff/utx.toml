@@ -152,13 +152,13 @@ reason = "test_mode bypasses the reset synchronizers, and the resets stay still 
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_rst_sync.stage*", "u_pma_rst_sync.stage*"]
+from = ["u_core_rst_sync.stage*", "u_pma_rst_sync.stage*", "u_h_rst_sync.stage*"]
 modes = ["func"]
-reason = "the core and pma domains' own synchronizers clear the other domains' views of their reset at once, and those views are released through reset synchronizers of their own after the domain has left reset"
+reason = "each domain's own synchronizer clears the other domains' views of its reset at once (the hclk domain's only the core's view), and those views are released through reset synchronizers of their own after the domain has left reset"
 
 [[crossing]]
 scheme = "other"
-from = ["u_core_rst_sync.stage*", "u_pma_rst_sync.stage*"]
+from = ["u_core_rst_sync.stage*", "u_pma_rst_sync.stage*", "u_h_rst_sync.stage*"]
 modes = ["shift", "capture"]
 reason = "test_mode passes each reset pin straight to the views, and the resets stay still during scan test"
 

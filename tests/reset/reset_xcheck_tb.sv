@@ -118,23 +118,30 @@ module reset_xcheck_tb;
         hresetn = 1'b0;
         $display("reset check: all resets asserted, pma_clk stopped");
 
+        // Release the core reset first, after its shortest allowed length
+        #4.1;
+        core_rst_n = 1'b1;
+        $display("reset check: core_rst_n released, hresetn and pma_rst_n held");
+
         // Expect tx_en cleared by the reset alone, before pma_clk has an edge
-        #40;
+        #36;
         expect_value("lane0_tx_en", lane0_tx_en, 1'b0);
         expect_value("lane1_tx_en", lane1_tx_en, 1'b0);
 
-        // Start pma_clk, then release the resets apart
+        // Start pma_clk, then release the other two resets apart
         pma_clk_run = 1'b1;
         #40;
-        hresetn = 1'b1;
-        #3;
-        core_rst_n = 1'b1;
-        #5;
         pma_rst_n = 1'b1;
+        #0.8;
+        hresetn = 1'b1;
 
         // Let the synchronizers and the control sends settle
         #400;
         check_outputs("after release of all resets");
+
+        // Expect both ready outputs low, since ENABLE has not been written
+        expect_value("grant_ready", grant_ready, 1'b0);
+        expect_value("mac_ready", mac_ready, 1'b0);
 
         // Stop pma_clk, then assert its reset alone
         $display("reset check: pma_rst_n with pma_clk stopped");

@@ -29,6 +29,8 @@ module regs_tb;
     wire        pma_rst_n_h;
     wire        rst_n_core;
     wire        core_domain_rst_n;
+    wire        h_domain_rst_n;
+    wire        h_rst_n_core;
 
     wire        ctl_req;
     wire        ctl_enable;
@@ -73,7 +75,11 @@ module regs_tb;
     always #0.6205 pma_clk = !pma_clk;
 
     utx_reset_sync u_h_rst_sync (
-        .clk(hclk), .arst_n(hresetn), .test_mode(1'b0), .rst_n(), .sync_rst_n(rst_n_h), .released()
+        .clk(hclk), .arst_n(hresetn), .test_mode(1'b0), .rst_n(h_domain_rst_n), .sync_rst_n(rst_n_h), .released()
+    );
+
+    utx_reset_sync u_h_rst_core_sync (
+        .clk(core_clk), .arst_n(h_domain_rst_n), .test_mode(1'b0), .rst_n(), .sync_rst_n(h_rst_n_core), .released()
     );
 
     utx_reset_sync u_core_rst_h_sync (
@@ -120,6 +126,7 @@ module regs_tb;
     utx_core_regs u_core_regs (
         .clk            (core_clk),
         .rst_n          (rst_n_core),
+        .bus_rst_in     (!h_rst_n_core),
         .ctl_req        (ctl_req),
         .ctl_enable     (ctl_enable),
         .ctl_lead_window(ctl_lead_window),
@@ -405,7 +412,7 @@ module regs_tb;
         wait_bus_reset_end();
 
         // Read the reset values in the first cycle after the reset
-        read_word(12'h000, 32'h5554_5830, 1'b0, "ID in the first cycle");
+        read_word(12'h000, 32'h5554_5840, 1'b0, "ID in the first cycle");
         read_word(12'h004, 32'd0, 1'b0, "CONTROL reset value");
         read_word(12'h008, 32'd2048, 1'b0, "LEAD_WINDOW reset value");
         read_word(12'h00C, 32'd32, 1'b0, "SP_WORDS reset value");
@@ -419,8 +426,8 @@ module regs_tb;
             $display("ERROR ID revision: read of 0x000 gave response %0b", error);
             errors = errors + 1;
         end
-        if (read_data[7:4] !== 4'd3) begin
-            $display("ERROR ID layer revision: read %0d, expected 3", read_data[7:4]);
+        if (read_data[7:4] !== 4'd4) begin
+            $display("ERROR ID layer revision: read %0d, expected 4", read_data[7:4]);
             errors = errors + 1;
         end
         if (read_data[3:0] !== 4'd0) begin
@@ -456,7 +463,7 @@ module regs_tb;
         settle("latest values");
         expect_fields(1'b1, 16'd2000, 8'd200, "latest values in the core");
         write_word(12'h000, 32'd0, 1'b0, "ID is read-only");
-        read_word(12'h000, 32'h5554_5830, 1'b0, "ID unchanged");
+        read_word(12'h000, 32'h5554_5840, 1'b0, "ID unchanged");
         read_word(12'h014, 32'd0, 1'b0, "unmapped 0x014");
         read_word(12'h074, 32'd0, 1'b0, "unmapped 0x074");
         read_word(12'h3FC, 32'd0, 1'b0, "unmapped 0x3FC");
