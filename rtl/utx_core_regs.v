@@ -113,7 +113,14 @@ module utx_core_regs (
                     state   <= IDLE;
                 end
                 TABLE: begin
-                    if (tbl_ack) begin
+                    // End the access when the bus reset is seen, because the bus side has
+                    // cleared its toggle and would otherwise take this late answer as the
+                    // next request's. An access already started ends within three edges.
+                    if (bus_rst_in) begin
+                        tbl_req <= 1'b0;
+                        win_ack <= win_req_sync;
+                        state   <= IDLE;
+                    end else if (tbl_ack) begin
                         tbl_req <= 1'b0;
                         win_ack <= !win_ack;
                         state   <= IDLE;
