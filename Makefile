@@ -92,7 +92,7 @@ lef-check:
 # The project's own checks of the targets that sign-off does not measure
 own-checks: cell-mix clock-insertion clock-audit occ-netlist-sim scan-flush idle-power reset-xcheck \
     unit-grant-lockstep unit-reset-race check-floorplan-final revision-check revision-read entry-check \
-    power-up-check
+    power-up-check unit-handshake
 
 # Show that each of them fails on a bad input, that the floorplan stops on a moved pin, and that
 # the floorplan, unread register, revision, spare table and entry checks fail on bad inputs
@@ -101,4 +101,4 @@ own-selftests: cell-mix-selftest clock-insertion-selftest clock-audit-selftest o
     unit-reset-race-selftest \
     signoff-views-selftest power-breakdown-selftest pin-table-selftest check-floorplan-bad \
     equivalence-selftest revision-check-selftest revision-read-selftest spare-table-selftest \
-    entry-check-selftest power-up-check-selftest
+    entry-check-selftest power-up-check-selftest unit-handshake-selftest

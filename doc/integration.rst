@@ -102,11 +102,11 @@ stopped therefore keeps the lanes off and ``STATUS`` bit 0 at 1 until
 ``core_clk`` has run again, and a ``pma`` reset released while ``pma_clk`` is
 stopped lasts in the same way for the core and the register file.
 
-The resets may be released in any order. The core takes control fields and
-table or counter requests only once both it and the register file have left
-reset, so after power-up it holds the reset values (``ENABLE`` = 0) until the
-register file sends them, and ``grant_ready`` and ``mac_ready`` stay 0 until
-you set ``ENABLE``.
+Hold all three resets asserted from power-up, and release them in any order.
+The core takes control fields and table or counter requests only once both it
+and the register file have left reset, so after power-up it holds the reset
+values (``ENABLE`` = 0) until the register file sends them, and
+``grant_ready`` and ``mac_ready`` stay 0 until you set ``ENABLE``.
 
 .. list-table::
    :header-rows: 1

@@ -366,9 +366,8 @@ alignment gets an ERROR response. Registers in the ``hclk`` domain answer
 without wait states. Registers in the core domain and the shift-table window
 are reached through a request and acknowledge handshake and answer with wait
 states, about 6 ``hclk`` cycles, longer while a table access waits for the
-encoder. A table access that ``hresetn`` cuts is still completed in the core,
-so the first counter or table access after the reset can wait for it too, up
-to two codewords of the encoder. Unmapped addresses read 0 and ignore writes,
+encoder. A table access that ``hresetn`` cuts is ended in the core. A write
+that the encoder had already taken is done, and one that it had not is lost. Unmapped addresses read 0 and ignore writes,
 with an OKAY response, also during a core reset. Writes to read-only registers
 are ignored.
 

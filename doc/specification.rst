@@ -887,21 +887,26 @@ The control fields and the table window cross from the register file to the
 core by request and acknowledge toggles. The register file clears its request
 toggles in its own reset, and the core sees that reset through a synchronizer
 of its own, as it sees the ``pma`` reset. While the core is in reset or sees
-the register file's reset, each acknowledge follows its synchronized request,
-and no field or window request is taken. The core sees the register file's
-reset from its second ``core_clk`` edge after ``hresetn`` falls, while a
-cleared toggle reaches it no earlier than its third edge after the register
-file's second ``hclk`` edge. The view ends four ``core_clk`` edges (3.4 ns)
-after the register file has left reset, and the register file's first send
-reaches the core no earlier than one ``hclk`` period and two ``core_clk`` edges
-(5.7 ns) after that. The core therefore takes only fields and requests that the
-register file sent after both had left reset, whatever the order and length of
-the resets and whatever state the registers powered up in. It holds the reset
-values (``ENABLE`` = 0) until the register file's send after its reset, and
+the register file's reset, no field or window request is taken: each
+acknowledge follows its synchronized request, and a table access under way is
+ended, so that its late answer cannot be taken for the next request's. The
+core sees the register file's reset from its second ``core_clk`` edge after
+``hresetn`` falls, while a cleared toggle reaches it no earlier than its third
+edge after the register file's second ``hclk`` edge. The view ends at most four
+``core_clk`` edges (3.4 ns) after the register file has left reset, and the
+register file's first send reaches the core no earlier than one ``hclk`` period
+and two ``core_clk`` edges (5.7 ns) after that. This margin needs the ``hclk``
+period to be longer than three ``core_clk`` periods, as 4.0 ns is. The core
+therefore takes only fields and window requests that the register file sent
+after both had left reset, whatever the order and length of the resets and
+whatever state the registers powered up in. After power-up or a core reset it
+holds the reset values (``ENABLE`` = 0) until the register file's send, which
+after a core reset alone restores the written fields. After power-up
 ``grant_ready`` and ``mac_ready`` stay 0 until software sets ``ENABLE``.
 
-At power-up a domain's first clock edge, before its third stage has taken the
-reset, works from the registers' power-up state. Whatever that edge sends to
+At power-up, with all three resets asserted from the start, a domain's first
+clock edge, before its third stage has taken the reset, works from the
+registers' power-up state. Whatever that edge sends to
 another domain arrives there no earlier than that domain's third edge, when it
 already sees the sending domain's reset through the view's third stage. The
 receiving side then ignores it: a request or a lane event is followed and not

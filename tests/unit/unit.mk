@@ -163,3 +163,60 @@ unit-reset-race-selftest: $(RACE_BUILD)/release-1.4/reset_race_tb
 	    || { echo "reset race: no $$kind case fails on release 1.4"; exit 1; }; \
 	done
 	@echo "reset race: the bench fails on release 1.4 in framer, table and control cases, as it must"
+
+# Register handshakes through resets, with a table port that answers after a set wait
+HANDSHAKE_BUILD  ?= $(BUILD)/handshake
+HANDSHAKE_BENCH  := tests/unit/handshake_tb.sv
+HANDSHAKE_FILES  := rtl/utx_ahb_regs.v rtl/utx_core_regs.v rtl/utx_reset_sync.v rtl/utx_sync2.v rtl/utx_revision_tie.v \
+                    sim/models/TIEHIx1_ASAP7_75t_R.v sim/models/TIELOx1_ASAP7_75t_R.v
+HANDSHAKE_SEEDS  := $(shell seq 1 300)
+HANDSHAKE_DELAYS := 10 36 60 100 150 200 280
+HANDSHAKE_BAD    := 6e5c150
+
+.PHONY: unit-handshake unit-handshake-selftest
+
+# Build the bench from the files of folder $(1) into folder $(2)
+define handshake_build
+	@mkdir -p $(2)
+	@echo "handshake: building $(2)/handshake_tb"
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
+	  --top-module handshake_tb $(HANDSHAKE_BENCH) $(addprefix $(1)/,$(HANDSHAKE_FILES)) --Mdir $(2)/obj -j 4 \
+	  -o handshake_tb > $(2)/build.log 2>&1 || { tail -20 $(2)/build.log; exit 1; }
+endef
+
+# Run the random reset seeds and the cut table writes at each wait, and count the verdicts: folder $(1)
+define handshake_run
+	rm -f $(1)/*.run.log; failed=0; missing=0; \
+	for seed in $(HANDSHAKE_SEEDS); do \
+	  $(1)/obj/handshake_tb +seed=$$seed +mode=2 +verilator+seed+$$seed +verilator+rand+reset+2 > $(1)/random_$$seed.run.log 2>&1; \
+	done; \
+	for delay in $(HANDSHAKE_DELAYS); do for seed in 1 2 3 4 5 6 7 8; do \
+	  $(1)/obj/handshake_tb +seed=$$seed +mode=1 +delay=$$delay +verilator+seed+$$seed +verilator+rand+reset+2 \
+	    > $(1)/cut_$${delay}_$$seed.run.log 2>&1; \
+	done; done; \
+	for log in $(1)/*.run.log; do \
+	  if grep -q '^RESULT seed [0-9]* mode [0-9]* PASS$$' $$log; then :; \
+	  elif grep -q '^RESULT seed [0-9]* mode [0-9]* FAIL$$' $$log; then failed=$$((failed + 1)); \
+	  else missing=$$((missing + 1)); fi; \
+	done; \
+	total=$$(ls $(1)/*.run.log | wc -l); \
+	echo "handshake: $$total runs, $$failed failed, $$missing without a verdict"; \
+	test $$failed = 0 && test $$missing = 0
+endef
+
+$(HANDSHAKE_BUILD)/current/obj/handshake_tb: $(HANDSHAKE_BENCH) $(HANDSHAKE_FILES)
+	$(call handshake_build,.,$(HANDSHAKE_BUILD)/current)
+
+unit-handshake: $(HANDSHAKE_BUILD)/current/obj/handshake_tb
+	@$(call handshake_run,$(HANDSHAKE_BUILD)/current)
+
+# Show that the bench fails on the form that let a cut table access answer the next request
+unit-handshake-selftest: $(HANDSHAKE_BENCH)
+	rm -rf $(HANDSHAKE_BUILD)/bad
+	mkdir -p $(HANDSHAKE_BUILD)/bad/tree
+	git archive $(HANDSHAKE_BAD) rtl sim | tar -x -C $(HANDSHAKE_BUILD)/bad/tree
+	$(call handshake_build,$(HANDSHAKE_BUILD)/bad/tree,$(HANDSHAKE_BUILD)/bad)
+	@set -o pipefail; ! { $(call handshake_run,$(HANDSHAKE_BUILD)/bad); } | tee $(HANDSHAKE_BUILD)/bad/summary.log
+	@grep -qE '^handshake: [0-9]+ runs, [1-9][0-9]* failed, 0 without a verdict' $(HANDSHAKE_BUILD)/bad/summary.log \
+	  || { echo "handshake: the bench found no failure on commit $(HANDSHAKE_BAD), or some runs had no verdict"; exit 1; }
+	@echo "handshake: the bench fails on commit $(HANDSHAKE_BAD), as it must"
