@@ -12,6 +12,7 @@ set register_domains {
 
     u_core_rst_sync.*                      core
     u_pma_rst_core_sync.*                  core
+    u_h_rst_core_sync.*                    core
     u_pma_rst_sync.*                       pma
     u_core_rst_pma_sync.*                  pma
     u_h_rst_sync.*                         hclk
