@@ -730,7 +730,7 @@ specification and the RTL of commit 492817e, by working cases in cycles and
 checking each with short simulator runs of a copy of the testbench with three
 added cases. It found three faults that lose data, all with the MAC at the
 lanes' line rate, and two statements of the specification that are wrong. All
-five are mended in release 1.5's second form, which the next section reviews,
+five are mended in release 1.6, whose envelope form the next section reviews,
 and the cases named below cover them.
 
 .. list-table::
@@ -807,7 +807,7 @@ return), the header overhead, and back-to-back grants at the port rate. It ran
 only the ``line_rate``, ``short_bursts``, ``pma_reset`` and ``core_reset``
 runs, and no flow, gate-level or sign-off run.
 
-Release 1.5 review of the envelope mend
+Release 1.6 review of the envelope mend
 ---------------------------------------
 
 The mend of R1 to R5 was reviewed twice from the requirements, the
@@ -891,6 +891,118 @@ marker's empty codeword; back-to-back grants at exactly 914 cycles (196 runs)
 and 606 (20 runs), all on time. It ran no flow, synthesis or sign-off, and
 the encoder took 264 to 281 cycles in its runs, not the 320 that the spacings
 allow for.
+
+Release 1.6 review of the resets and the port rate
+--------------------------------------------------
+
+Release 1.5's ports were driven with two more cases that the documents allow,
+at the MAC's port rate and at power-up, and the mend of the power-up case was
+reviewed from the requirements, the specification and the RTL by working cases
+in edges and with a handshake harness of the register file, the core side, the
+reset synchronizers and a table-port stub, run in Verilator from random state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - MAC at its port rate, ``LEAD_WINDOW`` at its floor of 1,024, about 8%
+       idle blocks, channel 1 in a 30,000-slot burst and channel 0 with
+       700-slot grants whose windows open at every point of channel 1's
+       codeword. Channel 1's closing codeword is left one place short at a
+       credit of 2, channel 0 opens an envelope of 440 places meanwhile, and
+       channel 1's burst goes late (R2 and R3 at the port rate).
+     - high
+     - The envelope form of release 1.6 (credit of 442, the cap while the other
+       channel holds places).
+     - ``line_rate``, case ``port_floor``
+   * - P2
+     - MAC at the line rate in its strict form (a missed slot is not made up),
+       16% to 24% idle blocks, both lanes in 40,000-slot bursts. A lane goes
+       late after 14 to 25 codewords.
+     - high
+     - The envelope form of release 1.6 (R1 to R3).
+     - ``line_rate``, case ``strict_line``
+   * - P3
+     - Power-up with the resets falling together, ``core_rst_n`` released
+       after 4.1 ns and ``hresetn`` after 32.5 ns. The register file clears
+       its request toggle only once it sees the core reset, after the core
+       has left it, and the core takes the cleared toggle as a request for
+       fields from power-up state. ``grant_ready`` rises with ``hresetn`` low.
+     - high
+     - The register file clears its toggles in its own reset, and the core
+       follows each request while it sees that reset through a view of its
+       own (specification, "Resets").
+     - ``make power-up-check``
+   * - H1
+     - The first form of P3's mend: ``hresetn`` cuts a table write that the
+       core has taken and that waits for the encoder. The cleared request
+       equals the acknowledge, so the next access is issued at once and is
+       answered by the cut access's late acknowledge. The next write is lost
+       with an OKAY response.
+     - high
+     - The core ends a table access when it sees the register file's reset.
+     - ``make unit-handshake``
+   * - H2
+     - The specification said that each acknowledge follows its request in
+       the register file's reset, which held only for an idle window, and
+       that the core takes only requests sent after both resets.
+     - medium
+     - Corrected with H1.
+     - the specification
+   * - H3
+     - "The core holds the reset values until the register file's send" held
+       only after power-up or a core reset.
+     - low
+     - Corrected.
+     - the specification and the integration notes
+   * - H4
+     - The margin between the end of the core's view and the first send
+       rests on an ``hclk`` period longer than three ``core_clk`` periods,
+       which was not stated.
+     - low
+     - Stated.
+     - the specification
+   * - H5
+     - The power-up reasoning assumes that all three resets are asserted from
+       power-up, which the integration notes did not ask for.
+     - low
+     - The integration notes ask for it.
+     - the integration notes
+   * - H6
+     - A lane underrun toggle cleared by a core reset can reach the core after
+       a core reset of the shortest length, when the ``pma`` view's third
+       stage misses an edge, and count once in ``UNDERRUN`` (reasoning only).
+     - low
+     - None in release 1.6. The toggle would be cleared by the ``pma`` reset
+       alone. Open.
+     - none
+   * - P4
+     - Back-to-back grants: the rule asked for is one spacing for every MAC
+       rate, no weaker than 555 cycles. Release 1.6 derives 606 cycles at the
+       port rate and 914 at the line rate (specification, "Back-to-back
+       grants"), because the encoder, which is not preempted, may first
+       finish the other channel's codeword and the running channel's capped
+       envelopes are chosen first.
+     - medium
+     - None in release 1.6. Open.
+     - ``line_rate``, case ``spacing_line`` (by 914 cycles)
+
+The review found these to hold, by worked cases and in the harness (300 random
+seeds of one to four resets, alone or overlapping, with ``core_clk`` stopped in
+some core resets, and random writes and table traffic): no control toggle made
+by a reset or by power-up state is taken; no send is lost, and the core's
+fields equal the register file's at the end of every seed; a window request
+cut by the core reset ends in ERROR with the toggles equal; at power-up the
+FIFO sides, the underrun events, the wake and the handshakes ignore whatever a
+domain's first edge sends. It did not run the full block with the encoder for
+H1, gate-level or metastable behaviour, the ``pma`` reset in the harness, or
+the ``test_mode`` paths of the new view.
 
 The controller netlist simulations and the insertion and skew script run on
 the routed design. Their results, with those of every other test named here,

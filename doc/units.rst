@@ -327,4 +327,6 @@ Register group
 ``utx_ahb_regs`` on ``clk_h`` and ``utx_core_regs`` on ``clk_core_aon`` meet
 through two handshakes (control fields, and the window of counters and table).
 ``utx_core_regs`` drives ``cfg_enable``, ``cfg_lead_window``, ``cfg_sp_words``
-and the table port, and counts the ``ev_*`` events.
+and the table port, and counts the ``ev_*`` events. It takes input
+``bus_rst_in``, the register file's reset seen in the core domain through
+``u_h_rst_core_sync``, and takes no request while it is 1.
