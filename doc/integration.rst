@@ -5,8 +5,8 @@ Integration notes
 50G MAC and two SerDes TX lanes, and it is programmed over AHB-Lite. The ports,
 registers, formats and port timing budgets are in :doc:`interface`. These notes
 give what you need to place, connect, clock, reset and test the block. The
-figures come from release 1.5, the layout (layout-15b) and sign-off run
-(release-15b) that the views' manifest names (`Hand-off views`_). Release 1.5
+figures come from release 1.6 and its clean build and sign-off run
+(release-16) that the views' manifest names (`Hand-off views`_). Release 1.6
 is laid out afresh with every pin placed from the pin table, so its outline,
 pins and abstract are release 1.3's, which are those of every earlier release.
 Integration receives a new netlist, timing views, parasitics and GDS, and the
@@ -63,24 +63,24 @@ Clocks
    * - ``core_clk``
      - SoC PLL
      - 1.171875 GHz
-     - 277.5 ps
+     - 266.1 ps
    * - ``pma_clk``
      - SerDes TX PLL's word clock, asynchronous
      - 805.664 MHz
-     - 159.1 ps
+     - 170.2 ps
    * - ``hclk``
      - fabric, asynchronous
      - 250 MHz
-     - 147.0 ps
+     - 163.4 ps
    * - ``test_clk``
      - tester, shift only
      - 100 MHz
-     - 273.4 ps to the core registers, 193.3 ps to the lane registers and
-       136.2 ps to the register file
+     - 261.0 ps to the core registers, 202.2 ps to the lane registers and
+       152.7 ps to the register file
 
 Each delay runs from the pin, through the domain's clock controller and trunk
-gate, to the latest register (``make clock-insertion`` on release 1.5's final
-layout, run release-15b). The block's own port budgets already count from
+gate, to the latest register (``make clock-insertion`` on release 1.6's final
+layout, run release-16). The block's own port budgets already count from
 the mean arrival at its registers, so balance the SoC's clock at each pin
 against these delays, as the Liberty models give them. The three functional
 clocks are asynchronous to each other, and the block does its own crossings.
@@ -118,7 +118,7 @@ values (``ENABLE`` = 0) until the register file sends them, and
      - Grants, envelopes, buffers, the encoder, the framers, the counters, the
        local time and the envelope position count, which restarts at 0, are
        cleared. ``mac_ready`` and ``grant_ready`` fall asynchronously within
-       356.3 ps of the pin's fall and are 0 until three ``core_clk`` edges
+       264.7 ps of the pin's fall and are 0 until three ``core_clk`` edges
        after the pin rises (`Ready outputs in a core reset`_). The shift table
        keeps its content.
      - A burst on a lane is cut, its ``tx_en`` falling within four ``pma_clk``
@@ -144,15 +144,15 @@ Ready outputs in a core reset
 ``mac_ready`` and ``grant_ready`` fall when ``core_rst_n`` falls, whether
 ``core_clk`` runs or not. The path runs from the pin through the clear of the
 core reset synchronizer's second stage, a two-input gate at each port that
-combines the stage with the ready register (an AND2 in this layout), and the
-port buffer. At SS with the 5% derate it takes 355.9 ps to ``mac_ready`` and
-356.3 ps to ``grant_ready`` on the final layout (entry check, layout-15b),
+combines the stage with the ready register (an AND2 for ``mac_ready`` and a NOR2 for ``grant_ready`` in this layout), and the
+port buffer. At SS with the 5% derate it takes 264.7 ps to ``mac_ready`` and
+262.9 ps to ``grant_ready`` on the final layout (entry check, release-16),
 against a bound of 447.7 ps. With the 380 ps
 budget and the 25.6 ps setup uncertainty, both ports read 0 at every
-``core_clk`` edge that comes 761.9 ps or more after the fall, so at every edge
+``core_clk`` edge that comes 670.3 ps or more after the fall, so at every edge
 from the second after it. If your MAC or grant source keeps running through a
 core reset, treat its handshake as undefined at the first edge after a fall
-that comes less than 761.9 ps before that edge, as :doc:`interface` describes
+that comes less than 670.3 ps before that edge, as :doc:`interface` describes
 for the MAC port.
 
 The Liberty models carry no arc from ``core_rst_n`` to the ready outputs, and
@@ -162,7 +162,7 @@ block, because a path through an asynchronous clear is not a timing arc of the
 synchronous interface. Turning clear arcs on for the views would also add arcs
 from every reset pin through every clear, such as ``pma_rst_n`` to the lane
 enables. Release 1.3.1's slow model was read for this and holds no arc related
-to ``core_rst_n``, and release 1.5's views are written in the same way. Budget
+to ``core_rst_n``, and release 1.6's views are written in the same way. Budget
 the reset path with the figure above, not from the models.
 
 Start-up
@@ -234,7 +234,7 @@ The block's grid ends in an M8 and M9 mesh of 1.6 um straps at a 10.8 um
 pitch, which you connect to the SoC's bumps. Sign-off fed each supply at 20
 points on M9, on a 43.2 um pitch, where every fourth M9 strap of the net crosses
 every fourth M8 strap of the same net, with each SRAM drawing 3 mW. The worst
-static drop was then 1.65% (11.5 mV) per rail, against the 3% limit. A sparser
+static drop was then 1.64% (11.5 mV) per rail, against the 3% limit. A sparser
 feed gives more drop. The feed points are listed in the sign-off
 configuration's ``[power]`` table.
 
@@ -259,15 +259,15 @@ of the ``pma_clk`` or ``hclk`` domain needs its flip-flops from the netlist.
 The cells are FIXED, so the change moves no cell and needs only the metal and
 via masks.
 
-Release 1.5 uses no spare, so all 76 groups are complete and the column
+Release 1.6 uses no spare, so all 76 groups are complete and the column
 ``used`` of ``utx_spares.tsv`` is empty. Release 1.3.1 had used four spares for
-the gating of the ready outputs, which releases 1.4 and 1.5 build from ordinary
+the gating of the ready outputs, which releases 1.4 to 1.6 build from ordinary
 cells.
 
 Bits 3:0 of ``ID`` are the metal revision (:doc:`interface`). Each bit's net
 runs from one cell of a TIEHIx1 and TIELOx1 pair, named
 ``u_ahb_regs.g_metal_revision[I].u_tie.u_high`` and ``...u_low``, which stand
-side by side. Release 1.5 reads layer revision 3 and metal revision 0, so each
+side by side. Release 1.6 reads layer revision 4 and metal revision 0, so each
 net starts at its TIELOx1. A metal-only change raises the revision by moving
 the nets of the bits that change to the other cell of their pair, in binary
 (metal revision 1 moves bit 0 to its TIEHIx1). The layer revision in bits 7:4
@@ -322,7 +322,7 @@ is byte for byte release 1.3's (and that of every earlier release).
 
 Each constraints file was read in a fresh session with the netlist and each
 corner's parasitics, and gave the sign-off run's worst setup and hold slack in
-its mode at each corner within 2 ps (``make handoff-sdc-check``; 0.362 ps at
-most in release 1.5, run release-15b). The port budgets name a register of the block as their
+its mode at each corner within 2 ps (``make handoff-sdc-check``; 0.465 ps at
+most in release 1.6, run release-16). The port budgets name a register of the block as their
 reference pin, so read the constraints in the block's own scope. The three
 SPEF files are the same, because the kit has one set of extraction rules.

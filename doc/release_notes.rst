@@ -1,6 +1,116 @@
 Release notes
 =============
 
+Release 1.6
+-----------
+
+Release 1.6 of ``utx`` is a base-layer revision that mends the envelope sizing
+of release 1.5, which lost data with the MAC at the lanes' line rate and in
+some cases at its port rate, and a power-up order in which the core took
+control fields that nobody wrote. It is laid out afresh by the ordinary flow
+with the pins, pin order, outline and abstract of releases 1.3 to 1.5, and
+built by ``make -k signoff`` from a clean checkout (run release-16). You
+receive a new netlist, new timing views, new parasitics and a new GDS, and the
+same abstract, pins and outline. It is not signed off: the mutant draw stays
+below its bar, which stands in ``signoff/pending``, standard-cell power at SS is
+over its limit, and two other items stay open (see Open items).
+
+Changes since 1.5
+~~~~~~~~~~~~~~~~~
+
+* Both lanes keep every burst on time and whole with the MAC at its port rate
+  and at the lanes' line rate, at the floor and at the default of
+  ``LEAD_WINDOW``, with idle deletion at its limit. An envelope is charged
+  whole when it opens and refunded what it did not use, the next one opens at
+  the edge after the last transfer, a channel's credit is 442, an envelope is
+  capped at 104 blocks while the other channel holds places, and a grant whose
+  burst has started is served first (:doc:`specification`, "Envelopes").
+* ``ENV_QUEUE_BLOCKS`` is 9 (10 in release 1.5).
+* Back-to-back grants on one channel are on time when the next start is at
+  least 606 cycles (MAC at its port rate) or 914 cycles (at the line rate)
+  after the previous burst's last codeword starts on the lane. Release 1.5
+  stated 555 and 755.
+* The core takes control fields and table or counter requests only once both
+  it and the register file have left reset. After power-up ``grant_ready`` and
+  ``mac_ready`` stay 0 until you set ``ENABLE``, in any order of the three
+  resets. A table access that ``hresetn`` cuts is ended in the core.
+* ``ID`` reads 0x5554_5840 (layer revision 4, metal revision 0).
+* The testbench gains the ``line_rate`` cases ``idle_limit_line``,
+  ``refill_line``, ``closing_line``, ``between_line``, ``spacing_line``,
+  ``strict_line`` and ``port_floor``, a MAC model in the strict line-rate form,
+  and an envelope model. ``make power-up-check`` (512 power-up states) and
+  ``make unit-handshake`` are new. Each fails on release 1.5's RTL or on the
+  first form of the mend.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.5
+     - Release 1.6
+   * - every burst on time and whole, both lanes busy, MAC at its port rate
+       and at the line rate (strict form), idle deletion at its limit, floor
+       and default ``LEAD_WINDOW``
+     - no late or cut burst
+     - late bursts in the line-rate cases and ``port_floor`` (bench-16-old)
+     - passes (``line_rate``)
+   * - ready outputs after power-up, before ``ENABLE`` is written
+     - 0
+     - 1 in 84 of 512 power-up states (``make power-up-check``)
+     - 0 in 512 of 512
+   * - setup at SS; hold at FF, every mode
+     - 0 ps
+     - +24.3 ps; +12.4 ps
+     - +13.4 ps; +9.8 ps (estimates)
+   * - ready outputs' entry latency at SS
+     - at most 447.7 ps
+     - 355.9 ps, 356.3 ps
+     - 264.7 ps, 262.9 ps
+   * - standard-cell power at full load, SS and TT
+     - not above 13.85 and 16.84 mW
+     - 13.59 and 16.55 mW
+     - 13.91 (over, unmet) and 16.62 mW
+   * - idle share at SS and TT
+     - at most 15%
+     - 12.21%, 10.45%
+     - 14.25%, 11.34%
+   * - placed utilization
+     - 54%, within one point
+     - 54.81%
+     - 54.68%
+   * - mutants caught
+     - 26 of 30
+     - 23 of 30
+     - 23 of 30 (open)
+
+Release 1.6's figures come from release-16. The other targets keep within their
+limits: power at full load 53.11 mW, clock insertion 266.1 ps and skew 62.9 ps
+at worst, static drop 1.64%, SLVT share 8.85% of the final layout, encoder 271
+cycles (282 at most), grant latency 6.2 ns (10.5 at most), and coverage 99.5%
+of lines and 99.3% of branches.
+
+Open items
+~~~~~~~~~~
+
+* Standard-cell power at full load at SS is 13.91 mW, over the 13.85 mW of
+  release 1.1 that every release since 1.2 kept (13.59 mW in release 1.5). The
+  SLVT cells' leakage at SS rose to 0.47 mW of it, with the final layout's SLVT
+  share at 8.85% (2.60% in release 1.5); the cause of the swaps was not
+  analysed.
+* Back-to-back grants need 606 cycles at the port rate and 914 at the line
+  rate, not one rule within 555 cycles for every MAC rate (:doc:`design_review`,
+  "Release 1.6 review of the resets and the port rate", P4).
+* A lane underrun toggle cleared by a core reset of the shortest length can
+  count once in ``UNDERRUN`` (H6, by reasoning only).
+* The mutant draw catches 23 of 30 over all modules, against a bar of 26,
+  and the run at the release bars fails on it alone.
+* The power-up check and the handshake bench run on the RTL only.
+* The protocol models keep release 1.4's credit rule.
+* As in release 1.5: no sign-off check through clear arcs, the SRAMs'
+  typical-only views, DRC on 66 of 330 windows, LVS without devices, and
+  gate-level runs without cell delays.
+
 Release 1.5
 -----------
 

@@ -44,3 +44,6 @@ release-15,GDS,21.3,0.0,12.2,,0,16814,60950,release_1_5.rst
 layout-15b,final,13.5,0.0,26.0,,,16824,59694,release_1_5.rst
 ws15b,GDS,24.3,0.0,12.4,,,16824,59694,release_1_5.rst
 release-15b,GDS,24.3,0.0,12.4,,0,16824,59694,release_1_5.rst
+layout-16a,final,6.3,0.0,27.9,,,16632,,release_1_6.rst
+ws16a,GDS,13.4,0.0,10.3,,,16632,,release_1_6.rst
+release-16,GDS,13.4,0.0,9.8,,0,16674,58515,release_1_6.rst
