@@ -268,7 +268,7 @@ channels' grant queues have a free entry, and no earlier grant is still being
 checked, which takes at most 12 cycles. A grant offered while a queue is full
 waits with ``grant_valid`` held, and is taken once an entry frees.
 
-In a core reset, ``grant_ready`` falls asynchronously within 276.2 ps of the
+In a core reset, ``grant_ready`` falls asynchronously within the entry latency after the
 fall of ``core_rst_n``, as ``mac_ready`` does (`MAC port`_). If your grant
 source keeps running through a core reset, treat its handshake at the first
 ``core_clk`` edge after a fall that comes less than 670.3 ps before that edge as

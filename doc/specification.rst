@@ -1369,7 +1369,7 @@ staged entries (up to two), so eight entries are the least with which a
 transfer can be taken while two blocks wait; the ninth leaves room for a
 header beside them. The first syntheses at 853.333 ps gave 48,202 cells at
 8, 50,563 at 10 and 55,430 at 16 (run records, queue size). With the envelope
-rules of release 1.5 (credit of two entries, whole-envelope charge, cap and
+rules of release 1.6 (credit of two entries, whole-envelope charge, cap and
 order) the queue of 9 comes nearest the planned 50,000 instances (50,767 cells
 and 14,687.7 um2, against 51,952 and 14,837.6 at 10). The core is 211.36 um by
 140.67 um, which gives 54.3% utilization on the placed, scan-stitched design
