@@ -101,6 +101,7 @@ module utx_splitter #(
     reg [31:0] start [0:1];
     reg signed [11:0] credit [0:1];
     reg signed [10:0] credit_return [0:1];
+    reg [31:0] codeword_due [0:1];
 
     // places of the open codeword taken, and the part still to come
     reg [7:0]  codeword_used [0:1];
@@ -115,6 +116,8 @@ module utx_splitter #(
     reg [9:0]  pick_min [0:1];
     reg [17:0] pick_surplus [0:1];
     reg        pick_prefer1;
+    reg [8:0]  pick_lack [0:1];
+    reg        pick_deadline1;
     reg [1:0]  choice_ready;
     reg [9:0]  choice_length [0:1];
     reg [1:0]  choice_last;
@@ -210,15 +213,45 @@ module utx_splitter #(
             end
         end
         pick_prefer1 <= (started[1] & ~started[0]) | ((started[1] == started[0]) & ($signed(due[1] - due[0]) < 32'sd0));
+        pick_lack[0] <= codeword_lack[0];
+        pick_lack[1] <= codeword_lack[1];
+        pick_deadline1 <= $signed(codeword_due[1] - codeword_due[0]) < 32'sd0;
     end
 
-    // stage B: envelope length and last flag
+    // Order the channels by what their next envelopes would do
+    // An envelope that closes its channel's open codeword goes ahead of one that does not, and
+    // one that ends a codeword left a place or two short by idle deletion goes ahead of all.
+    // Between two closing envelopes the codeword due first on its lane goes first. Without
+    // this, a running burst's envelope took each turn from a next grant's first codeword, and
+    // a just-started grant's envelopes came between a running codeword's last places and its
+    // close, so either could reach the encoder after the other channel's next codeword.
+    wire [9:0] next_length [0:1];
+    wire [1:0] next_last;
+    wire [1:0] closes;
+    wire [1:0] remainder;
+    generate
+        for (c = 0; c < 2; c = c + 1) begin : g_order
+            assign next_length[c] = (pick_min[c] - 10'd1) & 10'h3FE;
+            assign next_last[c] = $signed(pick_surplus[c]) <= (pick_min[c][0] ? 18'sd2 : 18'sd1);
+            assign closes[c] = ({1'b0, pick_lack[c]} <= next_length[c] + 10'd1) | next_last[c];
+            assign remainder[c] = closes[c] & (pick_lack[c] <= 9'd2);
+        end
+    endgenerate
+
+    // stage B: envelope length, last flag and order
     always @(posedge clk) begin
         for (int i = 0; i < 2; i = i + 1) begin
-            choice_length[i] <= (pick_min[i] - 10'd1) & 10'h3FE;
-            choice_last[i] <= $signed(pick_surplus[i]) <= (pick_min[i][0] ? 18'sd2 : 18'sd1);
+            choice_length[i] <= next_length[i];
+            choice_last[i] <= next_last[i];
         end
-        choice_prefer1 <= pick_prefer1;
+        if (remainder[0] != remainder[1])
+            choice_prefer1 <= remainder[1];
+        else if (closes[0] != closes[1])
+            choice_prefer1 <= closes[1];
+        else if (closes[0])
+            choice_prefer1 <= pick_deadline1;
+        else
+            choice_prefer1 <= pick_prefer1;
     end
 
     always @(posedge clk) begin
@@ -464,6 +497,16 @@ module utx_splitter #(
         end
     endgenerate
 
+    wire signed [11:0] used_sum [0:1];
+    generate
+        for (c = 0; c < 2; c = c + 1) begin : g_used
+            assign used_sum[c] = $signed({4'b0000, codeword_used[c]}) + $signed({4'b0000, credit_take[8*c+:8]})
+                                 - $signed({10'd0, credit_deleted[2*c+:2]})
+                                 + ((reserve_channel == c[0]) ? $signed({2'd0, reserve_places}) : 12'sd0)
+                                 - ((reserve_channel == c[0]) ? $signed({2'd0, refund_places}) : 12'sd0);
+        end
+    endgenerate
+
     always @(posedge clk) begin
         if (!rst_n) begin
             for (int i = 0; i < 2; i = i + 1) begin
@@ -471,10 +514,29 @@ module utx_splitter #(
             end
         end else begin
             for (int i = 0; i < 2; i = i + 1) begin
-                codeword_used[i] <= used_wrap($signed({4'b0000, codeword_used[i]}) + $signed({4'b0000, credit_take[8*i+:8]})
-                                             - $signed({10'd0, credit_deleted[2*i+:2]})
-                                             + ((reserve_channel == i[0]) ? $signed({2'd0, reserve_places}) : 12'sd0)
-                                             - ((reserve_channel == i[0]) ? $signed({2'd0, refund_places}) : 12'sd0));
+                codeword_used[i] <= used_wrap(used_sum[i]);
+            end
+        end
+    end
+
+    // Move the open codeword's lane time by one codeword for each 220 places that the count
+    // passes, in either direction, once the previous grant's closing codeword is charged.
+    // The take of that codeword's empty places wraps the count while unsettled is not zero.
+    always @(posedge clk) begin
+        for (int i = 0; i < 2; i = i + 1) begin
+            if (data_valid[i] & ~loaded[i] & ~data_done[i]) begin
+                codeword_due[i] <= data_start[32*i+:32];
+            end else if (unsettled[i] == 3'd0) begin
+                if (used_sum[i] >= 12'sd660)
+                    codeword_due[i] <= codeword_due[i] + 32'd2355;
+                else if (used_sum[i] >= 12'sd440)
+                    codeword_due[i] <= codeword_due[i] + 32'd1570;
+                else if (used_sum[i] >= 12'sd220)
+                    codeword_due[i] <= codeword_due[i] + 32'd785;
+                else if (used_sum[i] < -12'sd220)
+                    codeword_due[i] <= codeword_due[i] - 32'd1570;
+                else if (used_sum[i] < 12'sd0)
+                    codeword_due[i] <= codeword_due[i] - 32'd785;
             end
         end
     end
