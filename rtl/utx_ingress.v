@@ -145,7 +145,6 @@ module utx_ingress #(
         .clk            (clk_aon),
         .rst_n          (rst_n),
         .cfg_enable     (cfg_enable),
-        .now            (now),
         .mac_valid      (mac_valid),
         .mac_data       (mac_data),
         .mac_ready      (mac_ready),

@@ -7,7 +7,6 @@ module utx_splitter #(
     input  wire                    clk,
     input  wire                    rst_n,
     input  wire                    cfg_enable,
-    input  wire [31:0]             now,
 
     input  wire                    mac_valid,
     input  wire [131:0]            mac_data,
@@ -96,7 +95,6 @@ module utx_splitter #(
     reg [1:0]  loaded;
     reg [1:0]  first;
     reg [15:0] remaining [0:1];
-    reg [31:0] due [0:1];
     reg [15:0] llid [0:1];
     reg [31:0] start [0:1];
     reg signed [11:0] credit [0:1];
@@ -115,9 +113,8 @@ module utx_splitter #(
     reg [1:0]  pick_ready;
     reg [9:0]  pick_min [0:1];
     reg [17:0] pick_surplus [0:1];
-    reg        pick_prefer1;
     reg [8:0]  pick_lack [0:1];
-    reg        pick_deadline1;
+    reg        pick_due1;
     reg [1:0]  choice_ready;
     reg [9:0]  choice_length [0:1];
     reg [1:0]  choice_last;
@@ -145,7 +142,6 @@ module utx_splitter #(
     wire [1:0] room_header;
     wire [1:0] candidate;
     wire [1:0] cap_on;
-    wire [1:0] started;
     wire       chosen = candidate[1] & (~candidate[0] | choice_prefer1);
     wire       marker_channel = ~abort_pending[0];
     wire       gap_done = gap_count == 2'd0;
@@ -168,14 +164,6 @@ module utx_splitter #(
     generate
         for (c = 0; c < 2; c = c + 1) begin : g_cap
             assign cap_on[c] = (credit[1-c] < $signed(CREDIT_INIT[11:0])) & (credit[c] > 12'sd105);
-        end
-    endgenerate
-
-    // Give a channel whose burst has begun the next envelope ahead of one whose grant is
-    // still in its lead window, since its open codeword is already due on the lane.
-    generate
-        for (c = 0; c < 2; c = c + 1) begin : g_started
-            assign started[c] = $signed(start[c] - now) <= 32'sd0;
         end
     endgenerate
 
@@ -212,19 +200,17 @@ module utx_splitter #(
                 pick_surplus[i] <= {2'b00, remaining[i]} - {{6{credit[i][11]}}, credit[i]};
             end
         end
-        pick_prefer1 <= (started[1] & ~started[0]) | ((started[1] == started[0]) & ($signed(due[1] - due[0]) < 32'sd0));
         pick_lack[0] <= codeword_lack[0];
         pick_lack[1] <= codeword_lack[1];
-        pick_deadline1 <= $signed(codeword_due[1] - codeword_due[0]) < 32'sd0;
+        pick_due1 <= $signed(codeword_due[1] - codeword_due[0]) < 32'sd0;
     end
 
-    // Order the channels by what their next envelopes would do
-    // An envelope that closes its channel's open codeword goes ahead of one that does not, and
-    // one that ends a codeword left a place or two short by idle deletion goes ahead of all.
-    // Between two closing envelopes the codeword due first on its lane goes first. Without
-    // this, a running burst's envelope took each turn from a next grant's first codeword, and
-    // a just-started grant's envelopes came between a running codeword's last places and its
-    // close, so either could reach the encoder after the other channel's next codeword.
+    // Order the channels' next envelopes
+    // One that ends a codeword left a place or two short by idle deletion goes first, then one
+    // that closes its channel's open codeword, then the one whose open codeword is due first on
+    // its lane. A running codeword's last places then wait for at most the envelope in progress
+    // and a closing envelope of a codeword due earlier, and a next grant's first codeword is not
+    // held back by the other channel's envelopes of later codewords.
     wire [9:0] next_length [0:1];
     wire [1:0] next_last;
     wire [1:0] closes;
@@ -248,10 +234,8 @@ module utx_splitter #(
             choice_prefer1 <= remainder[1];
         else if (closes[0] != closes[1])
             choice_prefer1 <= closes[1];
-        else if (closes[0])
-            choice_prefer1 <= pick_deadline1;
         else
-            choice_prefer1 <= pick_prefer1;
+            choice_prefer1 <= pick_due1;
     end
 
     always @(posedge clk) begin
@@ -457,12 +441,10 @@ module utx_splitter #(
         for (int i = 0; i < 2; i = i + 1) begin
             if (data_valid[i] & ~loaded[i] & ~data_done[i]) begin
                 remaining[i] <= data_capacity[16*i+:16];
-                due[i] <= data_start[32*i+:32];
                 llid[i] <= data_llid[16*i+:16];
                 start[i] <= data_start[32*i+:32];
             end else if (reserve_channel == i[0]) begin
                 remaining[i] <= remaining[i] - {6'd0, reserve_places};
-                due[i] <= due[i] + {22'd0, reserve_places} + {21'd0, reserve_places, 1'b0};
             end
         end
     end
