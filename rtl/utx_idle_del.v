@@ -22,7 +22,8 @@ module utx_idle_del #(
     output reg  [7:0]            out_blocks,
     input  wire                  out_ready,
 
-    output reg  [1:0]            deleted
+    output reg  [1:0]            deleted,
+    output wire                  delete_room
 );
 
     localparam [5:0] DELETE_LIMIT = 6'd40;
@@ -53,6 +54,7 @@ module utx_idle_del #(
 
     // count limits, compared on the registers beside the queue read
     wire room_one = codeword_deleted < DELETE_LIMIT;
+    assign delete_room = room_one;
     wire room_two = codeword_deleted < DELETE_LIMIT - 6'd1;
     wire full_one = codeword_blocks == FULL_BLOCKS - 8'd1;
     wire full_two = codeword_blocks == FULL_BLOCKS - 8'd2;

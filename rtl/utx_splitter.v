@@ -27,6 +27,7 @@ module utx_splitter #(
     output wire [102:0]            write_entry1,
 
     input  wire [3:0]              credit_deleted,
+    input  wire [1:0]              delete_room,
     input  wire [15:0]             credit_take,
     input  wire [17:0]             credit_free,
     input  wire [1:0]              credit_settled,
@@ -67,7 +68,13 @@ module utx_splitter #(
     reg        env_channel;
     reg [9:0]  env_left;
     reg        env_last;
+    reg        env_closes;
     reg [1:0]  open_wait;
+
+    // hold of the other channel while a closing envelope's last deletions are unseen
+    reg        hold_channel;
+    reg [2:0]  hold_count;
+    reg [3:0]  recent_idle;
 
     // whole-envelope charge, applied at the edge after the open or the cut
     reg        reserve_channel;
@@ -86,6 +93,9 @@ module utx_splitter #(
     reg        stage_first;
     reg        stage_last;
     reg        stage_endmark;
+    reg        stage_closing;
+    reg        stage_idle0;
+    reg        stage_idle1;
 
     // stream position
     reg [29:0] position;
@@ -118,6 +128,7 @@ module utx_splitter #(
     reg [1:0]  choice_ready;
     reg [9:0]  choice_length [0:1];
     reg [1:0]  choice_last;
+    reg [1:0]  choice_closes;
     reg        choice_prefer1;
 
     wire transfer = mac_valid & mac_ready;
@@ -130,9 +141,9 @@ module utx_splitter #(
     wire room_marker = {1'b0, env_free} >= ({{(QUEUE_BITS-2){1'b0}}, env_staged} + 'd1);
     wire env_abort = env_channel ? data_abort[1] : data_abort[0];
 
-    // idle flags of the staged blocks
-    wire idle0 = stage_mac & (stage_block0 == IDLE_BLOCK);
-    wire idle1 = stage_mac & (stage_block1 == IDLE_BLOCK);
+    // idle flags of the staged blocks, compared at the port
+    wire idle0 = stage_mac & stage_idle0;
+    wire idle1 = stage_mac & stage_idle1;
 
     assign write_entry0 = {idle0, stage_endmark, 1'b0, stage_first, stage_header, stage_side, stage_block0};
     assign write_entry1 = {idle1, 1'b0, stage_last, 1'b0, 1'b0, stage_side, stage_block1};
@@ -142,7 +153,9 @@ module utx_splitter #(
     wire [1:0] room_header;
     wire [1:0] candidate;
     wire [1:0] cap_on;
-    wire       chosen = candidate[1] & (~candidate[0] | choice_prefer1);
+    wire [1:0] held;
+    wire [1:0] allowed = candidate & ~held;
+    wire       chosen = allowed[1] & (~allowed[0] | choice_prefer1);
     wire       marker_channel = ~abort_pending[0];
     wire       gap_done = gap_count == 2'd0;
     wire       open_done = open_wait == 2'd0;
@@ -230,6 +243,7 @@ module utx_splitter #(
             choice_length[i] <= next_length[i];
             choice_last[i] <= next_last[i];
         end
+        choice_closes <= closes;
         if (remainder[0] != remainder[1])
             choice_prefer1 <= remainder[1];
         else if (closes[0] != closes[1])
@@ -311,10 +325,11 @@ module utx_splitter #(
                             phase <= GAP;
                             gap_count <= 2'd2;
                         end
-                    end else if (cfg_enable & gap_done & open_done & (candidate != 2'b00)) begin
+                    end else if (cfg_enable & gap_done & open_done & (allowed != 2'b00)) begin
                         env_channel <= chosen;
                         env_left <= choice_length[chosen];
                         env_last <= choice_last[chosen];
+                        env_closes <= choice_closes[chosen] & ~choice_last[chosen];
                         mac_llid <= llid[chosen];
                         reserve_channel <= chosen;
                         reserve_places <= choice_length[chosen] + 10'd1;
@@ -381,6 +396,34 @@ module utx_splitter #(
         end
     end
 
+    // Hold the other channel after a closing envelope whose last transfers held idle blocks
+    // Deletions reach the choice six edges after their transfer, and the next envelope can
+    // open at the edge after the last one. An idle deleted in the last five cycles of an
+    // envelope that closes a codeword leaves that codeword short unseen, and an envelope of
+    // the other channel chosen then would come before its remainder. The hold ends when the
+    // choice has seen those deletions. It is needed only while the deleter has room.
+    wire closing_idle = stage_mac & stage_closing & (idle0 | idle1);
+    wire closing_end = (phase == IDLE) & env_closes & (env_left == 10'd0) & stage_mac;
+    wire hold_start = closing_end & (closing_idle | (recent_idle != 4'd0)) & delete_room[env_channel];
+    assign held[0] = (hold_start & env_channel) | ((hold_count != 3'd0) & hold_channel);
+    assign held[1] = (hold_start & ~env_channel) | ((hold_count != 3'd0) & ~hold_channel);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            recent_idle <= 4'd0;
+            hold_count <= 3'd0;
+            hold_channel <= 1'b0;
+        end else begin
+            recent_idle <= {recent_idle[2:0], closing_idle};
+            if (hold_start) begin
+                hold_count <= 3'd5;
+                hold_channel <= env_channel;
+            end else if (hold_count != 3'd0) begin
+                hold_count <= hold_count - 3'd1;
+            end
+        end
+    end
+
     // staged entries: header, two MAC blocks or an end marker
     always @(posedge clk) begin
         stage_header <= 1'b0;
@@ -401,6 +444,9 @@ module utx_splitter #(
                 end
             end
             DATA: begin
+                stage_closing <= env_closes;
+                stage_idle0 <= mac_data[65:0] == IDLE_BLOCK;
+                stage_idle1 <= mac_data[131:66] == IDLE_BLOCK;
                 stage_block0 <= mac_data[65:0];
                 stage_block1 <= mac_data[131:66];
                 stage_last <= env_last & (env_left == 10'd2);
