@@ -233,14 +233,15 @@ module utx_splitter #(
             assign next_length[c] = (pick_min[c] - 10'd1) & 10'h3FE;
             assign next_last[c] = $signed(pick_surplus[c]) <= (pick_min[c][0] ? 18'sd2 : 18'sd1);
             assign closes[c] = ({1'b0, pick_lack[c]} <= next_length[c] + 10'd1) | next_last[c];
-            assign remainder[c] = closes[c] & (pick_lack[c] <= 9'd2);
+            assign remainder[c] = closes[c] & ~next_last[c] & (pick_lack[c] <= 9'd2);
         end
     endgenerate
 
     // stage B: envelope length, last flag and order
     always @(posedge clk) begin
+        // A remainder takes three places, so that it holds the stream for one transfer
         for (int i = 0; i < 2; i = i + 1) begin
-            choice_length[i] <= next_length[i];
+            choice_length[i] <= remainder[i] ? 10'd2 : next_length[i];
             choice_last[i] <= next_last[i];
         end
         choice_closes <= closes;
