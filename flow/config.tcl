@@ -142,6 +142,12 @@ set clock_trunk_rule {-width {M5:M7 *2} -spacing {M5:M7 *2}}
 set hold_margin 10
 set cts_setup_margin 10
 
+# Repair behind the tree with RVT and LVT cells alone
+# Left free, the first sizing pass behind the tree took about 3,600 cells to SLVT for slacks
+# of about -20 ps, and their leakage put standard-cell power at SS over its limit. The tree
+# keeps its SLVT cells, and placement's repair keeps its own.
+set repair_dont_use {*_ASAP7_75t_SL}
+
 # Routing
 set route_setup_margin 5
 set routed_setup_margin 0

@@ -395,6 +395,7 @@ report_worst_slack -min
 write_db $::env(RESULT).tree.odb
 
 # Repair setup, then hold at the fast corner of every mode
+set_dont_use $repair_dont_use
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -2,6 +2,7 @@
 
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] read_scenes.tcl]
+set_dont_use $repair_dont_use
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 file mkdir [file dirname $::env(RESULT)]
 
