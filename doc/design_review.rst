@@ -1004,6 +1004,102 @@ domain's first edge sends. It did not run the full block with the encoder for
 H1, gate-level or metastable behaviour, the ``pma`` reset in the harness, or
 the ``test_mode`` paths of the new view.
 
+Release 1.7 review of the envelope order
+----------------------------------------
+
+Release 1.6's ports were driven at the lanes' line rate with back-to-back
+grants 555 to 620 cycles apart beside a long burst on the other channel. The
+first form of the mend, a new order of envelopes, was reviewed from the
+specification and the RTL by working cases in edges, without simulation. The
+cases that this review found were mended in the RTL or the derivations, and
+the ones that the testbench can reach were run there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Back-to-back grants with the MAC at the strict line rate and 8% idle
+       blocks, 566 to 612 cycles apart, beside the other channel's long burst.
+       The next grant's first codeword got envelopes only where the running
+       channel was no candidate, closed just after one of its codewords, and
+       the encoder took that one first. The first codeword was late.
+     - high
+     - Envelopes go in the order remainder, closing envelope, other, and
+       between two of a kind by the open codeword's due time.
+     - ``line_rate``, cases ``spacing_strict`` and ``spacing_port``
+   * - L2
+     - A grant that had just started, due earlier, took an envelope between a
+       running codeword's closing envelope and its remainder, so the running
+       codeword got two envelopes of the other channel before its close and
+       its burst was late.
+     - high
+     - The remainder goes first, and the hold below.
+     - ``line_rate``, case ``running_strict``
+   * - L3
+     - The first form: a deletion reaches the choice six edges after its
+       transfer, and the next envelope opens at the edge after the last one.
+       A remainder left by idle blocks in a closing envelope's last five
+       cycles was not seen, and the other channel's envelope came first, so
+       L2 stayed open in that form.
+     - high
+     - After such an envelope the other channel waits until the deletions are
+       seen (specification, "Envelopes").
+     - ``line_rate``, case ``running_strict``
+   * - L4
+     - The first form sized a remainder by the credit, so a remainder of a
+       channel whose next step had returned could hold the stream for 159
+       cycles ahead of the other channel's closing envelope.
+     - medium
+     - A remainder has two blocks.
+     - the specification (reasoning only)
+   * - L5
+     - The first form's budgets left out the other channel's remainder and the
+       five edges between a step and the choice that sees it, counted 47 idle
+       returns where idle deletion returns at most 40 for a codeword, and gave
+       one envelope's time differently in two sections.
+     - medium
+     - Derived again: a running codeword encoded by 899 of 907 cycles, and
+       back-to-back grants on time from 547 cycles at the line rate and 448
+       at the port rate.
+     - the specification
+   * - L6
+     - Both derivations assume that a codeword's places from its earlier steps
+       have been taken before its last step returns. Under the new order an
+       earlier-due channel's envelopes can come first, and no bound on the
+       places that a codeword still lacks at its last step is given.
+     - medium
+     - None. Stated as a premise in "Envelopes". Open.
+     - none
+   * - L7
+     - The documents said "ties go to channel 0" where the RTL compares due
+       times between two of a kind first.
+     - low
+     - Corrected in the specification and the interface.
+     - the specification
+   * - L8
+     - The hold costs the other channel up to two transfer slots with the MAC
+       at the line rate. A stream whose idle deletion in each codeword ends in
+       its last transfers, at the deletion limit, needs more MAC time than the
+       line rate gives.
+     - low
+     - None. Stated in "Throughput". Open.
+     - none
+
+The review found these to hold in the RTL: the order and the length come from
+the same state of the choice pipeline; the due count follows charges, idle
+deletions and refunds in both directions, and the take of a short codeword's
+empty places never moves a new grant's due; the 32-bit due compare survives
+the time wrap; a channel closes at most once for each codeword, so neither
+starves. The lead window's floor of 1,024 and default of 2,048 still hold,
+because the new order only relaxes the running channel's first place. It did
+not read the framer, the encoder or the grant scheduler, and ran nothing.
+
 The controller netlist simulations and the insertion and skew script run on
 the routed design. Their results, with those of every other test named here,
 are in the run records.

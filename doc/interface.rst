@@ -383,7 +383,7 @@ are ignored.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5554_5840
+     - 0x5554_5850
      - hclk
      - block identity (bits 31:8 0x555458), layer revision (bits 7:4) and metal revision (bits 3:0)
    * - 0x004
@@ -553,11 +553,15 @@ Where requests meet
        ready outputs read 0, with ``core_clk`` running or stopped
    * - two channels' envelopes competing for the MAC stream
      - among the channels with a free envelope-queue entry and credit for an
-       envelope, the envelope goes to one whose burst has begun before one
-       whose grant has not started, and otherwise to the one whose next block
-       is due first, channel 0 on a tie. While the other channel holds staging
-       places an envelope has at most 104 blocks. An envelope, once open, is
-       finished before the next opens.
+       envelope, the envelope goes first to one that ends a codeword lacking at
+       most two places (two blocks), then to one that closes its channel's open
+       codeword, and between two of a kind to the channel whose open codeword
+       is due first on its lane, channel 0 on a tie. The order is judged on the
+       channels' state of three edges before the open. After an envelope that
+       closes a codeword and carried idle blocks in its last five cycles, the
+       other channel waits until the sixth edge after its last transfer. While
+       the other channel holds staging places an envelope has at most 104
+       blocks. An envelope, once open, is finished before the next opens.
    * - two framers reading the accumulator in one cycle
      - they alternate; both go ahead of the encoder, which waits a cycle
    * - a framer and a packer on one staging macro

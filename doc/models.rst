@@ -12,7 +12,7 @@ The message model keeps the credit rule that the specification had before
 release 1.5: credit that also counts the envelope queue, and a buffer's places
 returned all at once when the framer takes its codeword. The present rule, with
 places returned in four steps, two queue entries in the credit, the envelope
-minimum, the whole-envelope charge, the cap, the order of started grants and
+minimum, the whole-envelope charge, the cap, the order of envelopes and
 the hold until a closing codeword's empty places are charged, is not modelled,
 and no model was run on it. The testbench cases that the design review's
 release 1.5 sections name exercise it; they do not search its states as a

@@ -269,7 +269,12 @@ cycle from the MAC, or 0.66 when 40 idle blocks are deleted from each codeword,
 99.3% of the lanes' line rate. The MAC can deliver two blocks per cycle. With
 the MAC at the lanes' line rate no envelope boundary costs a transfer slot
 (`Envelopes`_), so the two lanes need 780 of every 785.45 cycles of the MAC's
-time at the deletion limit, whatever the number of envelopes.
+time at the deletion limit, whatever the number of envelopes. The one
+exception is the hold after a closing envelope whose last transfers carried
+idle blocks that deletion still takes, which can cost the other channel two
+slots. A stream whose idle deletion of each codeword ends in that codeword's
+last transfers, at the deletion limit, therefore needs more MAC time than the
+line rate gives.
 
 The encoder processes one shift-table entry per cycle. A codeword takes at most
 the number of entries it processes, plus 10 cycles of pipeline fill and drain,
@@ -478,8 +483,10 @@ rate, 402 at the line rate).
   before that grant starts, 261 transfers and about six opens, 273 cycles at
   the port rate and 783 at the line rate. The sums are 555 + 148 + 273 = 976
   and 555 + 402 + 783 = 1,740.
-* The other channel's burst runs: it is chosen first, and this channel's
-  envelopes are capped at 105 places. At the port rate its envelopes, one step
+* The other channel's burst runs: at worst it is chosen first (its closing
+  envelopes and remainders always, its others while its open codeword is due
+  before this channel's first one), and this channel's envelopes are capped at
+  105 places. At the port rate its envelopes, one step
   and fewer than 48 returns each, take 54 cycles, and at most two fall in the
   window since its steps come at least 163 cycles apart: 555 + 148 + 108 = 811.
   At the line rate this channel gets only the MAC time that the running
@@ -499,38 +506,55 @@ Envelopes
 
 Among the channels that have an open window, remaining capacity ``R`` of at
 least 3 blocks, credit of at least 3 blocks and a free entry in their envelope
-queue, the splitter gives the next envelope to a channel whose burst has begun
-(its grant's start has passed) before one whose grant has not started, and
-between two of the same kind to the one whose next block is due first. The
-credit must also reach ``min(R, 48)``, or else cover the places that the
-channel's open codeword still lacks. A channel's due time is its grant's start
-plus three cycles for each block of that grant already given to an envelope,
-headers included. Ties go to channel 0.
+queue, the splitter gives the next envelope in this order:
+
+#. a remainder: an envelope that closes a codeword lacking at most two places,
+   which idle deletion can leave after the envelope that was to close it;
+#. an envelope that closes its channel's open codeword, because its places
+   cover what the codeword still lacks or it is the grant's last;
+#. any other envelope.
+
+Between two envelopes of one kind, the one whose open codeword is due first
+goes first, and channel 0 on a tie. A codeword is due at its grant's start plus
+785 cycles for each codeword before it in the burst, which is the encoder's
+deadline (`Encoder scheduling`_). The splitter counts a grant's codewords as
+its charged places pass each multiple of 220. The credit must also reach
+``min(R, 48)``, or else cover the places that the channel's open codeword
+still lacks.
 
 The envelope's length ``n`` (MAC blocks, not counting the header) is the
-largest even number not above ``min(R, credit) - 1``, and while the other
+largest even number not above ``min(R, credit) - 1``, except that a remainder
+has two blocks, and while the other
 channel holds places (its credit is below 442: it has codewords that a burst
 still sends or fills), not above ``min(R, credit, 105) - 1``, so that the
-envelope holds at most 104 blocks and its header. The length, the cap and the
-last flag are taken from the channels' state three edges before the open,
-where the choice pipeline forms them, so returns and a cap that ends in those
-edges are left out: an envelope can only come out shorter than the state at
-its open allows. The length is fixed when the envelope opens, and the envelope
+envelope holds at most 104 blocks and its header. The length, the cap, the
+last flag and the order are taken from the channels' state three edges before
+the open, where the choice pipeline forms them, so returns and a cap that ends
+in those edges are left out: an envelope can only come out shorter than the
+state at its open allows. The length is fixed when the envelope opens, and the envelope
 is never interrupted by the other channel. Because ``n`` is even, every transfer of two
 blocks belongs wholly to one envelope. If fewer than 3 blocks of capacity would
 remain after it, the envelope is the grant's last and its last block is marked
 last of burst.
 
 An envelope is charged whole when it opens: its ``n + 1`` places (header and
-blocks) leave the credit, the remaining capacity and the open codeword's count,
-and its ``3 (n + 1)`` cycles are added to the due time, at the edge after the
-open. An envelope cut by an abort gives back the blocks that it did not take.
+blocks) leave the credit, the remaining capacity and the open codeword's count
+at the edge after the open. An envelope cut by an abort gives back the blocks that it did not take.
 The next envelope can therefore open at the edge after the last transfer of the
 one before, and no earlier than the fourth edge after that one opened, when the
 choice has seen its charge. A MAC at the lanes' line rate, which has a transfer
 to offer every third cycle, then loses no transfer at an envelope boundary: the
 new envelope's first transfer can come three cycles after the last one. An end
 marker is followed by two idle cycles before the next choice.
+
+An idle block deleted from an envelope reaches the choice six edges after its
+transfer, so the choice for the next envelope cannot see the deletions of the
+last five cycles. When an envelope that closes a codeword, and is not its
+grant's last, carried idle blocks in those cycles while its channel's idle
+deletion had not reached its limit, the other channel opens no envelope until
+the sixth edge after that envelope's last transfer. The codeword's remainder,
+if the deletions left one, is then seen and goes first. With the MAC at the
+lanes' line rate the hold can cost the other channel two transfer slots.
 
 A channel's credit counts the places of its two staging buffers that can be
 written now, and two entries of its envelope queue, so that a header and an
@@ -561,14 +585,24 @@ holds at least 47 places, so it spends at most one in 47 on its header. The
 minimum lies below the smallest step of 54 places, so each step opens an
 envelope as soon as the MAC stream is free, and shorter envelopes open only to
 end a grant or to close a codeword. When the framer has read a buffer's
-information, its last step returns at most 54 places, and fewer than 48 can
-wait beside them from idle returns. These 101 places take at most 151 cycles at
-the line rate, 163 through the splitter, queue and packer, and one envelope of
-the other channel of at most 105 places, which the cap bounds while this
-channel holds places, can come first (159 cycles). The codeword is then full 322 cycles after the buffer's
-information has been read. Its deadline is 122 + 785 = 907 cycles after that
-point, and the encoder needs at most 576 cycles (288 for a full table, and one
-codeword of the other channel first), so 331 cycles are left. The two queue
+information, its last step returns at most 54 places, and at most 40 can wait
+beside them from idle returns, since idle deletion deletes at most 40 blocks of
+a codeword. If the earlier steps' places have been taken, the codeword then
+lacks at most 94 places, which one closing envelope of 95 places fills in 47
+transfers, 141 cycles at the line rate and 49 at the port rate. A remainder
+with its hold takes at most 9 cycles more, and the queue and packer 12. Ahead
+of the closing envelope can come the envelope in progress, or one opened in
+the five edges before the choice sees the step (at most 105 places, 5 + 156 =
+161 cycles at the line rate), and a closing envelope of the other channel whose
+codeword is due earlier (141 + 9 = 150 cycles). The codeword is then full at
+most 161 + 150 + 150 + 12 = 473 cycles after the buffer's information has been
+read, and its deadline is 122 + 785 = 907 cycles after that point. The encoder
+takes the other channel's codeword first, since it is due earlier. That
+codeword is full by 161 + 150 + 12 = 323 and encoded by 323 + 288 = 611 (288
+for a full table), and this one by 611 + 288 = 899. Without a closing envelope
+of the other channel ahead, this codeword is full by 332 and encoded by 758. At
+the MAC's port rate the same sums are 59 + 57 + 57 + 12 = 185 and
+128 + 288 + 288 = 704. The two queue
 entries in the credit close a codeword whose last places are even in number,
 which a header and an even number of blocks cannot fill exactly, and one that
 lacks one or two places when idle blocks of its closing envelope were deleted,
@@ -660,26 +694,46 @@ Back-to-back grants
 A burst's first codeword goes into the buffer after the one that holds the
 previous burst's last codeword. Its slot frees only when the codeword before
 that last one has sent its parity, which is when the last codeword starts on the
-lane. That buffer's last step returns about 122 cycles before that point, and
-the envelopes that fill it open only after the previous grant's last codeword
-has closed and been charged. After the last step the codeword still needs at
-most 54 + 47 = 101 places (`Envelopes`_), 53 cycles through the splitter, queue
-and packer with the MAC at its port rate and 163 at the lanes' line rate. The
-other channel holds places, so this channel's envelopes are capped, and if its
-burst runs it is chosen first: one of its envelopes (54 or 159 cycles) can come
-before the codeword's envelope, and a second before the closing envelope that
-idle deletion can leave. The encoder may then need 640 cycles, and the first
-codeword must be complete about 85 cycles after the start. A burst is therefore
-on time only if its start is at least ``-122 + 2 x 54 + 53 + 12 + 640 - 85`` =
-606 core cycles after the previous burst's last codeword starts on the lane
-with the MAC at its port rate, and ``-122 + 2 x 159 + 163 + 640 - 85`` = 914
-with the MAC at the lanes' line rate. After a full last codeword (785 cycles on
-the lane) any gap serves at the port rate, and at the line rate the gap must be
-129 cycles. After a shortened one of ``m`` columns, the next start must be at
-least ``606 - (4m + 43) x 32 / 11`` cycles after the previous burst ends on the
-lane at the port rate (470 after a one-column codeword), and
-``914 - (4m + 43) x 32 / 11`` at the line rate (778). A closer grant can give a
-late first codeword, which is counted in ``LATE``.
+lane. That buffer's last step returns 122 cycles before that point, and the
+envelopes that fill it open only after the previous grant's last codeword has
+closed and been charged. After the last step the codeword still needs at most
+94 places (`Envelopes`_), one closing envelope of 141 cycles with the MAC at
+the lanes' line rate and 49 at its port rate, a remainder with its hold of 9
+cycles, and 12 cycles through the queue and packer. The first codeword must be
+encoded when the framer has written the burst delimiter, 85 cycles after the
+start, that is 122 + ``g`` + 85 cycles after the step for a start ``g`` cycles
+after the previous burst's last codeword starts on the lane.
+
+Ahead of the closing envelope can come the envelope in progress, or one opened
+in the five edges before the choice sees the step (161 cycles at the line
+rate), and a closing envelope of the other channel only if that channel's
+codeword is due before this burst's start. A running codeword is due 822 cycles
+after its last step, and this burst starts 122 + ``g`` cycles after this step,
+so for ``g`` of 555 that codeword's last step came more than 145 cycles before
+this one. Its closing envelope waited only for the envelope in progress at its
+step, which therefore ends within 161 - 145 = 16 cycles after this step. At the
+line rate the worst case is then:
+
+* the other channel's closing envelope and remainder end 16 + 150 = 166 cycles
+  after the step, its codeword is full at 178 and encoded by 466;
+* this codeword's closing envelope and remainder end at 166 + 150 = 316, it is
+  full at 328 and encoded by 466 + 288 = 754.
+
+When the envelope in progress is the other channel's closing envelope, of at
+most 5 + 141 = 146 cycles, that codeword is encoded by 146 + 9 + 12 + 288 = 455
+and this one by 743. A burst is
+therefore on time if ``g`` is at least 754 - 207 = 547 cycles at the line rate.
+At the port rate this codeword is encoded by 59 + 8 + 12 + 288 + 288 = 655 at
+worst, and ``g`` must be at least 448. The rule for every MAC rate is 555
+cycles.
+
+After a full last codeword (785 cycles on the lane) any gap serves. After a
+shortened one of ``m`` columns, the next start must be at least
+``555 - (4m + 43) x 32 / 11`` cycles after the previous burst ends on the lane
+(419 after a one-column codeword). A closer grant can give a late first
+codeword, which is counted in ``LATE``. The other lane's running burst stays
+on time whatever the spacing, because its codewords' budget (`Envelopes`_)
+does not depend on it.
 
 Starting a burst
 ~~~~~~~~~~~~~~~~
@@ -1104,8 +1158,9 @@ revision in bits 7:4 and the metal revision in bits 3:0. Release 1.3 reads
 0x5554_5810, and release 1.3.1, whose change is metal-only, 0x5554_5811.
 Release 1.4 changes every layer and reads 0x5554_5820 (layer revision 2,
 metal revision 0), release 1.5 changes every layer again and reads
-0x5554_5830 (layer revision 3, metal revision 0), and release 1.6, which also
-changes every layer, reads 0x5554_5840 (layer revision 4, metal revision 0).
+0x5554_5830 (layer revision 3, metal revision 0), release 1.6 reads
+0x5554_5840 (layer revision 4, metal revision 0), and release 1.7, which also
+changes every layer, reads 0x5554_5850 (layer revision 5, metal revision 0).
 
 .. list-table::
    :header-rows: 1
@@ -1321,8 +1376,7 @@ Sizes and margins
        rate take 159 cycles
      - 104 blocks and the header, while the other channel holds places
    * - minimum envelope
-     - at least 47 places each, a buffer's last places full 322 of the 331
-       cycles that the deadline leaves at the line rate
+     - at least 47 places each, below the smallest step of 54
      - credit of ``min(R, 48)``
    * - envelopes holding the MAC stream ahead of a first codeword
      - 522 places of the other channel between its grants: 273 cycles at the
@@ -1335,8 +1389,14 @@ Sizes and margins
      - 555 + 1,368, MAC at the lanes' line rate, idle deletion at its limit
      - 2,048 cycles (1,923 rounded up)
    * - back-to-back grants
-     - from the previous burst's last codeword's start on the lane
-     - 606 cycles (port rate), 914 (line rate)
+     - from the previous burst's last codeword's start on the lane, this
+       codeword and one of the other channel closed and encoded
+     - 555 cycles at every MAC rate (547 derived at the line rate, 448 at the
+       port rate)
+   * - running codeword's budget
+     - the envelope in progress and a closing envelope of a codeword due
+       earlier ahead of its own, line rate
+     - encoded 899 of 907 cycles after its last step
    * - grant latency
      - 3 core + 5 ``pma_clk`` cycles
      - 8.8 ns (limit 16 ns)
@@ -1477,6 +1537,16 @@ window and the spacing of back-to-back grants as `Lead window`_ and
 `Sizes and margins`_ gives it, and the handshakes as `Resets`_ gives them.
 Release 1.6 is laid out afresh with the pins, pin order and outline of
 releases 1.3 to 1.5.
+
+Release 1.7 changes the splitter's order of envelopes and sets
+``LAYER_REVISION`` to 5 (``ID`` reads 0x5554_5850). The reason is bench cases
+in which release 1.6 lost data with the MAC at the lanes' line rate (run
+records, release 1.7): a next grant's first codeword that filled only between
+the running channel's envelopes, and a just-started grant's envelopes that came
+ahead of a running codeword's remainder. The order is as `Envelopes`_ gives
+it, and the spacing of back-to-back grants as `Back-to-back grants`_ derives
+it. Release 1.7 is laid out afresh with the pins, pin order and outline of
+releases 1.3 to 1.6.
 
 
 Departures from the standard

@@ -3,8 +3,8 @@
 include = "signoff/utx.limits.toml"
 design = "design.json"
 
-# Release 1.5 is laid out afresh from rtl/ in build/flow. base is release 1.3's build, which
-# make release-1.3 makes from its own release commit, and whose pins and outline release 1.4 kept. -D flow=FOLDER judges another build, and
+# Release 1.7 is laid out afresh from rtl/ in build/flow. base is release 1.3's build, which
+# make release-1.3 makes from its own release commit, and whose pins and outline releases 1.4 to 1.6 kept. -D flow=FOLDER judges another build, and
 # -D stage=place its placed layout
 [vars]
 flow = "build/flow"
@@ -215,9 +215,9 @@ value = "die_width_um / die_height_um"
 min = 1.48
 max = 1.52
 
-# Release 1.5 may change every cell and layer inside the outline, but keeps the ports, pins, pin
-# order and outline that releases 1.3 and 1.4 share
+# Release 1.7 may change every cell and layer inside the outline, but keeps the ports, pins, pin
+# order and outline that releases 1.3 to 1.6 share
 [frozen]
 start = "$base/final/utx.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.5 is a base-layer revision that keeps the ports, pins, pin order and outline of releases 1.3 and 1.4, so its abstract stays theirs"
+reason = "release 1.7 is a base-layer revision that keeps the ports, pins, pin order and outline of releases 1.3 to 1.6, so its abstract stays theirs"
