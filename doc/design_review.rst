@@ -1032,7 +1032,8 @@ the ones that the testbench can reach were run there.
      - high
      - Envelopes go in the order remainder, closing envelope, other, and
        between two of a kind by the open codeword's due time.
-     - ``line_rate``, cases ``spacing_strict`` and ``spacing_port``
+     - ``line_rate``, cases ``spacing_strict`` and ``running_strict``
+       (``spacing_port`` passes on release 1.6 too)
    * - L2
      - A grant that had just started, due earlier, took an envelope between a
        running codeword's closing envelope and its remainder, so the running
@@ -1040,7 +1041,8 @@ the ones that the testbench can reach were run there.
        its burst was late.
      - high
      - The remainder goes first, and the hold below.
-     - ``line_rate``, case ``running_strict``
+     - reasoning; ``line_rate``, case ``running_strict`` keeps the long burst
+       whole, but on release 1.6 it fails only through next bursts
    * - L3
      - The first form: a deletion reaches the choice six edges after its
        transfer, and the next envelope opens at the edge after the last one.
@@ -1050,7 +1052,7 @@ the ones that the testbench can reach were run there.
      - high
      - After such an envelope the other channel waits until the deletions are
        seen (specification, "Envelopes").
-     - ``line_rate``, case ``running_strict``
+     - reasoning only
    * - L4
      - The first form sized a remainder by the credit, so a remainder of a
        channel whose next step had returned could hold the stream for 159

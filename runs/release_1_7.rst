@@ -80,7 +80,12 @@ The failing lines of release 1.6's RTL, from bench-17-old::
 
 No case made a long burst late on release 1.6's RTL, so the running burst's
 fault (two envelopes of the other channel before a running codeword's close)
-is shown by reasoning alone. The hash that draws the short grants of
+is shown by reasoning alone. In about 7,700 variants of a running-burst case
+on that RTL (other starting points, grant shapes, idle shares and
+``SP_WORDS``), a probe build that read the framers' takes saw two envelopes of
+the other channel between a long burst's last step and its close, and that
+channel's codeword encoded first, but the tightest codeword still had 42
+cycles to spare. The probe is not part of the project. The hash that draws the short grants of
 ``spacing_strict`` and ``running_strict`` was chosen because it showed the
 fault on release 1.6's RTL. The forms that run only alone, ``strict_line``
 with 40,000 slots and ``port_floor`` with its sweep of 0 to 777 cycles, and
