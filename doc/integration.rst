@@ -322,7 +322,7 @@ is byte for byte release 1.3's (and that of every earlier release).
 
 Each constraints file was read in a fresh session with the netlist and each
 corner's parasitics, and gave the sign-off run's worst setup and hold slack in
-its mode at each corner within 2 ps (``make handoff-sdc-check``; @@HANDOFFPS@@ at
+its mode at each corner within 2 ps (``make handoff-sdc-check``; 0.184 ps at
 most in release 1.7, run release-17). The port budgets name a register of the block as their
 reference pin, so read the constraints in the block's own scope. The three
 SPEF files are the same, because the kit has one set of extraction rules.

@@ -1,6 +1,118 @@
 Release notes
 =============
 
+Release 1.7
+-----------
+
+Release 1.7 of ``utx`` is a base-layer revision that mends the order in which
+release 1.6 gave envelopes to the two channels, which lost data with the MAC at
+the lanes' line rate when a grant followed the previous one closely or had just
+started beside the other lane's running burst. It is laid out afresh by the
+ordinary flow with the pins, pin order, outline and abstract of releases 1.3 to
+1.6, and built by ``make -k signoff`` from a clean checkout (run release-17).
+You receive a new netlist, new timing views, new parasitics and a new GDS, and
+the same abstract, pins and outline. It is not signed off: the mutant draw
+stays below its bar, which stands in ``signoff/pending`` (see Open items).
+
+Changes since 1.6
+~~~~~~~~~~~~~~~~~
+
+* The splitter gives the next envelope first to a remainder (two blocks that
+  close a codeword left short by idle deletion), then to an envelope that
+  closes its channel's open codeword, and between two of a kind to the channel
+  whose open codeword is due first on its lane (:doc:`specification`,
+  "Envelopes"). Release 1.6 served a started grant first and otherwise the
+  earlier next block.
+* After an envelope that closes a codeword and carried idle blocks in its last
+  five cycles, the other channel waits until the sixth edge after its last
+  transfer, so that a remainder is seen. With the MAC at the line rate this
+  can cost the other channel two transfer slots.
+* Back-to-back grants on one channel are on time when the next start is at
+  least 555 cycles after the previous burst's last codeword starts on the
+  lane, at every MAC rate. Release 1.6 stated 606 and 914 cycles.
+* ``ID`` reads 0x5554_5850 (layer revision 5, metal revision 0).
+* Repair after the clock tree uses RVT and LVT cells alone, which brings the
+  SLVT share from 8.85% to 1.43% of the final layout and standard-cell power
+  at SS back under its limit.
+* The testbench gains the ``line_rate`` cases ``spacing_strict``,
+  ``spacing_port`` and ``running_strict``, and checks every back-to-back grant
+  against 555 cycles at every MAC rate. The two strict-rate cases fail on
+  release 1.6's RTL with next bursts late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.6
+     - Release 1.7
+   * - every burst on time and whole with grants 555 cycles or more apart,
+       MAC at its port rate and at the strict line rate, beside the other
+       lane's long burst
+     - no late or cut burst
+     - next bursts late in ``spacing_strict`` and ``running_strict``
+       (bench-17-old)
+     - passes (``line_rate``)
+   * - setup at SS; hold at FF, every mode
+     - 0 ps
+     - +13.4 ps; +9.8 ps
+     - +19.9 ps; +12.4 ps (estimates)
+   * - standard-cell power at full load, SS and TT
+     - not above 13.85 and 16.84 mW
+     - 13.91 (over) and 16.62 mW
+     - 13.73 and 16.69 mW
+   * - idle share at SS and TT
+     - at most 15%
+     - 14.25%, 11.34%
+     - 13.16%, 11.43%
+   * - SLVT share of the final layout
+     - at most 25%
+     - 8.85%
+     - 1.43%
+   * - placed utilization
+     - 54%, within one point
+     - 54.68%
+     - 54.94%
+   * - ready outputs' entry latency at SS
+     - at most 447.7 ps
+     - 264.7 ps, 262.9 ps
+     - 281.2 ps, 274.6 ps
+   * - mutants caught
+     - 26 of 30
+     - 23 of 30
+     - 24 of 30 (open)
+
+Release 1.7's figures come from release-17. The other targets keep within their
+limits: power at full load 53.21 mW, clock insertion 274.5 ps and skew 62.0 ps
+at worst, static drop 1.64% (11.5 mV), encoder 271 cycles (281 at most), grant
+latency 6.2 ns (10.3 at most), and coverage 99.2% of lines and 99.0% of
+branches. Synthesis gives 51,388 cells and the final layout 60,192
+instances.
+
+Open items
+~~~~~~~~~~
+
+* The mutant draw catches 24 of 30 over all modules, against a bar of 26,
+  and the run at the release bars fails on it alone. Survivor 95 of the
+  control draw, a grant's codeword due time off by one cycle at its load, was
+  not analysed.
+* The derivations of "Envelopes" and "Back-to-back grants" assume that a
+  codeword's places from its earlier steps are taken before its last step,
+  which is not proven for the new order (:doc:`design_review`, "Release 1.7
+  review of the envelope order", L6). The running codeword's budget leaves
+  8 cycles and the back-to-back rule 8 cycles by these derivations.
+* No bench case makes a long burst late on release 1.6's RTL, so the running
+  burst's fault of two envelopes before its close is shown by reasoning.
+* The hold after a closing envelope can cost the other channel two transfer
+  slots at the line rate (L8).
+* A lane underrun toggle cleared by a core reset of the shortest length can
+  count once in ``UNDERRUN`` (H6, by reasoning only).
+* The power-up check and the handshake bench run on the RTL only.
+* The protocol models keep release 1.4's credit rule.
+* As in release 1.6: no sign-off check through clear arcs, the SRAMs'
+  typical-only views, DRC on 66 of 330 windows, LVS without devices, and
+  gate-level runs without cell delays.
+
 Release 1.6
 -----------
 

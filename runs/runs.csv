@@ -47,3 +47,7 @@ release-15b,GDS,24.3,0.0,12.4,,0,16824,59694,release_1_5.rst
 layout-16a,final,6.3,0.0,27.9,,,16632,,release_1_6.rst
 ws16a,GDS,13.4,0.0,10.3,,,16632,,release_1_6.rst
 release-16,GDS,13.4,0.0,9.8,,0,16674,58515,release_1_6.rst
+ws16,final,7.0,0.0,10.0,,,16674,58515,release_1_7.rst
+ws17d,final,1.4,0.0,12.6,,,16838,60192,release_1_7.rst
+ws17d-slack,final,19.9,0.0,12.4,,,16838,60192,release_1_7.rst
+release-17,GDS,19.9,0.0,12.4,,0,16838,60192,release_1_7.rst
