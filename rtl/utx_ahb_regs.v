@@ -37,7 +37,7 @@ module utx_ahb_regs (
 
     // Identity: bits 7:4 are the layer revision, bits 3:0 the metal revision
     localparam [23:0] ID_BASE        = 24'h5554_58;
-    localparam [3:0]  LAYER_REVISION = 4'd5;
+    localparam [3:0]  LAYER_REVISION = 4'd6;
     localparam [3:0]  METAL_REVISION = 4'd0;
 
     localparam [1:0] NONSEQ = 2'b10;

@@ -23,7 +23,7 @@ module utx_idle_del #(
     input  wire                  out_ready,
 
     output reg  [1:0]            deleted,
-    output wire                  delete_room
+    output reg  [1:0]            idle_read
 );
 
     localparam [5:0] DELETE_LIMIT = 6'd40;
@@ -54,7 +54,6 @@ module utx_idle_del #(
 
     // count limits, compared on the registers beside the queue read
     wire room_one = codeword_deleted < DELETE_LIMIT;
-    assign delete_room = room_one;
     wire room_two = codeword_deleted < DELETE_LIMIT - 6'd1;
     wire full_one = codeword_blocks == FULL_BLOCKS - 8'd1;
     wire full_two = codeword_blocks == FULL_BLOCKS - 8'd2;
@@ -90,11 +89,14 @@ module utx_idle_del #(
             codeword_blocks <= 8'd0;
             codeword_deleted <= 6'd0;
             deleted <= 2'd0;
+            idle_read <= 2'd0;
         end else begin
             deleted <= 2'd0;
+            idle_read <= 2'd0;
             if (advance) begin
                 out_valid <= produce;
                 deleted <= {1'b0, drop0} + {1'b0, drop1};
+                idle_read <= {1'b0, have0 & idle0} + {1'b0, try1 & idle1};
                 if (close) begin
                     codeword_blocks <= 8'd0;
                     codeword_deleted <= 6'd0;

@@ -89,7 +89,7 @@ module utx_ingress #(
     wire [102:0] write_entry1;
 
     wire [3:0]   credit_deleted;
-    wire [1:0]   delete_room;
+    wire [3:0]   idle_read;
     wire [15:0]  credit_take;
     wire [17:0]  credit_free;
     wire [1:0]   credit_settled;
@@ -162,7 +162,7 @@ module utx_ingress #(
         .write_entry0   (write_entry0),
         .write_entry1   (write_entry1),
         .credit_deleted (credit_deleted),
-        .delete_room    (delete_room),
+        .idle_read      (idle_read),
         .credit_take    (credit_take),
         .credit_free    (credit_free),
         .credit_settled (credit_settled),
@@ -254,7 +254,7 @@ module utx_ingress #(
                 .out_blocks   (cut_blocks),
                 .out_ready    (cut_ready),
                 .deleted      (credit_deleted[2*c+1:2*c]),
-                .delete_room  (delete_room[c])
+                .idle_read    (idle_read[2*c+1:2*c])
             );
 
             utx_packer u_packer (

@@ -27,7 +27,7 @@ module utx_splitter #(
     output wire [102:0]            write_entry1,
 
     input  wire [3:0]              credit_deleted,
-    input  wire [1:0]              delete_room,
+    input  wire [3:0]              idle_read,
     input  wire [15:0]             credit_take,
     input  wire [17:0]             credit_free,
     input  wire [1:0]              credit_settled,
@@ -71,10 +71,10 @@ module utx_splitter #(
     reg        env_closes;
     reg [1:0]  open_wait;
 
-    // hold of the other channel while a closing envelope's last deletions are unseen
-    reg        hold_channel;
-    reg [2:0]  hold_count;
-    reg [3:0]  recent_idle;
+    // idle blocks written to each queue whose deletion the choice has not yet seen
+    reg [QUEUE_BITS-1:0] idle_queued [0:1];
+    reg [1:0]  seen_wait [0:1];
+    wire [1:0] unseen;
 
     // whole-envelope charge, applied at the edge after the open or the cut
     reg        reserve_channel;
@@ -93,7 +93,6 @@ module utx_splitter #(
     reg        stage_first;
     reg        stage_last;
     reg        stage_endmark;
-    reg        stage_closing;
     reg        stage_idle0;
     reg        stage_idle1;
 
@@ -153,8 +152,8 @@ module utx_splitter #(
     wire [1:0] room_header;
     wire [1:0] candidate;
     wire [1:0] cap_on;
-    wire [1:0] held;
-    wire [1:0] allowed = candidate & ~held;
+    wire       hold;
+    wire [1:0] allowed = candidate & {2{~hold}};
     wire       chosen = allowed[1] & (~allowed[0] | choice_prefer1);
     wire       marker_channel = ~abort_pending[0];
     wire       gap_done = gap_count == 2'd0;
@@ -278,6 +277,7 @@ module utx_splitter #(
             env_channel <= 1'b0;
             env_left <= 10'd0;
             env_last <= 1'b0;
+            env_closes <= 1'b0;
             open_wait <= 2'd0;
             reserve_places <= 10'd0;
             refund_places <= 10'd0;
@@ -397,33 +397,35 @@ module utx_splitter #(
         end
     end
 
-    // Hold the other channel after a closing envelope whose last transfers held idle blocks
-    // Deletions reach the choice six edges after their transfer, and the next envelope can
-    // open at the edge after the last one. An idle deleted in the last five cycles of an
-    // envelope that closes a codeword leaves that codeword short unseen, and an envelope of
-    // the other channel chosen then would come before its remainder. The hold ends when the
-    // choice has seen those deletions. It is needed only while the deleter has room.
-    wire closing_idle = stage_mac & stage_closing & (idle0 | idle1);
-    wire closing_end = (phase == IDLE) & env_closes & (env_left == 10'd0) & stage_mac;
-    wire hold_start = closing_end & (closing_idle | (recent_idle != 4'd0)) & delete_room[env_channel];
-    assign held[0] = (hold_start & env_channel) | ((hold_count != 3'd0) & hold_channel);
-    assign held[1] = (hold_start & ~env_channel) | ((hold_count != 3'd0) & ~hold_channel);
+    // Hold every envelope after a closing one until the choice has seen its channel's deletions
+    // An idle block is deleted when the deleter reads it, behind the entries queued ahead of it,
+    // and its place reaches the codeword count two edges later and the credit three. A closing
+    // envelope whose idle blocks are still unseen may have left its codeword a place or two
+    // short, and the remainder must go before any other envelope. No envelope opens until the
+    // queue holds no idle block of that channel and the choice pipeline has passed its last
+    // deletion, so that the order is formed from the codeword's true count.
+    generate
+        for (c = 0; c < 2; c = c + 1) begin : g_unseen
+            wire [1:0] staged_idle = (stage_channel == c) ? ({1'b0, idle0} + {1'b0, idle1}) : 2'd0;
+            assign unseen[c] = (staged_idle != 2'd0) | (idle_queued[c] != {QUEUE_BITS{1'b0}}) | (seen_wait[c] != 2'd0);
 
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            recent_idle <= 4'd0;
-            hold_count <= 3'd0;
-            hold_channel <= 1'b0;
-        end else begin
-            recent_idle <= {recent_idle[2:0], closing_idle};
-            if (hold_start) begin
-                hold_count <= 3'd5;
-                hold_channel <= env_channel;
-            end else if (hold_count != 3'd0) begin
-                hold_count <= hold_count - 3'd1;
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    idle_queued[c] <= {QUEUE_BITS{1'b0}};
+                    seen_wait[c] <= 2'd0;
+                end else begin
+                    idle_queued[c] <= idle_queued[c] + {{(QUEUE_BITS-2){1'b0}}, staged_idle}
+                                      - {{(QUEUE_BITS-2){1'b0}}, idle_read[2*c+1:2*c]};
+                    if (idle_queued[c] != {QUEUE_BITS{1'b0}})
+                        seen_wait[c] <= 2'd3;
+                    else if (seen_wait[c] != 2'd0)
+                        seen_wait[c] <= seen_wait[c] - 2'd1;
+                end
             end
         end
-    end
+    endgenerate
+
+    assign hold = env_closes & unseen[env_channel];
 
     // staged entries: header, two MAC blocks or an end marker
     always @(posedge clk) begin
@@ -445,7 +447,6 @@ module utx_splitter #(
                 end
             end
             DATA: begin
-                stage_closing <= env_closes;
                 stage_idle0 <= mac_data[65:0] == IDLE_BLOCK;
                 stage_idle1 <= mac_data[131:66] == IDLE_BLOCK;
                 stage_block0 <= mac_data[65:0];

@@ -14,7 +14,7 @@ REVISION_MOVE_BIT  ?= 1
 
 # Netlists of the release and the ID that they read, with the metal revision in its low four bits
 REVISION_NETLISTS  ?= $(FLOW_BUILD)/synth/utx.v $(FLOW_BUILD)/place/utx.v $(FLOW_BUILD)/final/utx.v
-REVISION_ID        ?= 55545850
+REVISION_ID        ?= 55545860
 
 # Netlists of the base release, which keep its own ID
 REVISION_BASE_NETLISTS ?= $(if $(RELEASE13_FLOW),$(RELEASE13_FLOW)/synth/utx.v $(RELEASE13_FLOW)/place/utx.v $(RELEASE13_FLOW)/final/utx.v)

@@ -412,7 +412,7 @@ module regs_tb;
         wait_bus_reset_end();
 
         // Read the reset values in the first cycle after the reset
-        read_word(12'h000, 32'h5554_5850, 1'b0, "ID in the first cycle");
+        read_word(12'h000, 32'h5554_5860, 1'b0, "ID in the first cycle");
         read_word(12'h004, 32'd0, 1'b0, "CONTROL reset value");
         read_word(12'h008, 32'd2048, 1'b0, "LEAD_WINDOW reset value");
         read_word(12'h00C, 32'd32, 1'b0, "SP_WORDS reset value");
@@ -426,8 +426,8 @@ module regs_tb;
             $display("ERROR ID revision: read of 0x000 gave response %0b", error);
             errors = errors + 1;
         end
-        if (read_data[7:4] !== 4'd4) begin
-            $display("ERROR ID layer revision: read %0d, expected 4", read_data[7:4]);
+        if (read_data[7:4] !== 4'd6) begin
+            $display("ERROR ID layer revision: read %0d, expected 6", read_data[7:4]);
             errors = errors + 1;
         end
         if (read_data[3:0] !== 4'd0) begin
@@ -463,7 +463,7 @@ module regs_tb;
         settle("latest values");
         expect_fields(1'b1, 16'd2000, 8'd200, "latest values in the core");
         write_word(12'h000, 32'd0, 1'b0, "ID is read-only");
-        read_word(12'h000, 32'h5554_5850, 1'b0, "ID unchanged");
+        read_word(12'h000, 32'h5554_5860, 1'b0, "ID unchanged");
         read_word(12'h014, 32'd0, 1'b0, "unmapped 0x014");
         read_word(12'h074, 32'd0, 1'b0, "unmapped 0x074");
         read_word(12'h3FC, 32'd0, 1'b0, "unmapped 0x3FC");
