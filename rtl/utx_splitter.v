@@ -75,6 +75,7 @@ module utx_splitter #(
     reg [QUEUE_BITS-1:0] idle_queued [0:1];
     reg [1:0]  seen_wait [0:1];
     wire [1:0] unseen;
+    reg        hold_seen;
 
     // whole-envelope charge, applied at the edge after the open or the cut
     reg        reserve_channel;
@@ -403,7 +404,8 @@ module utx_splitter #(
     // envelope whose idle blocks are still unseen may have left its codeword a place or two
     // short, and the remainder must go before any other envelope. No envelope opens until the
     // queue holds no idle block of that channel and the choice pipeline has passed its last
-    // deletion, so that the order is formed from the codeword's true count.
+    // deletion, so that the order is formed from the codeword's true count. The hold then lasts
+    // while that channel's queue has no entry free for a header, so that a remainder can open.
     generate
         for (c = 0; c < 2; c = c + 1) begin : g_unseen
             wire [1:0] staged_idle = (stage_channel == c) ? ({1'b0, idle0} + {1'b0, idle1}) : 2'd0;
@@ -425,7 +427,14 @@ module utx_splitter #(
         end
     endgenerate
 
-    assign hold = env_closes & unseen[env_channel];
+    assign hold = env_closes & (unseen[env_channel] | (hold_seen & ~room_header[env_channel]));
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            hold_seen <= 1'b0;
+        else
+            hold_seen <= hold;
+    end
 
     // staged entries: header, two MAC blocks or an end marker
     always @(posedge clk) begin
