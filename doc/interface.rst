@@ -558,8 +558,9 @@ Where requests meet
        codeword, and between two of a kind to the channel whose open codeword
        is due first on its lane, channel 0 on a tie. The order is judged on the
        channels' state of three edges before the open. After an envelope that
-       closes a codeword and carried idle blocks in its last five cycles, the
-       other channel waits until the sixth edge after its last transfer. While
+       closes a codeword, no envelope of either channel opens until idle
+       deletion has read every idle block of that channel and the order has
+       seen its deletions, so that a remainder they leave goes next. While
        the other channel holds staging places an envelope has at most 104
        blocks. An envelope, once open, is finished before the next opens.
    * - two framers reading the accumulator in one cycle

@@ -271,10 +271,10 @@ the MAC at the lanes' line rate no envelope boundary costs a transfer slot
 (`Envelopes`_), so the two lanes need 780 of every 785.45 cycles of the MAC's
 time at the deletion limit, whatever the number of envelopes. The one
 exception is the hold after a closing envelope whose last transfers carried
-idle blocks that deletion still takes, which can cost the other channel two
-slots. A stream whose idle deletion of each codeword ends in that codeword's
-last transfers, at the deletion limit, therefore needs more MAC time than the
-line rate gives.
+idle blocks (`Envelopes`_), during which no envelope opens, and which costs
+the MAC stream up to three transfer slots. A stream that carries idle blocks
+in the last transfers of every codeword, at the deletion limit, therefore
+needs more MAC time than the line rate gives.
 
 The encoder processes one shift-table entry per cycle. A codeword takes at most
 the number of entries it processes, plus 10 cycles of pipeline fill and drain,
@@ -466,7 +466,9 @@ stream only for its own ``n + 1`` places at the MAC's rate, plus the packer's
 pace. An envelope holds the stream from the edge at which it opens to the next
 open: ``2 + n/2`` cycles with the MAC at its port rate (the open, the cycle
 before ``mac_ready`` rises and one cycle a transfer) and ``3 n/2`` at the
-lanes' line rate. The window must cover the longest of three cases, with idle
+lanes' line rate. An envelope that closes a codeword can add a hold, during
+which no envelope opens: at most 7 cycles at the port rate and 9 at the line
+rate (`Envelopes`_). The window must cover the longest of three cases, with idle
 deletion at its limit, so that the first codeword takes 260 MAC blocks, 130
 transfers and 12 cycles through the queue and packer (142 cycles at the port
 rate, 402 at the line rate).
@@ -477,12 +479,16 @@ rate, 402 at the line rate).
   span two codewords, gets back up to 80 places for deleted idles, enough for
   one more envelope of 80 blocks, 42 or 120 cycles. This channel is then capped,
   so its first codeword takes three envelopes, 148 cycles at the port rate. The
-  sums are 555 + 148 + 222 + 42 = 967 and 555 + 402 + 660 + 120 = 1,737.
+  other channel's two envelopes and a remainder can each end in a hold. The
+  sums are 555 + 148 + 222 + 42 + 21 = 988 and 555 + 402 + 660 + 120 + 27 =
+  1,764.
 * The other channel is between two grants, with its next grant not started
   and this channel drained: it can be given at most 442 + 80 = 522 places
   before that grant starts, 261 transfers and about six opens, 273 cycles at
-  the port rate and 783 at the line rate. The sums are 555 + 148 + 273 = 976
-  and 555 + 402 + 783 = 1,740.
+  the port rate and 783 at the line rate. Each open can close one of its two
+  codewords or a remainder and end in a hold, 42 cycles at the port rate and
+  54 at the line rate for six. The sums are 555 + 148 + 273 + 42 = 1,018 and
+  555 + 402 + 783 + 54 = 1,794.
 * The other channel's burst runs: at worst it is chosen first (its closing
   envelopes and remainders always, its others while its open codeword is due
   before this channel's first one), and this channel's envelopes are capped at
@@ -493,13 +499,15 @@ rate, 402 at the line rate).
   channel leaves: its 163 places held at the start, with idle deletion at its
   limit, and the steps that return in whole in a span of ``T`` (382 places in
   1,284 cycles), at 1.5 cycles a place. Counted so, ``T`` is 1,324 to 1,368
-  cycles, and the sum is at most 555 + 1,368 = 1,923.
+  cycles. In that span the running channel closes at most two codewords,
+  each with a remainder, and four holds take 36 cycles, so the sum is at most
+  555 + 1,368 + 36 = 1,959.
 
-With the MAC at its port rate the window must be at least 976 core cycles,
+With the MAC at its port rate the window must be at least 1,018 core cycles,
 rounded up to 1,024, which is the register's floor. A write of
 ``LEAD_WINDOW`` below 1,024 stores 1,024. A MAC that delivers only the two
 lanes' line rate, at most one transfer of two blocks in three core cycles,
-needs 1,923 cycles, and the default is 2,048.
+needs 1,959 cycles, and the default is 2,048.
 
 Envelopes
 ~~~~~~~~~
@@ -547,14 +555,28 @@ to offer every third cycle, then loses no transfer at an envelope boundary: the
 new envelope's first transfer can come three cycles after the last one. An end
 marker is followed by two idle cycles before the next choice.
 
-An idle block deleted from an envelope reaches the choice six edges after its
-transfer, so the choice for the next envelope cannot see the deletions of the
-last five cycles. When an envelope that closes a codeword, and is not its
-grant's last, carried idle blocks in those cycles while its channel's idle
-deletion had not reached its limit, the other channel opens no envelope until
-the sixth edge after that envelope's last transfer. The codeword's remainder,
-if the deletions left one, is then seen and goes first. With the MAC at the
-lanes' line rate the hold can cost the other channel two transfer slots.
+Idle deletion deletes or keeps an idle block when it reads the block from the
+envelope queue, behind the entries written before it, at the second edge after
+its transfer when nothing waits ahead of it. A deletion reaches the order four
+edges after that read, and the credit that makes the channel a candidate five
+edges after it. After an envelope that closes a codeword and is not its
+grant's last, no envelope of either channel opens while that channel's queue
+holds an idle block not yet read, or before the choice has seen the last
+deletion. Once begun, the hold also lasts while that queue has no entry free
+for a header. The codeword's remainder, if the deletions left one, is then
+seen and goes first.
+
+With a deletion in the envelope's last transfer and nothing waiting ahead of
+it, the next envelope opens at the seventh edge after that transfer and its
+first transfer comes nine cycles after it, six later than without the hold. An
+idle block kept at the deletion limit holds the choice until it is read, three
+cycles. Entries waiting in the queue for the packer delay the read. In the
+testbench's runs at both MAC rates, with up to six idle blocks queued, the read
+came at most a cycle late, and the first transfer at most ten cycles after the
+closing envelope's last one. That bound is measured, not derived, and the
+budgets below use it. A MAC at the lanes' line rate offers a transfer every
+third cycle, and then sends the first one 12 cycles after the last: a hold
+costs the MAC stream at most three transfer slots.
 
 A channel's credit counts the places of its two staging buffers that can be
 written now, and two entries of its envelope queue, so that a header and an
@@ -590,23 +612,22 @@ beside them from idle returns, since idle deletion deletes at most 40 blocks of
 a codeword. If the earlier steps' places have been taken, the codeword then
 lacks at most 94 places, which one closing envelope of 95 places fills in 47
 transfers, 141 cycles at the line rate and 49 at the port rate. A remainder
-with its hold takes at most 9 cycles more, and the queue and packer 12. Ahead
-of the closing envelope can come the envelope in progress, or one opened in
-the five edges before the choice sees the step (at most 105 places, 5 + 156 =
-161 cycles at the line rate), and a closing envelope of the other channel whose
-codeword is due earlier (141 + 9 = 150 cycles). The codeword is then full at
-most 161 + 150 + 150 + 12 = 473 cycles after the buffer's information has been
-read, and its deadline is 122 + 785 = 907 cycles after that point. The encoder
-takes the other channel's codeword first, since it is due earlier. That
-codeword is full by 161 + 150 + 12 = 323 and encoded by 323 + 288 = 611 (288
-for a full table), and this one by 611 + 288 = 899. Without a closing envelope
-of the other channel ahead, this codeword is full by 332 and encoded by 758. At
-the MAC's port rate the same sums are 59 + 57 + 57 + 12 = 185 and
-128 + 288 + 288 = 704. The two queue
-entries in the credit close a codeword whose last places are even in number,
-which a header and an even number of blocks cannot fill exactly, and one that
-lacks one or two places when idle blocks of its closing envelope were deleted,
-since the credit is then the lack plus two, at least 3.
+with its hold takes at most 12 cycles more at the line rate and 10 at the port
+rate, and the queue and packer 12. Ahead of the closing envelope can come the
+envelope in progress, or one opened in the five edges before the choice sees
+the step (at most 105 places, 5 + 156 = 161 cycles at the line rate), and a
+closing envelope of the other channel whose codeword is due earlier (141 + 12 =
+153 cycles). The codeword is then full at most 161 + 153 + 153 + 12 = 479
+cycles after the buffer's information has been read, and its deadline is 122 +
+785 = 907 cycles after that point. The encoder takes the other channel's
+codeword first, since it is due earlier. That codeword is full by 161 + 153 +
+12 = 326 and encoded by 326 + 288 = 614 (288 for a full table), and this one by
+614 + 288 = 902. At the MAC's port rate the same sums are 59 + 59 + 59 + 12 =
+189 and 130 + 288 + 288 = 706. The two queue entries in the credit close a
+codeword whose last places are even in number, which a header and an even
+number of blocks cannot fill exactly, and one that lacks one or two places when
+idle blocks of its closing envelope were deleted, since the credit is then the
+lack plus two, at least 3.
 
 Idle deletion
 ~~~~~~~~~~~~~
@@ -693,16 +714,17 @@ Back-to-back grants
 
 A burst's first codeword goes into the buffer after the one that holds the
 previous burst's last codeword. Its slot frees only when the codeword before
-that last one has sent its parity, which is when the last codeword starts on the
-lane. That buffer's last step returns 122 cycles before that point, and the
+that last one has sent its parity, which is when the last codeword starts on
+the lane. That buffer's last step returns 122 cycles before that point, and the
 envelopes that fill it open only after the previous grant's last codeword has
 closed and been charged. After the last step the codeword still needs at most
 94 places (`Envelopes`_), one closing envelope of 141 cycles with the MAC at
-the lanes' line rate and 49 at its port rate, a remainder with its hold of 9
-cycles, and 12 cycles through the queue and packer. The first codeword must be
-encoded when the framer has written the burst delimiter, 85 cycles after the
-start, that is 122 + ``g`` + 85 cycles after the step for a start ``g`` cycles
-after the previous burst's last codeword starts on the lane.
+the lanes' line rate and 49 at its port rate, a remainder with its hold of 12
+cycles at the line rate and 10 at the port rate, and 12 cycles through the
+queue and packer. The first codeword must be encoded when the framer has
+written the burst delimiter, 85 cycles after the start, that is 122 + ``g`` +
+85 cycles after the step for a start ``g`` cycles after the previous burst's
+last codeword starts on the lane.
 
 Ahead of the closing envelope can come the envelope in progress, or one opened
 in the five edges before the choice sees the step (161 cycles at the line
@@ -714,18 +736,17 @@ this one. Its closing envelope waited only for the envelope in progress at its
 step, which therefore ends within 161 - 145 = 16 cycles after this step. At the
 line rate the worst case is then:
 
-* the other channel's closing envelope and remainder end 16 + 150 = 166 cycles
-  after the step, its codeword is full at 178 and encoded by 466;
-* this codeword's closing envelope and remainder end at 166 + 150 = 316, it is
-  full at 328 and encoded by 466 + 288 = 754.
+* the other channel's closing envelope and remainder end 16 + 153 = 169 cycles
+  after the step, its codeword is full at 181 and encoded by 469;
+* this codeword's closing envelope and remainder end at 169 + 153 = 322, it is
+  full at 334 and encoded by 469 + 288 = 757.
 
 When the envelope in progress is the other channel's closing envelope, of at
-most 5 + 141 = 146 cycles, that codeword is encoded by 146 + 9 + 12 + 288 = 455
-and this one by 743. A burst is
-therefore on time if ``g`` is at least 754 - 207 = 547 cycles at the line rate.
-At the port rate this codeword is encoded by 59 + 8 + 12 + 288 + 288 = 655 at
-worst, and ``g`` must be at least 448. The rule for every MAC rate is 555
-cycles.
+most 5 + 141 = 146 cycles, that codeword is encoded by 146 + 12 + 12 + 288 =
+458 and this one by 746. A burst is therefore on time if ``g`` is at least
+757 - 207 = 550 cycles at the line rate. At the port rate this codeword is
+encoded by 59 + 10 + 12 + 288 + 288 = 657 at worst, and ``g`` must be at least
+450. The rule for every MAC rate is 555 cycles.
 
 After a full last codeword (785 cycles on the lane) any gap serves. After a
 shortened one of ``m`` columns, the next start must be at least
@@ -1383,20 +1404,23 @@ Sizes and margins
        port rate; a running channel chosen first at the line rate
      - 273 cycles; up to 1,368 cycles for the first codeword with it
    * - lead window minimum
-     - 555 + 148 + 273, MAC at its port rate, idle deletion at its limit
-     - 1,024 cycles (976 rounded up)
+     - 555 + 148 + 273 + 42 (six holds), MAC at its port rate, idle deletion
+       at its limit
+     - 1,024 cycles (1,018 rounded up)
    * - lead window default
-     - 555 + 1,368, MAC at the lanes' line rate, idle deletion at its limit
-     - 2,048 cycles (1,923 rounded up)
+     - 555 + 1,368 + 36 (four holds), MAC at the lanes' line rate, idle
+       deletion at its limit
+     - 2,048 cycles (1,959 rounded up)
    * - back-to-back grants
      - from the previous burst's last codeword's start on the lane, this
        codeword and one of the other channel closed and encoded
-     - 555 cycles at every MAC rate (547 derived at the line rate, 448 at the
+     - 555 cycles at every MAC rate (550 derived at the line rate, 450 at the
        port rate)
    * - running codeword's budget
      - the envelope in progress and a closing envelope of a codeword due
-       earlier ahead of its own, line rate
-     - encoded 899 of 907 cycles after its last step
+       earlier ahead of its own, each closing envelope with a remainder and
+       its hold, line rate
+     - encoded 902 of 907 cycles after its last step
    * - grant latency
      - 3 core + 5 ``pma_clk`` cycles
      - 8.8 ns (limit 16 ns)
