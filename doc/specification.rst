@@ -636,7 +636,10 @@ An idle block is ``{56'h0, 8'h1E, 2'b01}``. Idle deletion removes idle blocks
 from a channel's stream, at most 40 for each codeword. The count restarts when a
 codeword closes, so idles that arrive between two codewords count against the
 next one. The last block of a burst is never deleted, so a burst never needs an
-empty codeword. Envelope headers and every other block pass.
+empty codeword. The two blocks of an envelope of two blocks, a remainder or a
+grant's end, are never deleted either, so a remainder always closes its
+codeword and is never followed by a hold and a second remainder. Envelope
+headers and every other block pass.
 
 Buffers and ownership
 ~~~~~~~~~~~~~~~~~~~~~

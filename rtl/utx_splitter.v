@@ -69,6 +69,7 @@ module utx_splitter #(
     reg [9:0]  env_left;
     reg        env_last;
     reg        env_closes;
+    reg        env_keep;
     reg [1:0]  open_wait;
 
     // idle blocks written to each queue whose deletion the choice has not yet seen
@@ -96,6 +97,7 @@ module utx_splitter #(
     reg        stage_endmark;
     reg        stage_idle0;
     reg        stage_idle1;
+    reg        stage_keep;
 
     // stream position
     reg [29:0] position;
@@ -145,8 +147,14 @@ module utx_splitter #(
     wire idle0 = stage_mac & stage_idle0;
     wire idle1 = stage_mac & stage_idle1;
 
-    assign write_entry0 = {idle0, stage_endmark, 1'b0, stage_first, stage_header, stage_side, stage_block0};
-    assign write_entry1 = {idle1, 1'b0, stage_last, 1'b0, 1'b0, stage_side, stage_block1};
+    // Clear the idle flags of an envelope of two blocks, so that idle deletion keeps them
+    // A remainder then always closes its codeword, and never needs a hold and a second
+    // remainder of its own.
+    wire queue_idle0 = idle0 & ~stage_keep;
+    wire queue_idle1 = idle1 & ~stage_keep;
+
+    assign write_entry0 = {queue_idle0, stage_endmark, 1'b0, stage_first, stage_header, stage_side, stage_block0};
+    assign write_entry1 = {queue_idle1, 1'b0, stage_last, 1'b0, 1'b0, stage_side, stage_block1};
 
     // choice between the two channels
     wire [1:0] abort_pending = loaded & data_abort;
@@ -279,6 +287,7 @@ module utx_splitter #(
             env_left <= 10'd0;
             env_last <= 1'b0;
             env_closes <= 1'b0;
+            env_keep <= 1'b0;
             open_wait <= 2'd0;
             reserve_places <= 10'd0;
             refund_places <= 10'd0;
@@ -332,6 +341,7 @@ module utx_splitter #(
                         env_left <= choice_length[chosen];
                         env_last <= choice_last[chosen];
                         env_closes <= choice_closes[chosen] & ~choice_last[chosen];
+                        env_keep <= choice_length[chosen] == 10'd2;
                         mac_llid <= llid[chosen];
                         reserve_channel <= chosen;
                         reserve_places <= choice_length[chosen] + 10'd1;
@@ -408,7 +418,7 @@ module utx_splitter #(
     // channel's queue has no entry free for a header, so that a remainder can open.
     generate
         for (c = 0; c < 2; c = c + 1) begin : g_unseen
-            wire [1:0] staged_idle = (stage_channel == c) ? ({1'b0, idle0} + {1'b0, idle1}) : 2'd0;
+            wire [1:0] staged_idle = (stage_channel == c) ? ({1'b0, queue_idle0} + {1'b0, queue_idle1}) : 2'd0;
             assign unseen[c] = (staged_idle != 2'd0) | (idle_queued[c] != {QUEUE_BITS{1'b0}}) | (seen_wait[c] != 2'd0);
 
             always @(posedge clk) begin
@@ -458,6 +468,7 @@ module utx_splitter #(
             DATA: begin
                 stage_idle0 <= mac_data[65:0] == IDLE_BLOCK;
                 stage_idle1 <= mac_data[131:66] == IDLE_BLOCK;
+                stage_keep <= env_keep;
                 stage_block0 <= mac_data[65:0];
                 stage_block1 <= mac_data[131:66];
                 stage_last <= env_last & (env_left == 10'd2);
