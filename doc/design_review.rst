@@ -1102,6 +1102,96 @@ starves. The lead window's floor of 1,024 and default of 2,048 still hold,
 because the new order only relaxes the running channel's first place. It did
 not read the framer, the encoder or the grant scheduler, and ran nothing.
 
+Release 1.8 review of the hold
+------------------------------
+
+Release 1.7's ports were driven at the lanes' line rate and at the port rate
+with idle blocks at random places, short grants on one channel beside a long
+burst on the other, and every ``ENV_QUEUE_BLOCKS`` value from 8 to 24. That
+found N1 to N4 in release 1.7's hold. The mended form was then reviewed from
+the specification and the RTL by working cases in edges, and probed in
+simulation with copies of the RTL that count the unread idle blocks and the
+hold lengths, at queue sizes of 9 and 24 (N5 to N7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - During the hold after a closing envelope only the other channel
+       waited. The closing channel opened an envelope of 104 blocks that
+       closed nothing, ahead of the other channel's codeword that the order
+       put first, and then its closing envelopes and remainder went first by
+       kind. The other lane's running burst went late after 30 codewords and
+       the rest of its grant was dropped.
+     - high
+     - No envelope of either channel opens during the hold.
+     - ``line_rate``, case ``hold_running``
+   * - N2
+     - The closing envelope's idle block was the codeword's 40th deletion.
+       The hold required the deleter's room, which had fallen with that very
+       deletion, so no hold began and the other channel's envelope came
+       before the remainder.
+     - medium
+     - The hold follows the unread idle blocks, whatever the deleter's room.
+     - ``line_rate``, case ``remainder_limit``
+   * - N3
+     - The codeword count showed the remainder, but the credit that it needed
+       came back one edge later, so the channel was no candidate when the
+       hold ended and the other channel's envelope went first.
+     - medium
+     - The hold lasts until the choice's candidacy has seen the last deletion.
+     - ``line_rate``, case ``remainder_credit``
+   * - N4
+     - An idle block waited in the queue behind other entries, so its deletion
+       reached the choice after the hold of six edges had ended.
+     - medium
+     - The splitter counts each channel's idle blocks written and not yet read
+       by idle deletion, and the hold lasts while any is unread.
+     - ``line_rate``, case ``remainder_queue``
+   * - N5
+     - A closing envelope's last transfer carried the codeword's last block
+       and an idle block of the next codeword. That deletion cannot leave a
+       remainder, but the hold waits for it, one edge longer, and the next
+       envelope's first transfer comes 12 cycles after the last at the line
+       rate, three transfer slots.
+     - low
+     - None. The cost is stated in "Envelopes" and "Throughput" and counted in
+       the budgets.
+     - the specification
+   * - N6
+     - A remainder whose two blocks were idle and deleted left its codeword one
+       place short again, so a second hold and a second remainder followed.
+       The other channel's chain took 18 cycles, the running codeword was
+       encoded by 908 of 907 cycles and the back-to-back rule needed 556.
+       Also true of release 1.7.
+     - low
+     - Idle deletion keeps the blocks of an envelope of two blocks.
+     - the specification (reasoning only); the testbench's deletion model
+   * - N7
+     - With blocks waiting in the queue the hold lasts until the last idle
+       block is read: up to 8 edges after the last transfer measured with 9
+       entries and 15 with 24.
+     - low
+     - None. The budgets use the bound measured with 9 entries, the
+       design's setting.
+     - the probes (not part of the project)
+
+The review found these to hold in the RTL: a deletion reaches the order and
+the candidacy exactly at the edge at which the hold ends; the count of unread
+idle blocks follows what idle deletion reads, including last blocks and idle
+blocks kept at the limit, and stays below 27; a channel's trunk cannot stop
+while the read count is not zero; and no hold can last without bound, since
+at most two charged places wait for a buffer. In the probes, over about
+13,300 envelopes at each queue size, no remainder was passed over and the
+longest hold with a candidate waiting was 7 cycles with 9 entries and 14 with
+24. The review did not time the new paths or read the netlists.
+
 The controller netlist simulations and the insertion and skew script run on
 the routed design. Their results, with those of every other test named here,
 are in the run records.

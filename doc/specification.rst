@@ -574,7 +574,8 @@ cycles. Entries waiting in the queue for the packer delay the read. In the
 testbench's runs at both MAC rates, with up to six idle blocks queued, the read
 came at most a cycle late, and the first transfer at most ten cycles after the
 closing envelope's last one. That bound is measured, not derived, and the
-budgets below use it. A MAC at the lanes' line rate offers a transfer every
+budgets below use it. With ``ENV_QUEUE_BLOCKS`` at 24 the hold ended up to 15
+edges after the last transfer. A MAC at the lanes' line rate offers a transfer every
 third cycle, and then sends the first one 12 cycles after the last: a hold
 costs the MAC stream at most three transfer slots.
 
