@@ -350,7 +350,7 @@ envelope's place in the codeword's information.
        first block, modulo 2^30
 
 Idle blocks may have been deleted from an envelope, so it can hold fewer blocks
-on the lane than its length. A receiver finds the next envelope by its header,
+on the lane than its length. An envelope of two blocks keeps both. A receiver finds the next envelope by its header,
 and rebuilds the MAC stream of non-idle blocks from both lanes by their
 positions. The blocks of a burst fill its codewords in order, 220 to a
 codeword, the last codeword holding the rest.
