@@ -399,13 +399,13 @@ module utx_splitter #(
     end
 
     // Hold every envelope after a closing one until the choice has seen its channel's deletions
-    // An idle block is deleted when the deleter reads it, behind the entries queued ahead of it,
-    // and its place reaches the codeword count two edges later and the credit three. A closing
-    // envelope whose idle blocks are still unseen may have left its codeword a place or two
-    // short, and the remainder must go before any other envelope. No envelope opens until the
-    // queue holds no idle block of that channel and the choice pipeline has passed its last
-    // deletion, so that the order is formed from the codeword's true count. The hold then lasts
-    // while that channel's queue has no entry free for a header, so that a remainder can open.
+    // An idle block is deleted or kept when the deleter reads it, behind the entries queued ahead
+    // of it, and a deletion reaches the choice's order four edges later and its candidacy five. A
+    // closing envelope whose idle blocks are still unread may have left its codeword a place or
+    // two short, and the remainder must go before any other envelope. No envelope opens until the
+    // channel's queue holds no unread idle block and the choice has seen the last deletion, so
+    // that the order is formed from the codeword's true count. The hold then lasts while that
+    // channel's queue has no entry free for a header, so that a remainder can open.
     generate
         for (c = 0; c < 2; c = c + 1) begin : g_unseen
             wire [1:0] staged_idle = (stage_channel == c) ? ({1'b0, idle0} + {1'b0, idle1}) : 2'd0;
@@ -418,7 +418,7 @@ module utx_splitter #(
                 end else begin
                     idle_queued[c] <= idle_queued[c] + {{(QUEUE_BITS-2){1'b0}}, staged_idle}
                                       - {{(QUEUE_BITS-2){1'b0}}, idle_read[2*c+1:2*c]};
-                    if (idle_queued[c] != {QUEUE_BITS{1'b0}})
+                    if (credit_deleted[2*c+1:2*c] != 2'd0)
                         seen_wait[c] <= 2'd3;
                     else if (seen_wait[c] != 2'd0)
                         seen_wait[c] <= seen_wait[c] - 2'd1;
