@@ -34,6 +34,26 @@ bench-verilator: $(BENCH_DIR)/verilator/Vutx_tb
 	echo "total $$(echo "$$(date +%s.%N) - $$start" | bc) s"; \
 	exit $$failed
 
+# Build the bench with an envelope queue of 24 entries and run the queue case alone
+# The case shows its fault only with a deep queue, so this build and run use the RTL only.
+BENCH_QUEUE_DIR := $(BENCH_DIR)/queue-24
+
+.PHONY: bench-queue-24
+
+$(BENCH_QUEUE_DIR)/Vutx_tb: tb/bench.f $(BENCH_SOURCES) $(BENCH_RTL)
+	mkdir -p $(BENCH_QUEUE_DIR)
+	verilator --binary --timing -j 4 --top-module utx_tb --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -GENV_QUEUE_BLOCKS=24 -Mdir $(BENCH_QUEUE_DIR) -o Vutx_tb -f tb/bench.f $(BENCH_RTL) > $(BENCH_QUEUE_DIR)/build.log 2>&1 \
+	  || { tail -40 $(BENCH_QUEUE_DIR)/build.log; exit 1; }
+
+bench-queue-24: $(BENCH_QUEUE_DIR)/Vutx_tb
+	@log=$(BENCH_QUEUE_DIR)/remainder_queue.log; t0=$$(date +%s.%N); \
+	timeout 300 $< +test=line_rate +case=remainder_queue +period_ns=$(BENCH_PERIOD) > $$log 2>&1; rc=$$?; \
+	t1=$$(date +%s.%N); \
+	verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	printf '%-16s %-11s exit %-3s %6.2f s\n' remainder_queue "$${verdict:-no verdict}" $$rc $$(echo "$$t1 - $$t0" | bc); \
+	[ "$$verdict" = "BENCH PASS" ] && [ $$rc = 0 ]
+
 # The simulator's command line comes from run_simulation in tools/sim.mk:
 # $(1) file list, $(2) top, $(3) seed, $(4) plusargs, $(5) log; it keeps the simulator's exit status
 $(BENCH_DIR)/sim/files.f: tb/bench.f $(BENCH_SOURCES) $(BENCH_RTL)
