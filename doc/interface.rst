@@ -383,7 +383,7 @@ are ignored.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5554_5850
+     - 0x5554_5860
      - hclk
      - block identity (bits 31:8 0x555458), layer revision (bits 7:4) and metal revision (bits 3:0)
    * - 0x004

@@ -1099,7 +1099,7 @@ port register's. Sign-off's slack check passes on it in every mode with no
 exception (release-17). In release 1.5 its setup slack at SS in ``func`` was
 +232.8 ps to ``mac_ready`` and +232.1 ps to ``grant_ready`` (the project's
 timing of the final database with its parasitics, timing-15b); that timing was
-not repeated on the layouts of releases 1.6 and 1.7. Release
+not repeated on the layouts of releases 1.6 to 1.8. Release
 1.3.1 left out setup on this path, because the stage's clock edge moves a port
 only as the reset ends, while the ready registers hold 0. Its stage stood by
 the reset pin, 165 um from the gates. Release 1.4 needs no such exception. Hold
@@ -1184,8 +1184,9 @@ revision in bits 7:4 and the metal revision in bits 3:0. Release 1.3 reads
 Release 1.4 changes every layer and reads 0x5554_5820 (layer revision 2,
 metal revision 0), release 1.5 changes every layer again and reads
 0x5554_5830 (layer revision 3, metal revision 0), release 1.6 reads
-0x5554_5840 (layer revision 4, metal revision 0), and release 1.7, which also
-changes every layer, reads 0x5554_5850 (layer revision 5, metal revision 0).
+0x5554_5840 (layer revision 4, metal revision 0), release 1.7 reads
+0x5554_5850 (layer revision 5, metal revision 0), and release 1.8, which also
+changes every layer, reads 0x5554_5860 (layer revision 6, metal revision 0).
 
 .. list-table::
    :header-rows: 1
@@ -1575,6 +1576,17 @@ ahead of a running codeword's remainder. The order is as `Envelopes`_ gives
 it, and the spacing of back-to-back grants as `Back-to-back grants`_ derives
 it. Release 1.7 is laid out afresh with the pins, pin order and outline of
 releases 1.3 to 1.6.
+
+Release 1.8 changes the splitter's hold after a closing envelope and the idle
+flags of an envelope of two blocks, gives idle deletion an output of the idle
+blocks it reads, and sets ``LAYER_REVISION`` to 6 (``ID`` reads 0x5554_5860).
+The reason is bench cases in which release 1.7 lost data with the MAC at the
+lanes' line rate, and passed over a remainder (run records, release 1.8): the
+channel that closed a codeword opened an envelope during the hold ahead of the
+other channel's codeword due first, and a deletion reached the choice after
+the hold had ended. The hold is as `Envelopes`_ gives it, and idle deletion as
+`Idle deletion`_ gives it. Release 1.8 is laid out afresh with the pins, pin
+order and outline of releases 1.3 to 1.7.
 
 
 Departures from the standard
