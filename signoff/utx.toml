@@ -215,9 +215,9 @@ value = "die_width_um / die_height_um"
 min = 1.48
 max = 1.52
 
-# Release 1.7 may change every cell and layer inside the outline, but keeps the ports, pins, pin
-# order and outline that releases 1.3 to 1.6 share
+# Release 1.8 may change every cell and layer inside the outline, but keeps the ports, pins, pin
+# order and outline that releases 1.3 to 1.7 share
 [frozen]
 start = "$base/final/utx.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.7 is a base-layer revision that keeps the ports, pins, pin order and outline of releases 1.3 to 1.6, so its abstract stays theirs"
+reason = "release 1.8 is a base-layer revision that keeps the ports, pins, pin order and outline of releases 1.3 to 1.7, so its abstract stays theirs"
