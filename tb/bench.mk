@@ -40,10 +40,17 @@ BENCH_QUEUE_DIR := $(BENCH_DIR)/queue-24
 
 .PHONY: bench-queue-24
 
-$(BENCH_QUEUE_DIR)/Vutx_tb: tb/bench.f $(BENCH_SOURCES) $(BENCH_RTL)
+# The bench instantiates the design with its defaults, so this build takes a copy of the top
+# whose default queue size is 24, and stops if the copy did not change.
+$(BENCH_QUEUE_DIR)/utx.v: rtl/utx.v
 	mkdir -p $(BENCH_QUEUE_DIR)
+	sed 's/^    parameter ENV_QUEUE_BLOCKS = 9$$/    parameter ENV_QUEUE_BLOCKS = 24/' $< > $@
+	@grep -q '^    parameter ENV_QUEUE_BLOCKS = 24$$' $@ || { echo "bench-queue-24: no default queue size of 9 in $<"; rm -f $@; exit 1; }
+
+$(BENCH_QUEUE_DIR)/Vutx_tb: tb/bench.f $(BENCH_SOURCES) $(BENCH_RTL) $(BENCH_QUEUE_DIR)/utx.v
 	verilator --binary --timing -j 4 --top-module utx_tb --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  -GENV_QUEUE_BLOCKS=24 -Mdir $(BENCH_QUEUE_DIR) -o Vutx_tb -f tb/bench.f $(BENCH_RTL) > $(BENCH_QUEUE_DIR)/build.log 2>&1 \
+	  -GENV_QUEUE_BLOCKS=24 -Mdir $(BENCH_QUEUE_DIR) -o Vutx_tb -f tb/bench.f \
+	  $(filter-out rtl/utx.v,$(BENCH_RTL)) $(BENCH_QUEUE_DIR)/utx.v > $(BENCH_QUEUE_DIR)/build.log 2>&1 \
 	  || { tail -40 $(BENCH_QUEUE_DIR)/build.log; exit 1; }
 
 bench-queue-24: $(BENCH_QUEUE_DIR)/Vutx_tb
