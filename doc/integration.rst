@@ -5,8 +5,8 @@ Integration notes
 50G MAC and two SerDes TX lanes, and it is programmed over AHB-Lite. The ports,
 registers, formats and port timing budgets are in :doc:`interface`. These notes
 give what you need to place, connect, clock, reset and test the block. The
-figures come from release 1.7 and its clean build and sign-off run
-(release-17) that the views' manifest names (`Hand-off views`_). Release 1.7
+figures come from release 1.8 and its clean build and sign-off run
+(release-18) that the views' manifest names (`Hand-off views`_). Release 1.8
 is laid out afresh with every pin placed from the pin table, so its outline,
 pins and abstract are release 1.3's, which are those of every earlier release.
 Integration receives a new netlist, timing views, parasitics and GDS, and the
@@ -63,24 +63,24 @@ Clocks
    * - ``core_clk``
      - SoC PLL
      - 1.171875 GHz
-     - 274.5 ps
+     - 274.2 ps
    * - ``pma_clk``
      - SerDes TX PLL's word clock, asynchronous
      - 805.664 MHz
-     - 153.0 ps
+     - 159.9 ps
    * - ``hclk``
      - fabric, asynchronous
      - 250 MHz
-     - 159.6 ps
+     - 157.5 ps
    * - ``test_clk``
      - tester, shift only
      - 100 MHz
-     - 265.0 ps to the core registers, 190.5 ps to the lane registers and
-       153.5 ps to the register file
+     - 269.0 ps to the core registers, 195.5 ps to the lane registers and
+       149.5 ps to the register file
 
 Each delay runs from the pin, through the domain's clock controller and trunk
-gate, to the latest register (``make clock-insertion`` on release 1.7's final
-layout, run release-17). The block's own port budgets already count from
+gate, to the latest register (``make clock-insertion`` on release 1.8's final
+layout, run release-18). The block's own port budgets already count from
 the mean arrival at its registers, so balance the SoC's clock at each pin
 against these delays, as the Liberty models give them. The three functional
 clocks are asynchronous to each other, and the block does its own crossings.
@@ -118,7 +118,7 @@ values (``ENABLE`` = 0) until the register file sends them, and
      - Grants, envelopes, buffers, the encoder, the framers, the counters, the
        local time and the envelope position count, which restarts at 0, are
        cleared. ``mac_ready`` and ``grant_ready`` fall asynchronously within
-       281.2 ps of the pin's fall and are 0 until three ``core_clk`` edges
+       354.6 ps of the pin's fall and are 0 until three ``core_clk`` edges
        after the pin rises (`Ready outputs in a core reset`_). The shift table
        keeps its content.
      - A burst on a lane is cut, its ``tx_en`` falling within four ``pma_clk``
@@ -145,14 +145,14 @@ Ready outputs in a core reset
 ``core_clk`` runs or not. The path runs from the pin through the clear of the
 core reset synchronizer's second stage, a two-input gate at each port that
 combines the stage with the ready register (an AND2 for ``mac_ready`` and a NOR2 for ``grant_ready`` in this layout), and the
-port buffer. At SS with the 5% derate it takes 281.2 ps to ``mac_ready`` and
-274.6 ps to ``grant_ready`` on the final layout (entry check, release-17),
+port buffer. At SS with the 5% derate it takes 354.6 ps to ``mac_ready`` and
+351.9 ps to ``grant_ready`` on the final layout (entry check, release-18),
 against a bound of 447.7 ps. With the 380 ps
 budget and the 25.6 ps setup uncertainty, both ports read 0 at every
-``core_clk`` edge that comes 686.8 ps or more after the fall, so at every edge
+``core_clk`` edge that comes 760.2 ps or more after the fall, so at every edge
 from the second after it. If your MAC or grant source keeps running through a
 core reset, treat its handshake as undefined at the first edge after a fall
-that comes less than 686.8 ps before that edge, as :doc:`interface` describes
+that comes less than 760.2 ps before that edge, as :doc:`interface` describes
 for the MAC port.
 
 The Liberty models carry no arc from ``core_rst_n`` to the ready outputs, and
@@ -162,7 +162,7 @@ block, because a path through an asynchronous clear is not a timing arc of the
 synchronous interface. Turning clear arcs on for the views would also add arcs
 from every reset pin through every clear, such as ``pma_rst_n`` to the lane
 enables. Release 1.3.1's slow model was read for this and holds no arc related
-to ``core_rst_n``, and release 1.7's views are written in the same way. Budget
+to ``core_rst_n``, and release 1.8's views are written in the same way. Budget
 the reset path with the figure above, not from the models.
 
 Start-up
@@ -322,7 +322,7 @@ is byte for byte release 1.3's (and that of every earlier release).
 
 Each constraints file was read in a fresh session with the netlist and each
 corner's parasitics, and gave the sign-off run's worst setup and hold slack in
-its mode at each corner within 2 ps (``make handoff-sdc-check``; 0.184 ps at
-most in release 1.7, run release-17). The port budgets name a register of the block as their
+its mode at each corner within 2 ps (``make handoff-sdc-check``; 0.081 ps at
+most in release 1.8, run release-18). The port budgets name a register of the block as their
 reference pin, so read the constraints in the block's own scope. The three
 SPEF files are the same, because the kit has one set of extraction rules.

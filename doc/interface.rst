@@ -228,15 +228,15 @@ any time. ``mac_ready`` is 0 while the core is in reset and while ``ENABLE`` is
 
 When ``core_rst_n`` falls, ``mac_ready`` and ``grant_ready`` fall
 asynchronously within the entry latency, whether ``core_clk`` runs or not, and
-stay 0 until the reset has ended. The entry latency is 281.2 ps to
-``mac_ready`` and 274.6 ps to ``grant_ready`` at the slow corner, against a
-bound of 447.7 ps (entry check, release-17). With the 380 ps budget and the
+stay 0 until the reset has ended. The entry latency is 354.6 ps to
+``mac_ready`` and 351.9 ps to ``grant_ready`` at the slow corner, against a
+bound of 447.7 ps (entry check, release-18). With the 380 ps budget and the
 25.6 ps setup uncertainty, both read 0 at any ``core_clk`` edge that comes
-686.8 ps or more after the fall. That is less than one period, so both read 0
+760.2 ps or more after the fall. That is less than one period, so both read 0
 at every edge from the second after the fall, while the clock runs, after it
 stops and after it restarts.
 
-A fall less than 686.8 ps before the first edge can change ``mac_ready``
+A fall less than 760.2 ps before the first edge can change ``mac_ready``
 inside the MAC's setup window for that edge. If your MAC keeps running through
 a core reset, treat the handshake at that one edge as undefined. The MAC may
 or may not count a transfer there, and its register may go metastable. The core
@@ -271,7 +271,7 @@ waits with ``grant_valid`` held, and is taken once an entry frees.
 In a core reset, ``grant_ready`` falls asynchronously within the entry latency after the
 fall of ``core_rst_n``, as ``mac_ready`` does (`MAC port`_). If your grant
 source keeps running through a core reset, treat its handshake at the first
-``core_clk`` edge after a fall that comes less than 686.8 ps before that edge as
+``core_clk`` edge after a fall that comes less than 760.2 ps before that edge as
 undefined. From the second edge after the fall, ``grant_ready`` reads 0.
 
 The checks of a grant, its capacity, and the burst that it produces are in the
@@ -547,7 +547,7 @@ Where requests meet
    * - a grant while a grant queue is full
      - ``grant_ready`` is 0; the grant waits and is taken when an entry frees
    * - a MAC transfer or a grant at the first ``core_clk`` edge after
-       ``core_rst_n`` falls, when the fall comes less than 686.8 ps before it
+       ``core_rst_n`` falls, when the fall comes less than 760.2 ps before it
      - the handshake at that edge is undefined for the source, and whatever the
        core takes there is discarded with the queues; at a later edge both
        ready outputs read 0, with ``core_clk`` running or stopped

@@ -1048,14 +1048,14 @@ because ``test_mode`` ORs the raw pin into that output, which would give
 ``core_rst_n`` a path through gates alone to the west edge in shift and capture.
 
 Synthesis maps each gate to one two-input cell on the stage's and the ready
-register's outputs: in release-17 an AND2 for ``mac_ready`` and a NOR2 of their
-QN outputs for ``grant_ready``. It drives the port's existing buffer.
+register's outputs: in release-18 an AND2 for each port. It drives the port's
+existing buffer.
 
 The entry latency is the time from the fall of ``core_rst_n`` to both ports at
 0, through the stage's clear arc. Its bound is 447.7 ps, the core period less
 the 25.6 ps setup uncertainty and the west edge's 380 ps budget. At the slow
 corner with the 5% derate, the final layout gives the figures below (entry
-check, release-17). Each part is rounded on its own.
+check, release-18). Each part is rounded on its own.
 
 .. list-table::
    :header-rows: 1
@@ -1064,30 +1064,30 @@ check, release-17). Each part is rounded on its own.
      - ``mac_ready``
      - ``grant_ready``
    * - ``core_rst_n`` to the stage's clear pin
-     - 76.5 ps
-     - 76.5 ps
+     - 153.7 ps
+     - 153.7 ps
    * - the stage's clear arc
-     - 102.6 ps
-     - 102.6 ps
+     - 99.6 ps
+     - 99.6 ps
    * - branch from the stage to the gate
-     - 34.0 ps
-     - 47.0 ps
+     - 52.1 ps
+     - 51.9 ps
    * - gate
-     - 27.9 ps (AND2x4, SLVT)
-     - 13.0 ps (NOR2x1, SLVT)
+     - 26.4 ps (AND2x4, SLVT)
+     - 25.7 ps (AND2x2, SLVT)
    * - port buffer
-     - 40.1 ps
-     - 35.5 ps
+     - 22.8 ps
+     - 20.9 ps
    * - entry latency
-     - 281.2 ps
-     - 274.6 ps
+     - 354.6 ps
+     - 351.9 ps
 
 Both ready outputs therefore fall asynchronously, within the entry latency of
 the fall of ``core_rst_n``, whatever ``core_clk`` does. A fall that comes
-686.8 ps (281.2 + 380 + 25.6) or more before a ``core_clk`` edge gives both
+760.2 ps (354.6 + 380 + 25.6) or more before a ``core_clk`` edge gives both
 ports 0 at that edge. That is less than one period, so both read 0 at every
 edge from the second after the fall, with the clock running, stopped or
-restarted. A fall less than 686.8 ps before the first edge can change a ready
+restarted. A fall less than 760.2 ps before the first edge can change a ready
 output inside the source's setup window for that edge. A source that keeps
 running through a core reset must treat its handshake at that one edge as
 undefined. It may or may not count a transfer, and its register may go
@@ -1286,8 +1286,8 @@ nearest the sample farthest from any group, until every sample lies within
 (Manhattan, cell centre to group centre) of a complete group, the rows of the
 channels between the macros included. Release 1.3 has 76 groups, 42 on grid
 points and 34 added, 988 cells and 110.8 um2, which is 0.37% of the core.
-Releases 1.4 to 1.7 place the same count (floorplan, layout-14, layout-15b,
-release-16 and release-17) and use none. They
+Releases 1.4 to 1.8 place the same count (floorplan, layout-14, layout-15b,
+release-16, release-17 and release-18) and use none. They
 are placed FIXED at the floorplan stage after the scan swap, whose skip list
 holds their names (``spare_*``), and no later stage moves, sizes, buffers,
 stitches or removes them: the gates, the tie cells and the tie nets are
@@ -1372,8 +1372,8 @@ between the two south staging SRAMs (x 98.0 to 122.0 um), above their top
 edge at y 48.2 um and below the accumulators' bottom edge at y 57.7 um. Both
 are FIRM from the floorplan on. The second stage's paths to the registers that
 it feeds, the third stage and the other domains' views, close in one cycle,
-with a worst slack of 641.1 ps at placement and 586.5 ps after detailed routing
-(the flow's stage reports, release-17).
+with a worst slack of 663.0 ps at placement and 627.6 ps after detailed routing
+(the flow's stage reports, release-18).
 
 
 Sizes and margins
