@@ -1,6 +1,130 @@
 Release notes
 =============
 
+Release 1.8
+-----------
+
+Release 1.8 of ``utx`` is a base-layer revision that mends the hold after a
+closing envelope of release 1.7, which let a running burst go late with the
+MAC at the lanes' line rate and lose the rest of its grant, and in other cases
+let the other channel's envelope go before a remainder. It is laid out afresh
+by the ordinary flow with the pins, pin order, outline and abstract of
+releases 1.3 to 1.7, and built by ``make -k signoff`` from a clean checkout
+(run release-18). You receive a new netlist, new timing views, new parasitics
+and a new GDS, and the same abstract, pins and outline. It is not signed off:
+the mutant draw stays below its bar, which stands in ``signoff/pending`` (see
+Open items).
+
+Changes since 1.7
+~~~~~~~~~~~~~~~~~
+
+* After an envelope that closes a codeword, no envelope of either channel
+  opens until idle deletion has read every idle block of that channel and the
+  choice has seen the last deletion, and, once held, while that channel's
+  queue has no entry free for a header (:doc:`specification`, "Envelopes").
+  Release 1.7 held only the other channel, for six edges, and only while idle
+  deletion had room.
+* Idle deletion keeps the blocks of an envelope of two blocks, so a remainder
+  always closes its codeword (:doc:`specification`, "Idle deletion").
+* A hold costs the MAC stream up to three transfer slots at the line rate. The
+  running codeword is encoded by 902 of its 907 cycles, back-to-back grants
+  stay on time from 555 cycles at every MAC rate (550 derived at the line
+  rate, 450 at the port rate), and the lead window needs 1,018 cycles at the
+  port rate and 1,959 at the line rate, within the floor of 1,024 and the
+  default of 2,048. Part of the hold's length is measured in the testbench,
+  not derived.
+* ``ID`` reads 0x5554_5860 (layer revision 6, metal revision 0).
+* The testbench gains the ``line_rate`` cases ``hold_running``,
+  ``remainder_limit``, ``remainder_credit`` and ``remainder_queue``, a check
+  that a remainder left by idle deletion is the next envelope of either
+  channel, and ``make bench-queue-24``, which runs ``remainder_queue`` with a
+  queue of 24 entries on the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.7
+     - Release 1.8
+   * - every burst on time and whole beside short grants on the other channel,
+       MAC at the lanes' line rate, idle blocks at random places
+     - no late or cut burst
+     - the long burst late in ``hold_running`` (bench-18-old)
+     - passes (``line_rate``)
+   * - a remainder left by idle deletion is the next envelope of either channel
+     - as the specification's "Envelopes"
+     - passed over in ``remainder_limit``, ``remainder_credit`` and, with 24
+       queue entries, ``remainder_queue`` (bench-18-old)
+     - passes (``line_rate``, ``make bench-queue-24``)
+   * - running codeword's budget; back-to-back grants at the line rate
+     - 907 cycles; 555 cycles
+     - 899 and 547 by the derivation, 908 and 556 with a second remainder
+     - 902 and 550
+   * - setup at SS; hold at FF, every mode
+     - 0 ps
+     - +19.9 ps; +12.4 ps
+     - +14.6 ps; +12.0 ps (estimates)
+   * - standard-cell power at full load, SS and TT
+     - not above 13.85 and 16.84 mW
+     - 13.73 and 16.69 mW
+     - 13.70 and 16.67 mW
+   * - idle share at SS and TT
+     - at most 15%
+     - 13.16%, 11.43%
+     - 13.18%, 11.42%
+   * - SLVT share of the final layout
+     - at most 25%
+     - 1.43%
+     - 1.81%
+   * - placed utilization
+     - 54%, within one point
+     - 54.94%
+     - 54.74%
+   * - ready outputs' entry latency at SS
+     - at most 447.7 ps
+     - 281.2 ps, 274.6 ps
+     - 354.6 ps, 351.9 ps
+   * - mutants caught
+     - 26 of 30
+     - 24 of 30
+     - 24 of 30 (open)
+
+Release 1.8's figures come from release-18. The other targets keep within their
+limits: power at full load 53.21 mW, clock insertion 274.2 ps and skew 67.0 ps
+at worst, static drop 1.65% (11.5 mV), encoder 271 cycles (281 at most), grant
+latency 6.2 ns (10.3 at most), and coverage 99.2% of lines and 99.0% of
+branches. Synthesis gives 51,284 cells and the final layout 60,051
+instances. The undefined-handshake window of a core reset's first edge grows
+with the entry latency to 760.2 ps (:doc:`interface`).
+
+Open items
+~~~~~~~~~~
+
+* The mutant draw catches 24 of 30 over all modules, against a bar of 26,
+  and the run at the release bars fails on it alone. Survivors 92 and 107 of
+  the control draw were not analysed.
+* The hold's length with blocks waiting in the queue, which the budgets use,
+  is measured in the testbench and in probes, not derived (:doc:`design_review`,
+  "Release 1.8 review of the hold", N7). The running codeword's budget leaves
+  5 cycles and the back-to-back rule 5 cycles by these derivations.
+* The derivations of "Envelopes" and "Back-to-back grants" assume that a
+  codeword's places from its earlier steps are taken before its last step,
+  which is not proven (:doc:`design_review`, "Release 1.7 review of the
+  envelope order", L6).
+* A hold can wait for an idle block that spills into the next codeword and
+  cannot leave a remainder, and costs the MAC stream up to three transfer
+  slots at the line rate (N5).
+* The queue path of the remainder shows only with 24 queue entries, which the
+  sign-off's bench does not build.
+* A lane underrun toggle cleared by a core reset of the shortest length can
+  count once in ``UNDERRUN`` (H6, by reasoning only).
+* The power-up check and the handshake bench run on the RTL only.
+* The protocol models keep release 1.4's credit rule.
+* As in release 1.7: no sign-off check through clear arcs, the SRAMs'
+  typical-only views, DRC on 66 of 330 windows, LVS without devices, and
+  gate-level runs without cell delays.
+
 Release 1.7
 -----------
 

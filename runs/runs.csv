@@ -51,3 +51,7 @@ ws16,final,7.0,0.0,10.0,,,16674,58515,release_1_7.rst
 ws17d,final,1.4,0.0,12.6,,,16838,60192,release_1_7.rst
 ws17d-slack,final,19.9,0.0,12.4,,,16838,60192,release_1_7.rst
 release-17,GDS,19.9,0.0,12.4,,0,16838,60192,release_1_7.rst
+ws18,final,4.2,0.0,12.3,,,,,release_1_8.rst
+ws18-slack,final,19.1,0.0,12.2,,,,,release_1_8.rst
+ws18b,final,7.5,0.0,12.4,,,16769,60051,release_1_8.rst
+release-18,GDS,14.6,0.0,12.0,,0,16769,60051,release_1_8.rst
