@@ -216,14 +216,16 @@ open, and its record is ``runs/signoff.csv``::
     figures: ... synth_cells=51284 ... power_mw=53.214 period_ns=0.85333 setup_slack_ns=0.014644 hold_slack_ns=0.012049 ...
     SIGNOFF OPEN utx (not signed off): 27 passed; open: mutants; not applicable: lock, antenna, rebuilt, levels, faults, record
 
-The run at the release bars followed from about 02:16. It failed the mutant
-draw, since a release takes no pending row, and passed every other check that
-had ended by 03:15 (bench, gate simulation, coverage, power, timing, DRC and
-LVS among them). Its drop and record checks had not ended when this record was
-written, and ``make -k`` had not yet reached its own views step::
+The run at the release bars followed from about 02:16 and took about 65
+minutes. It ended SIGNOFF FAIL on the mutants alone, since a release takes no
+pending row, and its record check found the recorded run's 20 figures again::
 
     FAIL  mutants      1 of 2 items passed, 3002 s
-    PASS  power        5 of 5 items passed, 3467 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL utx (not signed off): 28 passed; failed: mutants; not applicable: lock, antenna, rebuilt, levels, faults
+
+``make -k`` was then writing its own views step, which rebuilds what the step
+below had written, when this record was written; its end was not awaited.
 
 The views, the abstract check and the power breakdown were made from the
 recorded run by ``make -k signoff-views lef-check power-breakdown`` with 3
